@@ -1,0 +1,22 @@
+// -----------------------------------------------------------------------------
+// ram_256x128.sv : wrapper of one 256x128 single-port context macro
+// -----------------------------------------------------------------------------
+module ram_256x128 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  fakeram_256x128 u_ram (
+    .rd_out  (rdata),
+    .addr_in (addr),
+    .we_in   (write),
+    .wd_in   (wdata),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+endmodule

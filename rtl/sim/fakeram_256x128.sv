@@ -1,0 +1,27 @@
+// -----------------------------------------------------------------------------
+// fakeram_256x128.sv : simulation model of the 256x128 single-port macro
+// -----------------------------------------------------------------------------
+// Pins follow the macro's LEF. A write overwrites the word. A write cycle also
+// reads, and rd_out then gives the word as it was before the write. With ce_in
+// low, rd_out keeps its value.
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] mem [0:255];
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+    end
+  end
+
+endmodule
