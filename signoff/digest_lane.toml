@@ -1,0 +1,37 @@
+# -----------------------------------------------------------------------------
+# digest_lane.toml : sign-off configuration of the lane partition
+# -----------------------------------------------------------------------------
+include = "signoff/digest_lane.limits.toml"
+design  = "designs/digest_lane.json"
+
+[files]
+synth = "build/digest_lane/synth/digest_lane.v"
+def   = "build/digest_lane/final/digest_lane.def"
+gds   = "build/digest_lane/final/digest_lane.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc  = ["sdc/digest_lane.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/digest_lane.sdc"]
+vars = { MODE = "shift" }
+
+# Macros
+[[macro]]
+name  = "fakeram_256x128"
+model = ["rtl/sim/fakeram_256x128.sv"]
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["rtl/sim/fakeregfile_128x64.sv"]
+
+# Scan
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
