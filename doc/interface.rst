@@ -1,6 +1,6 @@
-=====================================
+=======================================
 Digest Cluster: Interface Specification
-=====================================
+=======================================
 
 1 Overview
 ==========
@@ -204,7 +204,9 @@ An accepted start beat opens a segment with its context, and an accepted end bea
 it. A dropped beat leaves the open segment as it was. Its bytes are missing from the
 file's digest, and only the status counters show the loss. Under rule 5 the segment that
 was open is cut: the lane marks its file with the error flag, and the new segment is
-accepted. The foot counts each outcome in the status registers of station 0.
+accepted. When the start beat has the context of the cut segment, the file goes on with
+the error flag set and keeps the bytes already accepted. The foot counts each outcome in
+the status registers of station 0.
 
 Every accepted beat occupies one lane buffer entry until it has been hashed, and freeing
 the entry returns the credit. A dropped beat that had a credit has its credit returned by
@@ -288,7 +290,7 @@ low while the core reset is asserted and until a whole record is ready to send.
 4.4 Lane throughput and stalls
 ------------------------------
 
-A lane hashes 4 bytes a cycle. When a segment follows directly on another segment of the
+A lane hashes ``BYTES_PER_CYCLE`` bytes a cycle (4, set in ``rtl/digest_pkg.sv``). When a segment follows directly on another segment of the
 same context, hashing continues with no lost cycle. A segment of another context costs at
 most two cycles. While the quartile unit or the record queue of a lane is full, the lane
 stops hashing and returns no credit, so backpressure reaches the sender only through
@@ -361,18 +363,18 @@ Address Name             Type  Content
 
 The registers of lane ``k`` (station ``k + 1``) are listed in the following table.
 
-======= ================ ===== ==========================================================
+======= ================ ===== ===================================================================
 Address Name             Type  Content
-======= ================ ===== ==========================================================
+======= ================ ===== ===================================================================
 0x00    IDENT            RO    0x444C0100 + k
 0x01    SCRATCH          RW    free for the ring master
 0x02    SEGMENTS         RO    end beats hashed
 0x03    BYTES            RO    bytes hashed
 0x04    RECORDS          RO    records queued
-0x05    HALVINGS         RO    halvings of any file
+0x05    HALVINGS         RO    every halving of any file, also after a file's own count saturates
 0x06    CUT              RO    segments cut under rule 5, as seen by the lane
 0x07    LEVEL            RO    buffer entries in use when the value was fetched
-======= ================ ===== ==========================================================
+======= ================ ===== ===================================================================
 
 6 Ordering Where Requests Meet
 ==============================

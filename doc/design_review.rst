@@ -1,0 +1,159 @@
+====================================
+Digest Cluster: Design Review Record
+====================================
+
+1 First Review
+==============
+
+The plan was reviewed against the statement of work before design began. Each fault was
+shown with a concrete failing case, and the plan and the Interface Specification now
+include every fix. The faults are listed in the following table with the test or run
+that covers each. A run named ``+test=NAME`` is a run of the cluster testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Halving was decided once a cycle, so an increment in the same cycle as the
+       overflowing one escaped it. With 4 bytes a cycle, one file split as 16 bytes and
+       the rest left bucket 9 at 52, and split as 18 bytes at 51.
+     - high
+     - Halving is defined byte by byte. The lane halves at the first overflowing byte
+       position of the cycle, with the increments of the earlier bytes.
+     - model tests at 3 to 6 bytes a cycle, ``+test=halving``, ``+test=vectors``
+   * - DR-2
+     - The kit's 256x128 model ORs each write into the word, so a close left the old
+       counts and the reset sweep left X. The 128x64 model has pins that do not match
+       its LEF.
+     - high
+     - The project's own macro models overwrite, have the LEF's pins and a stated
+       read-during-write result. Read data is used only in the cycle after the read.
+     - lane testbench ``+test=memories`` (not yet written), ``+test=segments``
+   * - DR-3
+     - At 3 bytes a cycle a 17-byte segment frees two entries in one cycle, but
+       ``in_credit`` pulses once a cycle. After 128 such segments the lane had no credit.
+     - medium
+     - The buffer counts freed entries not yet returned and pulses once a cycle while
+       the count is not zero.
+     - model credit tests at 3 to 6 bytes a cycle, lane testbench ``+test=credits``
+       (not yet written)
+   * - DR-4
+     - A close followed directly by a new file of the same context overwrote the length
+       and checksum before the counts reached the quartile unit.
+     - medium
+     - The closing file's header fields travel with its counts into the quartile input
+       and the record queue.
+     - ``+test=segments``, ``+test=vectors``
+   * - DR-5
+     - A core reset after the first beat of a record left the receiver to misframe every
+       later record.
+     - high
+     - Output ``out_last`` marks the third beat, and the receiver discards beats since the
+       last ``out_last`` after a core reset.
+     - ``+test=egress_reset``
+   * - DR-6
+     - With each reset synchronized only in its own domain, a four-phase handshake
+       repeated a write after a core reset, and a toggle handshake made a spurious one
+       after a ring reset.
+     - high
+     - Each domain receives the other's reset through a synchronizer, both halves stay
+       idle while either is asserted, and a station refuses frames while its core half is
+       in reset or busy.
+     - ``+test=core_reset``, ``+test=ring_reset``
+   * - DR-7
+     - A record queue behind a closed clock gate kept its pointers through reset and sent
+       a stale record after the sweep.
+     - medium
+     - A clock gate passes the clock while its domain's reset is asserted.
+     - ``+test=core_reset``, four-state reset simulation
+   * - DR-8
+     - The foot checked only credit. A dropped end beat left file A open, and file B was
+       then hashed into A. Byte counts of 17 to 31, empty beats without close and close
+       without end went through.
+     - medium
+     - The foot keeps an open segment for each lane and drops framing and byte-count
+       violations. A start beat cuts an open segment and flags its file.
+     - model foot rule tests, ``+test=protocol``
+   * - DR-9
+     - A one-cycle reset climbed the spine while a credit fell, so the credit reached a
+       sender that had already cleared its counters, which then held 129 credits.
+     - medium
+     - The foot stretches each reset beyond the deepest spine path, and the specification
+       states a minimum low time.
+     - ``+test=core_reset``
+   * - DR-10
+     - About 5,300 flops (1,930 um2 as scan flops) did not fit the 3,283 um2 that the
+       first lane outline left for all cells at 52%.
+     - high
+     - The lane is sized from the first synthesis, planned at 256 um by 88 um.
+     - first lane synthesis and floorplan, utilization check in CI
+   * - DR-11
+     - A macro turned by 90 degrees had its M4 supply stripes parallel to the M5 straps,
+       with one rail unconnected at some offsets, and pins that could not be entered.
+     - high
+     - Every macro stands upright (R0 or MY) in a lane 88 um tall, with its pin edge
+       facing the logic.
+     - floorplan check in CI (macro orientation), unconnected-supply check of the flow
+   * - DR-12
+     - The one-cycle halving decision, an OR over 64 counts spread over 185 um and fanned
+       out to 512 selects, left 20 to 90 ps of the period.
+     - medium
+     - The count channels are compact, and the decision may be computed one cycle ahead
+       from the next cycle's increments.
+     - placed lane timing at SS with scan flops, clock gates, OCV and uncertainty
+   * - DR-13
+     - The far lane's sinks lie about 333 um of trunk and 285 um of lane tree from the
+       cluster pin, so 250 ps was too little for the lane's part.
+     - low
+     - About 220 ps in the top and 330 ps in the lane, with trunks on M6 and M7.
+     - table of insertion delay per lane and SRAM clock pin
+
+2 Second Review
+===============
+
+The plan was reviewed again after the first fixes, with attention to credits and
+resets. The faults are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-14
+     - A beat that the foot dropped after it was sent with credit lost that credit for
+       good, so the lane's ingress eventually hung.
+     - high
+     - The foot returns the credit of every beat that it drops with credit under rules 2
+       to 4, merged with the lane's own returns.
+     - ``+test=protocol``
+   * - DR-15
+     - A two-cycle ``rst_n`` gave a core reset of 16 cycles (14 ns), which ended before
+       the ring half (10 ns clock, two-flop synchronizer) saw it, so an old register
+       access could be repeated.
+     - high
+     - The core reset is stretched to 64 cycles, and only status values cross between
+       the halves.
+     - ``+test=core_reset``
+   * - DR-16
+     - Credits pulsed in the two or three cycles after ``rst_n`` fell reached a sender
+       that had already cleared its counters.
+     - medium
+     - ``in_credit`` is low from the fourth cycle after ``rst_n`` falls, and the sender
+       ignores it while ``rst_n`` is low and for 32 cycles after.
+     - ``+test=core_reset``
+   * - DR-17
+     - A ring frame sent just after a ring reset was lost, and the master had no way to
+       know.
+     - medium
+     - Output ``ring_ready`` is high only when every station has left ring reset.
+     - ``+test=ring_reset``
