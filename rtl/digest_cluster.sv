@@ -34,6 +34,411 @@ module digest_cluster
   output logic [CLUSTER_SCAN_CHAINS-1:0] scan_out
 );
 
-  // Body to be written
+  localparam int BEAT_BITS = LANE_BITS + SLOT_BITS + BYTE_COUNT_BITS + 3 + 8 * BEAT_BYTES;
+  localparam int DATA_MSB  = 8 * BEAT_BYTES - 1;
+  localparam int CLOSE_BIT = 8 * BEAT_BYTES;
+  localparam int END_BIT   = CLOSE_BIT + 1;
+  localparam int START_BIT = CLOSE_BIT + 2;
+  localparam int BYTES_LSB = CLOSE_BIT + 3;
+  localparam int SLOT_LSB  = BYTES_LSB + BYTE_COUNT_BITS;
+
+  // ===========================================================================
+  // Resets
+  // ===========================================================================
+
+  logic core_reset_n;
+  logic ring_synchronized_n;
+  logic ring_reset_n;
+
+  reset_sync #(.STRETCH(CORE_RESET_STRETCH)) u_core_reset (
+    .clk            (clk),
+    .reset_in_n     (rst_n),
+    .synchronized_n (),
+    .reset_n        (core_reset_n)
+  );
+
+  reset_sync #(.STRETCH(RING_RESET_STRETCH)) u_ring_reset (
+    .clk            (ring_clk),
+    .reset_in_n     (ring_rst_n),
+    .synchronized_n (ring_synchronized_n),
+    .reset_n        (ring_reset_n)
+  );
+
+  // The farthest lanes leave ring reset three ring cycles after the foot. The
+  // synchronized input also clears the delay, so a short ring_rst_n pulse
+  // cannot raise ring_ready before every station is out of reset.
+  logic [2:0] ring_release;
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_synchronized_n) begin
+      ring_release <= '0;
+    end else begin
+      ring_release <= {ring_release[1:0], ring_reset_n};
+    end
+  end
+
+  assign ring_ready = ring_synchronized_n & ring_release[2];
+
+  // ===========================================================================
+  // Foot
+  // ===========================================================================
+
+  logic [2:0]              foot_beat_valid;
+  logic [BEAT_BITS-1:0]    foot_beat;
+  logic [LANES-1:0]        lane_credit;
+  logic                    record_sent;
+  logic [5:0]              top_status_addr;
+  logic [31:0]             top_status_data;
+
+  cluster_ingress #(.BEAT_BITS(BEAT_BITS)) u_ingress (
+    .clk         (clk),
+    .rst_n       (core_reset_n),
+    .in_valid    (in_valid),
+    .in_ctx      (in_ctx),
+    .in_bytes    (in_bytes),
+    .in_start    (in_start),
+    .in_end      (in_end),
+    .in_close    (in_close),
+    .in_data     (in_data),
+    .in_credit   (in_credit),
+    .beat_valid  (foot_beat_valid),
+    .beat        (foot_beat),
+    .lane_credit (lane_credit),
+    .record_sent (record_sent),
+    .status_addr (top_status_addr),
+    .status_data (top_status_data)
+  );
+
+  // ===========================================================================
+  // Ring foot and station 0
+  // ===========================================================================
+
+  logic                       ring_foot_valid;
+  logic [RING_FRAME_BITS-1:0] ring_foot_data;
+  logic                       ring_top_valid;
+  logic [RING_FRAME_BITS-1:0] ring_top_data;
+  logic [LANES-1:0]           lane_ring_valid;
+  logic [RING_FRAME_BITS-1:0] lane_ring_data [LANES];
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_reset_n) begin
+      ring_foot_valid <= 1'b0;
+      ring_out_valid  <= 1'b0;
+    end else begin
+      ring_foot_valid <= ring_in_valid;
+      ring_out_valid  <= lane_ring_valid[LANES-1];
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    ring_foot_data <= ring_in_data;
+    ring_out_data  <= lane_ring_data[LANES-1];
+  end
+
+  ring_station u_ring_top (
+    .ring_clk        (ring_clk),
+    .ring_rst_n      (ring_reset_n),
+    .clk             (clk),
+    .rst_n           (core_reset_n),
+    .station         (4'd0),
+    .ident           (IDENT_TOP),
+    .frame_in_valid  (ring_foot_valid),
+    .frame_in        (ring_foot_data),
+    .frame_out_valid (ring_top_valid),
+    .frame_out       (ring_top_data),
+    .status_addr     (top_status_addr),
+    .status_data     (top_status_data)
+  );
+
+  // ===========================================================================
+  // Spine
+  // ===========================================================================
+
+  // Lane signals by lane number
+  logic [LANES-1:0]                         lane_rst_n;
+  logic [LANES-1:0]                         lane_ring_rst_n;
+  logic [LANES-1:0]                         lane_beat_valid;
+  logic [BEAT_BITS-1:0]                     row_beat [4];
+  logic [LANES-1:0]                         lane_credit_out;
+  logic [LANES-1:0]                         lane_rec_req;
+  logic [LANES-1:0]                         lane_rec_grant;
+  logic [LANES-1:0]                         lane_rec_valid;
+  logic [LANES-1:0][RECORD_BEAT_BITS-1:0]   lane_rec_data;
+
+  // Station outputs
+  logic [4:0]                               station_rst_n;
+  logic [4:0]                               station_ring_rst_n;
+  logic [LANES-1:0]                         station_rec_req  [5];
+  logic [4:0]                               station_rec_valid;
+  logic [RECORD_BEAT_BITS-1:0]              station_rec_data [5];
+  logic [LANES-1:0]                         station_grant    [5];
+  logic [LANES-1:0]                         egress_grant;
+  logic [1:0]                               mid_beat_valid;
+  logic [BEAT_BITS-1:0]                     mid_beat;
+  logic [1:0]                               row0_down;
+  logic [1:0]                               row1_down;
+  logic [1:0]                               row2_down;
+  logic [2:0]                               row3_down;
+  logic [4:0]                               mid_down;
+  logic [1:0]                               unused_grant;
+  logic                                     egress_record_sent;
+
+  localparam int ROW0 = 0;
+  localparam int ROW1 = 1;
+  localparam int MID  = 2;
+  localparam int ROW2 = 3;
+  localparam int ROW3 = 4;
+
+  assign lane_credit = {mid_down[3:0], row1_down, row0_down};
+  assign record_sent = mid_down[4];
+
+  spine_station #(
+    .SELECT_BIT  (0),
+    .DOWN_BITS   (2),
+    .SOUTH_LANES (0),
+    .HAS_LANES   (1'b1),
+    .GRANT_PAD   (0),
+    .BEAT_BITS   (BEAT_BITS)
+  ) u_station_row0 (
+    .clk            (clk),
+    .rst_in_n       (core_reset_n),
+    .rst_out_n      (station_rst_n[ROW0]),
+    .ring_clk       (ring_clk),
+    .ring_rst_in_n  (ring_reset_n),
+    .ring_rst_out_n (station_ring_rst_n[ROW0]),
+    .scan_en        (scan_en),
+    .beat_in_valid  (foot_beat_valid[0]),
+    .beat_in        (foot_beat),
+    .beat_out_valid (lane_beat_valid[1:0]),
+    .beat_out       (row_beat[0]),
+    .down_in        (lane_credit_out[1:0]),
+    .down_out       (row0_down),
+    .lane_rec_req   (lane_rec_req[1:0]),
+    .lane_rec_valid (lane_rec_valid[1:0]),
+    .lane_rec_data  (lane_rec_data[1:0]),
+    .lane_rec_grant (lane_rec_grant[1:0]),
+    .rec_req_in     ('0),
+    .rec_valid_in   (1'b0),
+    .rec_data_in    ('0),
+    .rec_req_out    (station_rec_req[ROW0]),
+    .rec_valid_out  (station_rec_valid[ROW0]),
+    .rec_data_out   (station_rec_data[ROW0]),
+    .grant_in       (station_grant[ROW1]),
+    .grant_out      (station_grant[ROW0])
+  );
+
+  spine_station #(
+    .SELECT_BIT  (0),
+    .DOWN_BITS   (2),
+    .SOUTH_LANES (2),
+    .HAS_LANES   (1'b1),
+    .GRANT_PAD   (2),
+    .BEAT_BITS   (BEAT_BITS)
+  ) u_station_row1 (
+    .clk            (clk),
+    .rst_in_n       (core_reset_n),
+    .rst_out_n      (station_rst_n[ROW1]),
+    .ring_clk       (ring_clk),
+    .ring_rst_in_n  (ring_reset_n),
+    .ring_rst_out_n (station_ring_rst_n[ROW1]),
+    .scan_en        (scan_en),
+    .beat_in_valid  (foot_beat_valid[1]),
+    .beat_in        (foot_beat),
+    .beat_out_valid (lane_beat_valid[3:2]),
+    .beat_out       (row_beat[1]),
+    .down_in        (lane_credit_out[3:2]),
+    .down_out       (row1_down),
+    .lane_rec_req   (lane_rec_req[3:2]),
+    .lane_rec_valid (lane_rec_valid[3:2]),
+    .lane_rec_data  (lane_rec_data[3:2]),
+    .lane_rec_grant (lane_rec_grant[3:2]),
+    .rec_req_in     (station_rec_req[ROW0]),
+    .rec_valid_in   (station_rec_valid[ROW0]),
+    .rec_data_in    (station_rec_data[ROW0]),
+    .rec_req_out    (station_rec_req[ROW1]),
+    .rec_valid_out  (station_rec_valid[ROW1]),
+    .rec_data_out   (station_rec_data[ROW1]),
+    .grant_in       (station_grant[MID]),
+    .grant_out      (station_grant[ROW1])
+  );
+
+  spine_station #(
+    .SELECT_BIT  (1),
+    .DOWN_BITS   (5),
+    .SOUTH_LANES (4),
+    .HAS_LANES   (1'b0),
+    .GRANT_PAD   (0),
+    .BEAT_BITS   (BEAT_BITS)
+  ) u_station_mid (
+    .clk            (clk),
+    .rst_in_n       (core_reset_n),
+    .rst_out_n      (station_rst_n[MID]),
+    .ring_clk       (ring_clk),
+    .ring_rst_in_n  (ring_reset_n),
+    .ring_rst_out_n (station_ring_rst_n[MID]),
+    .scan_en        (scan_en),
+    .beat_in_valid  (foot_beat_valid[2]),
+    .beat_in        (foot_beat),
+    .beat_out_valid (mid_beat_valid),
+    .beat_out       (mid_beat),
+    .down_in        ({row3_down, row2_down}),
+    .down_out       (mid_down),
+    .lane_rec_req   (2'b00),
+    .lane_rec_valid (2'b00),
+    .lane_rec_data  ('0),
+    .lane_rec_grant (unused_grant),
+    .rec_req_in     (station_rec_req[ROW1]),
+    .rec_valid_in   (station_rec_valid[ROW1]),
+    .rec_data_in    (station_rec_data[ROW1]),
+    .rec_req_out    (station_rec_req[MID]),
+    .rec_valid_out  (station_rec_valid[MID]),
+    .rec_data_out   (station_rec_data[MID]),
+    .grant_in       (station_grant[ROW2]),
+    .grant_out      (station_grant[MID])
+  );
+
+  spine_station #(
+    .SELECT_BIT  (0),
+    .DOWN_BITS   (2),
+    .SOUTH_LANES (4),
+    .HAS_LANES   (1'b1),
+    .GRANT_PAD   (6),
+    .BEAT_BITS   (BEAT_BITS)
+  ) u_station_row2 (
+    .clk            (clk),
+    .rst_in_n       (station_rst_n[MID]),
+    .rst_out_n      (station_rst_n[ROW2]),
+    .ring_clk       (ring_clk),
+    .ring_rst_in_n  (station_ring_rst_n[MID]),
+    .ring_rst_out_n (station_ring_rst_n[ROW2]),
+    .scan_en        (scan_en),
+    .beat_in_valid  (mid_beat_valid[0]),
+    .beat_in        (mid_beat),
+    .beat_out_valid (lane_beat_valid[5:4]),
+    .beat_out       (row_beat[2]),
+    .down_in        (lane_credit_out[5:4]),
+    .down_out       (row2_down),
+    .lane_rec_req   (lane_rec_req[5:4]),
+    .lane_rec_valid (lane_rec_valid[5:4]),
+    .lane_rec_data  (lane_rec_data[5:4]),
+    .lane_rec_grant (lane_rec_grant[5:4]),
+    .rec_req_in     (station_rec_req[MID]),
+    .rec_valid_in   (station_rec_valid[MID]),
+    .rec_data_in    (station_rec_data[MID]),
+    .rec_req_out    (station_rec_req[ROW2]),
+    .rec_valid_out  (station_rec_valid[ROW2]),
+    .rec_data_out   (station_rec_data[ROW2]),
+    .grant_in       (station_grant[ROW3]),
+    .grant_out      (station_grant[ROW2])
+  );
+
+  spine_station #(
+    .SELECT_BIT  (0),
+    .DOWN_BITS   (3),
+    .SOUTH_LANES (6),
+    .HAS_LANES   (1'b1),
+    .GRANT_PAD   (8),
+    .BEAT_BITS   (BEAT_BITS)
+  ) u_station_row3 (
+    .clk            (clk),
+    .rst_in_n       (station_rst_n[MID]),
+    .rst_out_n      (station_rst_n[ROW3]),
+    .ring_clk       (ring_clk),
+    .ring_rst_in_n  (station_ring_rst_n[MID]),
+    .ring_rst_out_n (station_ring_rst_n[ROW3]),
+    .scan_en        (scan_en),
+    .beat_in_valid  (mid_beat_valid[1]),
+    .beat_in        (mid_beat),
+    .beat_out_valid (lane_beat_valid[7:6]),
+    .beat_out       (row_beat[3]),
+    .down_in        ({egress_record_sent, lane_credit_out[7:6]}),
+    .down_out       (row3_down),
+    .lane_rec_req   (lane_rec_req[7:6]),
+    .lane_rec_valid (lane_rec_valid[7:6]),
+    .lane_rec_data  (lane_rec_data[7:6]),
+    .lane_rec_grant (lane_rec_grant[7:6]),
+    .rec_req_in     (station_rec_req[ROW2]),
+    .rec_valid_in   (station_rec_valid[ROW2]),
+    .rec_data_in    (station_rec_data[ROW2]),
+    .rec_req_out    (station_rec_req[ROW3]),
+    .rec_valid_out  (station_rec_valid[ROW3]),
+    .rec_data_out   (station_rec_data[ROW3]),
+    .grant_in       (egress_grant),
+    .grant_out      (station_grant[ROW3])
+  );
+
+  // Lanes of one row share their station's resets and payload flops
+  for (genvar r = 0; r < 4; r++) begin : g_row
+    localparam int STATION = (r < 2) ? r : r + 1;
+
+    assign lane_rst_n[2*r +: 2]      = {2{station_rst_n[STATION]}};
+    assign lane_ring_rst_n[2*r +: 2] = {2{station_ring_rst_n[STATION]}};
+  end
+
+  // ===========================================================================
+  // Egress
+  // ===========================================================================
+
+  cluster_egress u_egress (
+    .clk         (clk),
+    .rst_in_n    (station_rst_n[ROW3]),
+    .scan_en     (scan_en),
+    .rec_req     (station_rec_req[ROW3]),
+    .rec_valid   (station_rec_valid[ROW3]),
+    .rec_data    (station_rec_data[ROW3]),
+    .grant       (egress_grant),
+    .out_valid   (out_valid),
+    .out_last    (out_last),
+    .out_data    (out_data),
+    .out_ready   (out_ready),
+    .record_sent (egress_record_sent)
+  );
+
+  // ===========================================================================
+  // Lanes
+  // ===========================================================================
+
+  for (genvar k = 0; k < LANES; k++) begin : g_lane
+    logic [RING_FRAME_BITS-1:0] ring_data_in;
+    logic                       ring_valid_in;
+
+    if (k == 0) begin : g_first
+      assign ring_valid_in = ring_top_valid;
+      assign ring_data_in  = ring_top_data;
+    end else begin : g_next
+      assign ring_valid_in = lane_ring_valid[k-1];
+      assign ring_data_in  = lane_ring_data[k-1];
+    end
+
+    digest_lane u_lane (
+      .clk            (clk),
+      .rst_n          (lane_rst_n[k]),
+      .ring_clk       (ring_clk),
+      .ring_rst_n     (lane_ring_rst_n[k]),
+      .lane_id        (LANE_BITS'(k)),
+      .in_valid       (lane_beat_valid[k]),
+      .in_slot        (row_beat[k/2][SLOT_LSB +: SLOT_BITS]),
+      .in_bytes       (row_beat[k/2][BYTES_LSB +: BYTE_COUNT_BITS]),
+      .in_start       (row_beat[k/2][START_BIT]),
+      .in_end         (row_beat[k/2][END_BIT]),
+      .in_close       (row_beat[k/2][CLOSE_BIT]),
+      .in_data        (row_beat[k/2][DATA_MSB:0]),
+      .in_credit      (lane_credit_out[k]),
+      .rec_req        (lane_rec_req[k]),
+      .rec_grant      (lane_rec_grant[k]),
+      .rec_valid      (lane_rec_valid[k]),
+      .rec_data       (lane_rec_data[k]),
+      .ring_in_valid  (ring_valid_in),
+      .ring_in_data   (ring_data_in),
+      .ring_out_valid (lane_ring_valid[k]),
+      .ring_out_data  (lane_ring_data[k]),
+      .scan_en        (scan_en),
+      .scan_in        (scan_in[LANE_SCAN_CHAINS*k +: LANE_SCAN_CHAINS]),
+      .scan_out       (scan_out[LANE_SCAN_CHAINS*k +: LANE_SCAN_CHAINS])
+    );
+  end
+
+  // The top's own chains are stitched in layout
+  assign scan_out[CLUSTER_SCAN_CHAINS-1:LANES*LANE_SCAN_CHAINS] = '0;
 
 endmodule
