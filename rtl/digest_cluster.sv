@@ -117,8 +117,8 @@ module digest_cluster
   logic [RING_FRAME_BITS-1:0] ring_foot_data;
   logic                       ring_top_valid;
   logic [RING_FRAME_BITS-1:0] ring_top_data;
-  logic [LANES-1:0]           lane_ring_valid;
-  logic [RING_FRAME_BITS-1:0] lane_ring_data [LANES];
+  logic [LANES-1:0]                      lane_ring_valid;
+  logic [LANES-1:0][RING_FRAME_BITS-1:0] lane_ring_data;
 
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n) begin
@@ -398,45 +398,236 @@ module digest_cluster
   // Lanes
   // ===========================================================================
 
-  for (genvar k = 0; k < LANES; k++) begin : g_lane
-    logic [RING_FRAME_BITS-1:0] ring_data_in;
-    logic                       ring_valid_in;
+  // Ring order: station 0, then lane 0 to lane 7
+  logic [LANES-1:0]                      lane_ring_valid_in;
+  logic [LANES-1:0][RING_FRAME_BITS-1:0] lane_ring_data_in;
 
-    if (k == 0) begin : g_first
-      assign ring_valid_in = ring_top_valid;
-      assign ring_data_in  = ring_top_data;
-    end else begin : g_next
-      assign ring_valid_in = lane_ring_valid[k-1];
-      assign ring_data_in  = lane_ring_data[k-1];
-    end
+  assign lane_ring_valid_in = {lane_ring_valid[LANES-2:0], ring_top_valid};
+  assign lane_ring_data_in  = {lane_ring_data[LANES-2:0], ring_top_data};
 
-    digest_lane u_lane (
-      .clk            (clk),
-      .rst_n          (lane_rst_n[k]),
-      .ring_clk       (ring_clk),
-      .ring_rst_n     (lane_ring_rst_n[k]),
-      .lane_id        (LANE_BITS'(k)),
-      .in_valid       (lane_beat_valid[k]),
-      .in_slot        (row_beat[k/2][SLOT_LSB +: SLOT_BITS]),
-      .in_bytes       (row_beat[k/2][BYTES_LSB +: BYTE_COUNT_BITS]),
-      .in_start       (row_beat[k/2][START_BIT]),
-      .in_end         (row_beat[k/2][END_BIT]),
-      .in_close       (row_beat[k/2][CLOSE_BIT]),
-      .in_data        (row_beat[k/2][DATA_MSB:0]),
-      .in_credit      (lane_credit_out[k]),
-      .rec_req        (lane_rec_req[k]),
-      .rec_grant      (lane_rec_grant[k]),
-      .rec_valid      (lane_rec_valid[k]),
-      .rec_data       (lane_rec_data[k]),
-      .ring_in_valid  (ring_valid_in),
-      .ring_in_data   (ring_data_in),
-      .ring_out_valid (lane_ring_valid[k]),
-      .ring_out_data  (lane_ring_data[k]),
-      .scan_en        (scan_en),
-      .scan_in        (scan_in[LANE_SCAN_CHAINS*k +: LANE_SCAN_CHAINS]),
-      .scan_out       (scan_out[LANE_SCAN_CHAINS*k +: LANE_SCAN_CHAINS])
-    );
-  end
+  // Lane 0, row 0 east
+  digest_lane u_lane_0 (
+    .clk            (clk),
+    .rst_n          (lane_rst_n[0]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (lane_ring_rst_n[0]),
+    .lane_id        (3'd0),
+    .in_valid       (lane_beat_valid[0]),
+    .in_slot        (row_beat[0][SLOT_LSB +: SLOT_BITS]),
+    .in_bytes       (row_beat[0][BYTES_LSB +: BYTE_COUNT_BITS]),
+    .in_start       (row_beat[0][START_BIT]),
+    .in_end         (row_beat[0][END_BIT]),
+    .in_close       (row_beat[0][CLOSE_BIT]),
+    .in_data        (row_beat[0][DATA_MSB:0]),
+    .in_credit      (lane_credit_out[0]),
+    .rec_req        (lane_rec_req[0]),
+    .rec_grant      (lane_rec_grant[0]),
+    .rec_valid      (lane_rec_valid[0]),
+    .rec_data       (lane_rec_data[0]),
+    .ring_in_valid  (lane_ring_valid_in[0]),
+    .ring_in_data   (lane_ring_data_in[0]),
+    .ring_out_valid (lane_ring_valid[0]),
+    .ring_out_data  (lane_ring_data[0]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[3:0]),
+    .scan_out       (scan_out[3:0])
+  );
+
+  // Lane 1, row 0 west
+  digest_lane u_lane_1 (
+    .clk            (clk),
+    .rst_n          (lane_rst_n[1]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (lane_ring_rst_n[1]),
+    .lane_id        (3'd1),
+    .in_valid       (lane_beat_valid[1]),
+    .in_slot        (row_beat[0][SLOT_LSB +: SLOT_BITS]),
+    .in_bytes       (row_beat[0][BYTES_LSB +: BYTE_COUNT_BITS]),
+    .in_start       (row_beat[0][START_BIT]),
+    .in_end         (row_beat[0][END_BIT]),
+    .in_close       (row_beat[0][CLOSE_BIT]),
+    .in_data        (row_beat[0][DATA_MSB:0]),
+    .in_credit      (lane_credit_out[1]),
+    .rec_req        (lane_rec_req[1]),
+    .rec_grant      (lane_rec_grant[1]),
+    .rec_valid      (lane_rec_valid[1]),
+    .rec_data       (lane_rec_data[1]),
+    .ring_in_valid  (lane_ring_valid_in[1]),
+    .ring_in_data   (lane_ring_data_in[1]),
+    .ring_out_valid (lane_ring_valid[1]),
+    .ring_out_data  (lane_ring_data[1]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[7:4]),
+    .scan_out       (scan_out[7:4])
+  );
+
+  // Lane 2, row 1 east
+  digest_lane u_lane_2 (
+    .clk            (clk),
+    .rst_n          (lane_rst_n[2]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (lane_ring_rst_n[2]),
+    .lane_id        (3'd2),
+    .in_valid       (lane_beat_valid[2]),
+    .in_slot        (row_beat[1][SLOT_LSB +: SLOT_BITS]),
+    .in_bytes       (row_beat[1][BYTES_LSB +: BYTE_COUNT_BITS]),
+    .in_start       (row_beat[1][START_BIT]),
+    .in_end         (row_beat[1][END_BIT]),
+    .in_close       (row_beat[1][CLOSE_BIT]),
+    .in_data        (row_beat[1][DATA_MSB:0]),
+    .in_credit      (lane_credit_out[2]),
+    .rec_req        (lane_rec_req[2]),
+    .rec_grant      (lane_rec_grant[2]),
+    .rec_valid      (lane_rec_valid[2]),
+    .rec_data       (lane_rec_data[2]),
+    .ring_in_valid  (lane_ring_valid_in[2]),
+    .ring_in_data   (lane_ring_data_in[2]),
+    .ring_out_valid (lane_ring_valid[2]),
+    .ring_out_data  (lane_ring_data[2]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[11:8]),
+    .scan_out       (scan_out[11:8])
+  );
+
+  // Lane 3, row 1 west
+  digest_lane u_lane_3 (
+    .clk            (clk),
+    .rst_n          (lane_rst_n[3]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (lane_ring_rst_n[3]),
+    .lane_id        (3'd3),
+    .in_valid       (lane_beat_valid[3]),
+    .in_slot        (row_beat[1][SLOT_LSB +: SLOT_BITS]),
+    .in_bytes       (row_beat[1][BYTES_LSB +: BYTE_COUNT_BITS]),
+    .in_start       (row_beat[1][START_BIT]),
+    .in_end         (row_beat[1][END_BIT]),
+    .in_close       (row_beat[1][CLOSE_BIT]),
+    .in_data        (row_beat[1][DATA_MSB:0]),
+    .in_credit      (lane_credit_out[3]),
+    .rec_req        (lane_rec_req[3]),
+    .rec_grant      (lane_rec_grant[3]),
+    .rec_valid      (lane_rec_valid[3]),
+    .rec_data       (lane_rec_data[3]),
+    .ring_in_valid  (lane_ring_valid_in[3]),
+    .ring_in_data   (lane_ring_data_in[3]),
+    .ring_out_valid (lane_ring_valid[3]),
+    .ring_out_data  (lane_ring_data[3]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[15:12]),
+    .scan_out       (scan_out[15:12])
+  );
+
+  // Lane 4, row 2 east
+  digest_lane u_lane_4 (
+    .clk            (clk),
+    .rst_n          (lane_rst_n[4]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (lane_ring_rst_n[4]),
+    .lane_id        (3'd4),
+    .in_valid       (lane_beat_valid[4]),
+    .in_slot        (row_beat[2][SLOT_LSB +: SLOT_BITS]),
+    .in_bytes       (row_beat[2][BYTES_LSB +: BYTE_COUNT_BITS]),
+    .in_start       (row_beat[2][START_BIT]),
+    .in_end         (row_beat[2][END_BIT]),
+    .in_close       (row_beat[2][CLOSE_BIT]),
+    .in_data        (row_beat[2][DATA_MSB:0]),
+    .in_credit      (lane_credit_out[4]),
+    .rec_req        (lane_rec_req[4]),
+    .rec_grant      (lane_rec_grant[4]),
+    .rec_valid      (lane_rec_valid[4]),
+    .rec_data       (lane_rec_data[4]),
+    .ring_in_valid  (lane_ring_valid_in[4]),
+    .ring_in_data   (lane_ring_data_in[4]),
+    .ring_out_valid (lane_ring_valid[4]),
+    .ring_out_data  (lane_ring_data[4]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[19:16]),
+    .scan_out       (scan_out[19:16])
+  );
+
+  // Lane 5, row 2 west
+  digest_lane u_lane_5 (
+    .clk            (clk),
+    .rst_n          (lane_rst_n[5]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (lane_ring_rst_n[5]),
+    .lane_id        (3'd5),
+    .in_valid       (lane_beat_valid[5]),
+    .in_slot        (row_beat[2][SLOT_LSB +: SLOT_BITS]),
+    .in_bytes       (row_beat[2][BYTES_LSB +: BYTE_COUNT_BITS]),
+    .in_start       (row_beat[2][START_BIT]),
+    .in_end         (row_beat[2][END_BIT]),
+    .in_close       (row_beat[2][CLOSE_BIT]),
+    .in_data        (row_beat[2][DATA_MSB:0]),
+    .in_credit      (lane_credit_out[5]),
+    .rec_req        (lane_rec_req[5]),
+    .rec_grant      (lane_rec_grant[5]),
+    .rec_valid      (lane_rec_valid[5]),
+    .rec_data       (lane_rec_data[5]),
+    .ring_in_valid  (lane_ring_valid_in[5]),
+    .ring_in_data   (lane_ring_data_in[5]),
+    .ring_out_valid (lane_ring_valid[5]),
+    .ring_out_data  (lane_ring_data[5]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[23:20]),
+    .scan_out       (scan_out[23:20])
+  );
+
+  // Lane 6, row 3 east
+  digest_lane u_lane_6 (
+    .clk            (clk),
+    .rst_n          (lane_rst_n[6]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (lane_ring_rst_n[6]),
+    .lane_id        (3'd6),
+    .in_valid       (lane_beat_valid[6]),
+    .in_slot        (row_beat[3][SLOT_LSB +: SLOT_BITS]),
+    .in_bytes       (row_beat[3][BYTES_LSB +: BYTE_COUNT_BITS]),
+    .in_start       (row_beat[3][START_BIT]),
+    .in_end         (row_beat[3][END_BIT]),
+    .in_close       (row_beat[3][CLOSE_BIT]),
+    .in_data        (row_beat[3][DATA_MSB:0]),
+    .in_credit      (lane_credit_out[6]),
+    .rec_req        (lane_rec_req[6]),
+    .rec_grant      (lane_rec_grant[6]),
+    .rec_valid      (lane_rec_valid[6]),
+    .rec_data       (lane_rec_data[6]),
+    .ring_in_valid  (lane_ring_valid_in[6]),
+    .ring_in_data   (lane_ring_data_in[6]),
+    .ring_out_valid (lane_ring_valid[6]),
+    .ring_out_data  (lane_ring_data[6]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[27:24]),
+    .scan_out       (scan_out[27:24])
+  );
+
+  // Lane 7, row 3 west
+  digest_lane u_lane_7 (
+    .clk            (clk),
+    .rst_n          (lane_rst_n[7]),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (lane_ring_rst_n[7]),
+    .lane_id        (3'd7),
+    .in_valid       (lane_beat_valid[7]),
+    .in_slot        (row_beat[3][SLOT_LSB +: SLOT_BITS]),
+    .in_bytes       (row_beat[3][BYTES_LSB +: BYTE_COUNT_BITS]),
+    .in_start       (row_beat[3][START_BIT]),
+    .in_end         (row_beat[3][END_BIT]),
+    .in_close       (row_beat[3][CLOSE_BIT]),
+    .in_data        (row_beat[3][DATA_MSB:0]),
+    .in_credit      (lane_credit_out[7]),
+    .rec_req        (lane_rec_req[7]),
+    .rec_grant      (lane_rec_grant[7]),
+    .rec_valid      (lane_rec_valid[7]),
+    .rec_data       (lane_rec_data[7]),
+    .ring_in_valid  (lane_ring_valid_in[7]),
+    .ring_in_data   (lane_ring_data_in[7]),
+    .ring_out_valid (lane_ring_valid[7]),
+    .ring_out_data  (lane_ring_data[7]),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[31:28]),
+    .scan_out       (scan_out[31:28])
+  );
 
   // The top's own chains are stitched in layout
   assign scan_out[CLUSTER_SCAN_CHAINS-1:LANES*LANE_SCAN_CHAINS] = '0;
