@@ -62,7 +62,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=vectors",
+      "+test=segments",
+      "+test=halving",
+      "+test=protocol",
+      "+test=backpressure",
+      "+test=ring",
+      "+test=core_reset",
+      "+test=egress_reset",
+      "+test=ring_reset"
     ]
   },
   "spec": "doc/interface.rst",

@@ -57,7 +57,15 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=records"
+      "+test=credits",
+      "+test=records",
+      "+test=halving",
+      "+test=reuse",
+      "+test=cut",
+      "+test=throughput",
+      "+test=grant",
+      "+test=ring",
+      "+test=resets"
     ]
   },
   "spec": "doc/interface.rst",
