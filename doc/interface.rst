@@ -290,7 +290,9 @@ low while the core reset is asserted and until a whole record is ready to send.
 4.4 Lane throughput and stalls
 ------------------------------
 
-A lane hashes ``BYTES_PER_CYCLE`` bytes a cycle (4, set in ``rtl/digest_pkg.sv``). When a segment follows directly on another segment of the
+A lane hashes ``BYTES_PER_CYCLE`` bytes a cycle (3, set in ``rtl/digest_pkg.sv``). Every
+segment starts a new cycle, so a segment of ``n`` bytes takes ``n / BYTES_PER_CYCLE``
+cycles rounded up. When a segment follows directly on another segment of the
 same context, hashing continues with no lost cycle. A segment of another context costs at
 most two cycles. While the quartile unit or the record queue of a lane is full, the lane
 stops hashing and returns no credit, so backpressure reaches the sender only through

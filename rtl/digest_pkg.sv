@@ -4,7 +4,7 @@
 package digest_pkg;
 
   // Sizing
-  localparam int BYTES_PER_CYCLE    = 4;
+  localparam int BYTES_PER_CYCLE    = 3;
   localparam int LANES              = 8;
   localparam int LANE_BITS          = 3;
   localparam int CTX_BITS           = 11;

@@ -698,7 +698,7 @@ module lane_tb;
     check_status("reuse");
   endtask
 
-  // Hashing rate of 4 bytes a cycle, with at most two lost cycles a swap
+  // Hashing rate of BYTES_PER_CYCLE, with at most two lost cycles a swap
   task automatic timed_segments(string where, int segments, int slots, int swap_cycles);
     longint start;
     longint elapsed;
@@ -709,7 +709,7 @@ module lane_tb;
     for (int i = 0; i < segments; i++) queue_segment(8'(11 + i % slots), random_bytes(64), i >= segments - slots);
     while (send_queue.size() > 0 || credits != BUFFER_CREDITS) @(negedge clk);
     elapsed = cycle - start;
-    allowed = 64 * segments / 4 + swap_cycles * segments + PIPELINE_CYCLES;
+    allowed = segments * ((64 + digest_pkg::BYTES_PER_CYCLE - 1) / digest_pkg::BYTES_PER_CYCLE) + swap_cycles * segments + PIPELINE_CYCLES;
     $display("%s: %0d bytes in %0d cycles, %0d allowed", where, 64 * segments, elapsed, allowed);
     if (elapsed > allowed) begin
       fail($sformatf("%s: %0d cycles for %0d bytes, over %0d", where, elapsed, 64 * segments, allowed));
