@@ -20,6 +20,36 @@ name = "shift"
 sdc  = ["sdc/digest_lane.sdc"]
 vars = { MODE = "shift" }
 
+# Port budgets, derived in the lane's constraints
+[[timing.port]]
+name     = "lane_id*"
+modes    = ["func", "shift"]
+input_pct = [0.0, 50.0]
+driver   = "BUFx4_ASAP7_75t_R"
+load_ff  = 5.0
+
+[[timing.port]]
+name       = "ring_*"
+modes      = ["func", "shift"]
+input_pct  = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+[[timing.port]]
+name       = "*"
+modes      = ["func", "shift"]
+input_pct  = [0.0, 60.0]
+output_pct = [0.0, 60.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5.0
+
+# Crossings
+[[crossing]]
+scheme = "static"
+from   = ["lane_id"]
+reason = "tied to the lane number at the top and constant while the lane runs"
+
 # Macros
 [[macro]]
 name  = "fakeram_256x128"

@@ -1,0 +1,83 @@
+# -----------------------------------------------------------------------------
+# Makefile : build of the digest cluster and its lane
+# -----------------------------------------------------------------------------
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+BUILD       := build
+NUM_CORES   := 4
+export NUM_CORES
+
+LANE_DIR      := $(BUILD)/digest_lane
+LANE_SYNTH    := $(LANE_DIR)/synth
+CLUSTER_DIR   := $(BUILD)/digest_cluster
+CLUSTER_SYNTH := $(CLUSTER_DIR)/synth
+LANE_SDC      := sdc/digest_lane.sdc
+CLUSTER_SDC   := sdc/digest_cluster.sdc
+
+rtl_files = $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+LANE_RTL    ?= $(call rtl_files,designs/digest_lane.json)
+CLUSTER_RTL ?= $(call rtl_files,design.json)
+
+.PHONY: all
+all: synth-lane synth-cluster lane-place lane-check lane-abstract lane-equiv
+
+# =============================================================================
+# Content stamps
+# =============================================================================
+# A stage reruns when the content of its inputs changes, not their dates. Its
+# stamp is recomputed on every call and rewritten only when the sums differ.
+
+# $(1) input files, $(2) settings text
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@echo '$(strip $(2))' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+include flow/common/asap7.mk
+include tools/tools.mk
+include flow/lane/lane.mk
+include flow/cluster/cluster.mk
+include scripts/checks.mk
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+$(LANE_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(LANE_RTL) $(LANE_SDC) tools/synth.tcl $(MACRO_LIBS),$(SYNTH_LIBS_SS) $(DONT_USE))
+
+$(CLUSTER_SYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(CLUSTER_RTL) $(CLUSTER_SDC) tools/synth.tcl $(MACRO_LIBS),$(SYNTH_LIBS_SS) $(DONT_USE))
+
+.PHONY: synth-lane synth-cluster
+synth-lane: $(LANE_SYNTH)/digest_lane.v
+synth-cluster: $(CLUSTER_SYNTH)/digest_cluster.v
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+# The lane is the main partition, so CI takes it through placement, holds it
+# to the floorplan and scan targets and proves it against the RTL. The top is
+# judged early on its synthesized netlist.
+
+.PHONY: ci
+ci:
+	python3 -m pytest -q model
+	signoff run signoff/digest_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_lane_function
+	signoff run signoff/digest_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cluster_function
+	$(MAKE) lane-place lane-check lane-equiv lane-abstract synth-cluster
+	signoff run signoff/digest_lane.toml --early $(LANE_DIR)/place/digest_lane.def --out $(BUILD)/signoff/ci_lane_early
+	signoff run signoff/digest_cluster.toml --early $(CLUSTER_SYNTH)/digest_cluster.v --out $(BUILD)/signoff/ci_cluster_early
+	$(MAKE) check-latency check-xprop
+
+.PHONY: clean
+clean:
+	rm -rf $(LANE_DIR) $(CLUSTER_DIR) $(BUILD)/synth $(BUILD)/flow_lane $(BUILD)/flow_cluster

@@ -1,0 +1,10 @@
+# -----------------------------------------------------------------------------
+# layer_rc.tcl : kit wire values with resistance on M8 and M9
+# -----------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform leaves M8 and M9 without resistance, which stops power grid
+# analysis, so they take the values of the kit's extraction rules.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

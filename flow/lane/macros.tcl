@@ -1,0 +1,110 @@
+# -----------------------------------------------------------------------------
+# macros.tcl : lane SRAMs in data-flow order, west to east
+# -----------------------------------------------------------------------------
+
+set block   [ord::get_db_block]
+set core    [$block getCoreArea]
+set core_lx [ord::dbu_to_microns [$core xMin]]
+set core_ly [ord::dbu_to_microns [$core yMin]]
+set core_ux [ord::dbu_to_microns [$core xMax]]
+set core_uy [ord::dbu_to_microns [$core yMax]]
+
+set halo 2.0
+set site 0.054
+
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "macros.tcl: [llength $found] instances of $master match $pattern"
+  }
+  return [lindex $found 0]
+}
+
+# =============================================================================
+# Macros by query
+# =============================================================================
+
+set entry_ram_0  [find_macro fakeregfile_128x64 *u_buffer*u_entry_ram_0*]
+set entry_ram_1  [find_macro fakeregfile_128x64 *u_buffer*u_entry_ram_1*]
+set state_ram    [find_macro fakeram_256x128    *u_context*u_state_ram*]
+set bucket_ram_0 [find_macro fakeram_256x128    *u_context*u_bucket_ram_0*]
+set bucket_ram_1 [find_macro fakeram_256x128    *u_context*u_bucket_ram_1*]
+set bucket_ram_2 [find_macro fakeram_256x128    *u_context*u_bucket_ram_2*]
+set bucket_ram_3 [find_macro fakeram_256x128    *u_context*u_bucket_ram_3*]
+
+set ram_width    [ord::dbu_to_microns [[$state_ram getMaster] getWidth]]
+set entry_width  [ord::dbu_to_microns [[$entry_ram_0 getMaster] getWidth]]
+set entry_height [ord::dbu_to_microns [[$entry_ram_0 getMaster] getHeight]]
+
+# =============================================================================
+# Columns
+# =============================================================================
+# The width beside the macros and their halos is shared out among the five
+# logic columns by the synthesized area of the units that each holds (the
+# shares come from the outline step): the input flops, tag array, record FIFO
+# and output flops at the spine edge; aligner, hash and match counting; two
+# count channels of 32 buckets each; the quartile unit at the east end.
+
+set macro_span  [expr {$entry_width + 5 * $ram_width + 12 * $halo}]
+set logic_width [expr {$core_ux - $core_lx - $macro_span}]
+foreach {name part} $::env(LANE_COLUMN_SHARES) {
+  set column($name) [expr {round($part * $logic_width / $site) * $site}]
+}
+
+# =============================================================================
+# Placement
+# =============================================================================
+# Every macro is upright: its M4 pins on the left edge face west in R0 and
+# east in MY. B1 and B2 stand back to back between the two count channels.
+
+set x [expr {$core_lx + $column(input) + $halo}]
+set y_low  [expr {$core_ly + $halo}]
+set y_high [expr {$core_uy - $halo - $entry_height}]
+place_macro -macro_name [$entry_ram_0 getName] -location [list $x $y_low]  -orientation R0
+place_macro -macro_name [$entry_ram_1 getName] -location [list $x $y_high] -orientation R0
+
+set x [expr {$x + $entry_width + $halo + $column(hash) + $halo}]
+place_macro -macro_name [$state_ram getName] -location [list $x $y_low] -orientation R0
+
+set x [expr {$x + $ram_width + 2 * $halo}]
+place_macro -macro_name [$bucket_ram_0 getName] -location [list $x $y_low] -orientation MY
+
+set x [expr {$x + $ram_width + $halo + $column(count_a) + $halo}]
+place_macro -macro_name [$bucket_ram_1 getName] -location [list $x $y_low] -orientation R0
+
+set x [expr {$x + $ram_width + 2 * $halo}]
+place_macro -macro_name [$bucket_ram_2 getName] -location [list $x $y_low] -orientation MY
+
+set x [expr {$x + $ram_width + $halo + $column(count_b) + $halo}]
+place_macro -macro_name [$bucket_ram_3 getName] -location [list $x $y_low] -orientation R0
+
+# =============================================================================
+# Quartile region
+# =============================================================================
+# Only registers keep their unit's name in the flat netlist, so the region
+# holds the quartile unit's registers and its logic follows them east. The
+# region is inclusive, so other logic may still use the space left there.
+
+set x [expr {$x + $ram_width + $halo}]
+set quartile [odb::dbRegion_create $block quartile]
+$quartile setRegionType INCLUSIVE
+odb::dbBox_create $quartile [ord::microns_to_dbu $x] [$core yMin] [$core xMax] [$core yMax]
+set members 0
+foreach inst [$block getInsts] {
+  if {[string match u_quartile.* [$inst getName]]} {
+    $quartile addInst $inst
+    incr members
+  }
+}
+if {$members == 0} {
+  error "macros.tcl: no instance of u_quartile found for its region"
+}
+
+foreach inst [list $entry_ram_0 $entry_ram_1 $state_ram $bucket_ram_0 $bucket_ram_1 $bucket_ram_2 $bucket_ram_3] {
+  $inst setPlacementStatus FIRM
+}
