@@ -34,15 +34,15 @@ that covers each. A run named ``+test=NAME`` is a run of the cluster testbench.
      - high
      - The project's own macro models overwrite, have the LEF's pins and a stated
        read-during-write result. Read data is used only in the cycle after the read.
-     - lane testbench ``+test=memories`` (not yet written), ``+test=segments``
+     - write and read-back test of each macro wrapper (``make check-macros``), ``+test=segments``
    * - DR-3
      - At 3 bytes a cycle a 17-byte segment frees two entries in one cycle, but
        ``in_credit`` pulses once a cycle. After 128 such segments the lane had no credit.
      - medium
      - The buffer counts freed entries not yet returned and pulses once a cycle while
        the count is not zero.
-     - model credit tests at 3 to 6 bytes a cycle, lane testbench ``+test=credits``
-       (not yet written)
+     - model credit tests at 3 to 6 bytes a cycle, lane testbench ``+test=credits`` at
+       the built 3 bytes a cycle
    * - DR-4
      - A close followed directly by a new file of the same context overwrote the length
        and checksum before the counts reached the quartile unit.

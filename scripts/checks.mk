@@ -24,12 +24,12 @@ comma_list   = $(subst $(check_space),$(check_comma),$(strip $(1)))
 CHECK_LANE_LOGS    ?= $(BUILD)/flow_lane/logs/asap7/digest_lane/base
 CHECK_CLUSTER_LOGS ?= $(BUILD)/flow_cluster/logs/asap7/digest_cluster/base
 
-.PHONY: checks check-utilization check-slvt-share check-hold-buffers check-latency \
+.PHONY: checks check-utilization check-slvt-share check-hold-buffers check-latency check-macros \
         check-xprop check-xprop-netlist check-clock-tree check-flat-timing \
         check-port-budgets check-scan
 
 CHECK_NAMES := utilization slvt_share hold_buffers clock_tree flat_timing port_budgets latency \
-               xprop xprop_netlist scan
+               macros xprop xprop_netlist scan
 
 # Every check runs, and the target fails at the end if any of them failed
 checks: CHECK_IGNORE := -
@@ -67,6 +67,11 @@ LATENCY_RTL ?= $(CLUSTER_RTL) $(MEM_MODELS)
 check-latency:
 	$(CHECK_IGNORE)@$(CHECK_RUN) latency 1200 $(LATENCY_RTL) tests/latency/latency_tb.sv -- \
 	  tests/latency/run.sh $(CHECKS_DIR)/latency $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(LATENCY_RTL)
+
+# Write and read-back of each macro wrapper on its model
+check-macros:
+	$(CHECK_IGNORE)@$(CHECK_RUN) macros 600 $(MEM_MODELS) rtl/ram_256x128.sv rtl/regfile_128x64.sv tests/macros/macro_tb.sv -- \
+	  env BUILD=$(BUILD) tests/macros/run.sh
 
 XPROP_RTL ?= $(CLUSTER_RTL) $(MEM_MODELS)
 
