@@ -1,0 +1,34 @@
+===========
+Run Records
+===========
+
+1 Runs
+======
+
+Each run that decided something is listed in the following table, with the commit it
+was made from. Times are in ps at SS (0.63 V, 100 C) in ``func`` mode with 5% OCV and
+27 ps uncertainty. Until the clock tree is built, clocks are ideal and parasitics are
+estimated from placement. Hold is at SS before the tree. Area is standard-cell area
+without macros and taps.
+
+==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
+Run  Date       Commit  Level          Stage reached       WNS     TNS      Hold   Overflow DRC   Area um2
+==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
+R1   2026-12-22 5814630 lane           synthesis (sweep)   see R1  see R1   n/a    n/a      n/a   see R1
+R2   2026-12-22 5814630 lane           placement           +14.8   0        +16.1  n/a      n/a   4,623
+R3   2026-12-22 5814630 cluster        placement           +18.2   0        +5.2   n/a      n/a   n/a
+R4   2026-12-22 800147d lane           placement           +12.5   0        +16.4  n/a      n/a   5,036
+R4   2026-12-22 800147d cluster        placement           +53.8   0        +1.6   n/a      n/a   1,930
+==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
+
+R2 and R3 ran on a working tree whose flow scripts were committed later, in dc2557b,
+with ``BYTES_PER_CYCLE`` at 4. R4 is the first run wholly from committed files.
+
+2 Records
+=========
+
+* ``r1_bytes_per_cycle.rst``: lane size against ``BYTES_PER_CYCLE`` (R1).
+* ``r2_lane_placement.rst``: first placed lane, Vt choice in repair (R2, R4).
+* ``r3_cluster_placement.rst``: station regions and the foot of the top (R3, R4).
+
+Layout pictures of each level are in ``pictures/``.
