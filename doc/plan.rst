@@ -28,9 +28,11 @@ lane    ``digest_lane``    ``u_lane_0`` to ``_7`` 25,000 each       5 ``fakeram_
 top     ``digest_cluster`` 1                      16,000 own        the eight lanes
 ======= ================== ====================== ================= =========================================
 
-A lane hashes ``BYTES_PER_CYCLE`` bytes a cycle. The plan value is 4, and any value from
+A lane hashes ``BYTES_PER_CYCLE`` bytes a cycle. The plan value was 4, and any value from
 3 to 6 is accepted. The value is set once, after the first synthesis, to the one whose
-lane cell count comes nearest the estimate. The record does not depend on it.
+lane cell count comes nearest the estimate. The record does not depend on it. The first
+synthesis gave 31,101 cells at 3, 33,859 at 4, 36,384 at 5 and 38,913 at 6, so the value
+is 3.
 
 2 Clocks, Modes and Resets
 ==========================
@@ -106,7 +108,7 @@ while the count is not zero.
 
 Each byte of a file from the fourth onward gives two triplets, which are hashed to two
 bucket indices. The window tail of the last three bytes belongs to the context, so
-triplets span segments. With 4 bytes a cycle, eight indices a cycle are matched against
+triplets span segments. With 3 bytes a cycle, six indices a cycle are matched against
 the 64 buckets, and each count takes its increment in one cycle. Match counting may use
 earlier stages. Halving is defined byte by byte. Within a cycle the counts unit finds the
 first byte position at which a count plus its increment would exceed 255, halves the
@@ -118,8 +120,10 @@ the add cycle.
 
 A context lives in four bucket SRAMs (16 counts each, one 128-bit word at the slot's
 address) and one state SRAM. Each field is swapped at the stage that uses it. The
-outgoing context is captured in a write-back register and written while the incoming
-context is read, so a swap costs at most two cycles of hashing. A segment of the same
+outgoing state is captured in a write-back register and written while the incoming
+context is read, so a swap costs at most two cycles of hashing. The outgoing counts are
+written straight from the working copy in the cycle after the incoming read, so no
+later read can meet a pending bucket write and the counts need no write-back register. A segment of the same
 file that follows directly continues from the write-back path with no lost cycle, and a
 read of a slot whose write-back is pending is served from the write-back register. The
 project's own simulation model of each macro overwrites the word on a write and gives a
@@ -159,9 +163,12 @@ that is merged with the lane's own returns.
 
 The egress arbiter grants one lane one record at a time, and only against free space in
 the egress queue. The lane answers a grant with exactly one record on the shared
-up-going bus. The grant and beat pipelines have the same depth for every lane, so the
-records of consecutive grants never overlap on the bus, and a lane is granted again only
-after its record has arrived.
+up-going bus. The round trip from grant to first beat is the same for every lane, so
+the records of consecutive grants never overlap on the bus, and a lane is granted again
+only after its record has arrived. The nearer rows' grants are delayed by the difference
+in round trip (8 stages for row 3, 6 for row 2, 2 for row 1), so every first beat
+reaches the egress 12 cycles after its grant. Delaying the grants rather than the beats
+saves about 520 flops of the 64-bit beat bus.
 
 5 Floorplan
 ===========
@@ -188,6 +195,12 @@ Every macro stands upright (R0 or MY) so that its M4 supply stripes and pins mee
 grid and the router as the kit draws them. The 84 um macro height with a 2 um halo above
 and below sets the lane height at 88 um, and 22,277 / 88 = 253 um of width is rounded up
 to 256 um. The outline is therefore 256 um by 88 um (22,528 um2, 51.4%).
+
+The first synthesis at 3 bytes a cycle gave 4,293 um2 of cells, which grow by 450 um2
+when the 6,169 flops become scan flops, and 124 um2 of taps. With the 7,584 um2 of
+macros and halos that is 12,451 um2, so at 52% the core is 271.2 um by 88.3 um
+(23,948 um2, 52.0%) and the lane with its margins is 281.1 um by 90.5 um. The lane
+floorplan script derives these figures from the synthesis at each run.
 
 5.2 Lane columns
 ----------------
@@ -248,6 +261,11 @@ Total                                   550           422.25
 A channel of 6.75 um is 25 placement rows of 0.27 um, within the 12 um limit for plain
 channels, and holds no logic. The outline is about 550 um by 422 um. The top routes
 signals on M1 to M7, and M8 and M9 carry only power.
+
+With the lane at 281.1 um by 90.5 um the cluster floorplan script gives 592.4 um by
+421.7 um: two lanes and halos of 2.05 um across with the 30 um spine, and rows on an
+8.64 um period (a common multiple of the cell rows and the M4 and M6 pitches) so that
+the lanes' pins land on the top's tracks, which leaves channels of 4.6 um.
 
 5.4 Pins
 --------
