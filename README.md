@@ -39,8 +39,8 @@ below gives each target of the specification against what has been measured, wit
 | Flat timing with extracted parasitics | met | not run on routed data | open |
 | Lane cells (estimate 25,000) | ceiling 50,000 | 31,239 synthesized | R4, 800147d |
 | Top cells of its own (estimate 16,000) | ceiling 32,000 | 8,683 synthesized | R4, 800147d |
-| Coverage, lines and branches | >= 90% | lane 99.7 / 98.3, cluster 100 / 99.4 | sign-off coverage, 5814630 |
-| Mutants caught | 85% of 30, 70% of 20 control | lane 86.7 / 80; cluster 80 / 90 (miss) | sign-off mutants, 5814630 |
+| Coverage, lines and branches | >= 90% | lane 100 / 99.2, cluster 100 / 99.4 | sign-off coverage, ccbe0f4 |
+| Mutants caught | 85% of 30, 70% of 20 control | lane 86.7 / 80, cluster 86.7 / 90 (survivors open) | sign-off mutants, ccbe0f4 |
 
 Open items with their figures are listed in `signoff/pending`.
 
