@@ -46,6 +46,7 @@ include tools/tools.mk
 include flow/lane/lane.mk
 include flow/cluster/cluster.mk
 include scripts/checks.mk
+include flow/common/stage_order.mk
 
 # =============================================================================
 # Synthesis
