@@ -87,16 +87,14 @@ set_output_delay {*}$core_outside -max $core_budget $core_outputs
 set_output_delay {*}$core_outside -min 0.0          $core_outputs
 
 # lane_id is tied to a constant at the top (digest_cluster ties lane k to k)
-# and never changes while the lane runs, so its paths are false. Without this
-# the lane's timing view carries setup checks on pins that are constant at the
-# top, and those show there as unconstrained endpoints.
+# and never changes while the lane runs. It is taken as an asynchronous input:
+# one core period bounds it into both domains, and it has no hold check.
 
-set tie_budget [expr {0.5 * $core_period}]
-set_input_delay {*}$core_outside -max $tie_budget [get_ports {lane_id[*]}]
-set_input_delay {*}$core_outside -min 0.0         [get_ports {lane_id[*]}]
+# Static input, bounded to one core period
+set_max_delay -ignore_clock_latency $core_period -from [get_ports {lane_id[*]}]
 
-# Static input, tied at the top
-set_false_path -from [get_ports {lane_id[*]}]
+# Static input, no hold check
+set_false_path -hold -from [get_ports {lane_id[*]}]
 
 # =============================================================================
 # Ring clock ports

@@ -22,13 +22,6 @@ vars = { MODE = "shift" }
 
 # Port budgets, derived in the lane's constraints
 [[timing.port]]
-name     = "lane_id*"
-modes    = ["func", "shift"]
-input_pct = [0.0, 50.0]
-driver   = "BUFx4_ASAP7_75t_R"
-load_ff  = 5.0
-
-[[timing.port]]
 name       = "ring_*"
 modes      = ["func", "shift"]
 input_pct  = [0.0, 50.0]
