@@ -26,8 +26,8 @@ fi
 # ==============================================================================
 period_ns=0.8888
 run_limit_s=120
-build=build/bench/$bench
-four_state=${FOUR_STATE_BENCH:-tools/poppy_bench.sh}
+build=${BENCH_BUILD:-build/bench}/$bench
+four_state=${FOUR_STATE_BENCH:-tools/four_state_sim.sh}
 
 if [ -z "${FLOW_HOME:-}" ]; then
   echo "FLOW_HOME is not set, so the clock-gate cell model cannot be found"

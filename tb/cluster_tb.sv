@@ -76,8 +76,6 @@ module cluster_tb;
   // ===========================================================================
   // Bench state
   // ===========================================================================
-  typedef logic [7:0] bytes_t [$];
-
   typedef struct packed {
     logic [10:0]  ctx;
     logic [4:0]   bytes;
@@ -576,7 +574,8 @@ module cluster_tb;
   endtask
 
   // Sends each access once per round, one frame a ring cycle, and sends refused
-  // frames again. A batch names each station at most once.
+  // frames again in their order, so that a station's fetched value is taken
+  // before its next fetch starts.
   task automatic ring_batch(input access_t accesses [$], output logic [31:0] results [$]);
     int       pending [$];
     int       sent [$];
@@ -1118,7 +1117,56 @@ module cluster_tb;
       queue_segment(context_of(lane, 21), sparse_bytes(500, 4), 1);
     end
     wait_idle("low entropy");
+
+    gap_percent = 0;
+    aimed_files();
+    wait_idle("aimed files");
     check_status("halving");
+  endtask
+
+  // A file ends on the byte of its second halving, or one byte before it, so
+  // that a count left one off by the first halving moves the second across
+  // the close.
+  task automatic aimed_files();
+    DigestFile   scratch;
+    bytes_t      payload;
+    bytes_t      part;
+    int          first;
+    int          second;
+    int          split [2];
+    int          stop [2];
+    logic [10:0] ctx [2];
+
+    scratch = new();
+    for (int bucket = 0; bucket < 64; bucket++) begin
+      payload = aimed_bytes(bucket, 560, 24'($urandom));
+      scratch.clear();
+      foreach (payload[i]) scratch.add_byte(payload[i]);
+      if (scratch.halving_bytes.size() < 2) abort($sformatf("bucket %0d: aimed bytes halve only %0d times", bucket,
+                                                            scratch.halving_bytes.size()));
+      first  = scratch.halving_bytes[0];
+      second = scratch.halving_bytes[1];
+
+      for (int lane = 0; lane < LANES; lane++) begin
+        // First halving on byte 0, 1 or 2 of a cycle
+        for (int variant = 0; variant < 2; variant++) begin
+          ctx[variant]   = context_of(lane, 128 + 2 * bucket + variant);
+          split[variant] = first - 30 - (bucket + lane + variant) % 3;
+          stop[variant]  = variant == 0 ? second + 1 : second;
+        end
+
+        // Interleaved, so that counts near the top pass through the SRAMs
+        for (int half = 0; half < 2; half++) begin
+          for (int variant = 0; variant < 2; variant++) begin
+            part.delete();
+            for (int i = half ? split[variant] : 0; i < (half ? stop[variant] : split[variant]); i++) begin
+              part.push_back(payload[i]);
+            end
+            queue_segment(ctx[variant], part, half == 1);
+          end
+        end
+      end
+    end
   endtask
 
   task automatic run_protocol();
@@ -1261,9 +1309,12 @@ module cluster_tb;
   endtask
 
   task automatic run_ring();
+    localparam logic [5:0] ALIASES [4] = '{6'h03, 6'h0B, 6'h13, 6'h23};
+
     access_t     batch [$];
     logic [31:0] results [$];
     logic [31:0] value;
+    logic [31:0] wanted;
     logic [43:0] frame;
     logic [43:0] returned;
     logic [31:0] pattern [RING_STATIONS];
@@ -1345,6 +1396,29 @@ module cluster_tb;
     first_read_refused = 1;
     ring_read(1, 3, value);
     check_status("ring");
+
+    // BYTES and the unused addresses one high bit away from it, back to back
+    // at every station
+    batch.delete();
+    for (int station = 0; station < RING_STATIONS; station++) begin
+      foreach (ALIASES[i]) begin
+        batch.push_back('{write: 1'b0, station: 4'(station), address: ALIASES[i], data: 32'($urandom)});
+      end
+    end
+    ring_batch(batch, results);
+    foreach (batch[i]) begin
+      if (batch[i].address != 6'h03) begin
+        wanted = 0;
+      end else if (batch[i].station == 0) begin
+        wanted = top_bytes;
+      end else begin
+        wanted = lane_bytes[batch[i].station - 1];
+      end
+      if (results[i] !== wanted) begin
+        fail($sformatf("station %0d address %02h reads %0d, expected %0d", batch[i].station, batch[i].address,
+                       results[i], wanted));
+      end
+    end
 
     // Scratch again, after traffic
     batch.delete();

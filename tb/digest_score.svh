@@ -17,6 +17,7 @@ package digest_score;
   localparam int          BUFFER_CREDITS = 128;
 
   typedef logic [191:0] record_t;
+  typedef logic [7:0]   bytes_t [$];
 
   function automatic int bucket_of(logic [23:0] triplet, logic [23:0] key);
     logic [47:0] product;
@@ -35,6 +36,7 @@ package digest_score;
     logic [7:0]   previous [3];
     logic [7:0]   count [BUCKETS];
     int unsigned  halvings;
+    int unsigned  halving_bytes [$];
     bit           error;
 
     function new();
@@ -47,6 +49,7 @@ package digest_score;
       sum_b    = 0;
       halvings = 0;
       error    = 0;
+      halving_bytes.delete();
       foreach (previous[i]) previous[i] = 0;
       foreach (count[j]) count[j] = 0;
     endfunction
@@ -66,6 +69,7 @@ package digest_score;
         if (int'(count[index_a]) + increment_a > 255 || int'(count[index_b]) + increment_b > 255) begin
           foreach (count[j]) count[j] = count[j] >> 1;
           halvings++;
+          halving_bytes.push_back(length);
         end
         count[index_a] = count[index_a] + 8'd1;
         count[index_b] = count[index_b] + 8'd1;
@@ -125,6 +129,40 @@ package digest_score;
       return {codes[127:64], codes[63:0], header};
     endfunction
   endclass
+
+  // ===========================================================================
+  // Bytes aimed at one bucket
+  // ===========================================================================
+  // Each byte is picked so that its first triplet, failing that its second,
+  // falls in the bucket. The bucket then gains about one count a byte and
+  // alone decides every halving, at a byte that the bench can predict.
+  function automatic bytes_t aimed_bytes(int bucket, int length, logic [23:0] start);
+    bytes_t     payload;
+    logic [7:0] pick;
+    bit         found;
+    int         last;
+
+    payload = '{start[7:0], start[15:8], start[23:16]};
+    while (payload.size() < length) begin
+      last  = payload.size() - 1;
+      pick  = payload[last] + 8'd1;
+      found = 0;
+      for (int value = 0; value < 256 && !found; value++) begin
+        if (bucket_of({payload[last - 1], payload[last], 8'(value)}, KEY_A) == bucket) begin
+          pick  = 8'(value);
+          found = 1;
+        end
+      end
+      for (int value = 0; value < 256 && !found; value++) begin
+        if (bucket_of({payload[last - 2], payload[last - 1], 8'(value)}, KEY_B) == bucket) begin
+          pick  = 8'(value);
+          found = 1;
+        end
+      end
+      payload.push_back(pick);
+    end
+    return payload;
+  endfunction
 
   // ===========================================================================
   // Record text

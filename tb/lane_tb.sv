@@ -77,8 +77,6 @@ module lane_tb;
   // ===========================================================================
   // Bench state
   // ===========================================================================
-  typedef logic [7:0] bytes_t [$];
-
   typedef struct packed {
     logic [7:0]   slot;
     logic [4:0]   bytes;
@@ -454,13 +452,86 @@ module lane_tb;
     ring_access(1, STATION, address, data, value);
   endtask
 
+  // Reads sent back to back, one a ring cycle. Refused frames are sent again
+  // in their order, so that a fetched value is taken before the next fetch.
+  task automatic ring_reads(int addresses [$], output logic [31:0] values [$]);
+    int          pending [$];
+    int          sent [$];
+    longint      stamps [$];
+    int          rounds;
+    int          epoch;
+    int          waited;
+    bit          lost;
+    arrival_t    arrival;
+
+    values.delete();
+    foreach (addresses[i]) begin
+      values.push_back('0);
+      pending.push_back(i);
+    end
+
+    rounds = 0;
+    while (pending.size() > 0) begin
+      rounds++;
+      if (rounds > 64) abort("ring frame refused 64 times");
+      wait_ring_ready();
+      epoch = ring_epoch;
+      arrivals.delete();
+      sent = pending;
+      stamps.delete();
+      pending.delete();
+
+      // Send
+      foreach (sent[i]) begin
+        ring_in_valid = 1'b1;
+        ring_in_data  = {1'b0, 1'b0, 4'(STATION), 6'(addresses[sent[i]]), 32'($urandom)};
+        stamps.push_back(ring_cycle);
+        @(negedge ring_clk);
+      end
+      ring_in_valid = 1'b0;
+      ring_in_data  = {$urandom, $urandom};
+
+      // Collect in send order
+      lost = 0;
+      foreach (sent[i]) begin
+        waited = 0;
+        while (arrivals.size() == 0 && !lost) begin
+          @(negedge ring_clk);
+          waited++;
+          if (ring_epoch != epoch) lost = 1;
+          else if (waited > RING_LATENCY + 8) abort("ring frame did not return");
+        end
+        if (lost) begin
+          pending.push_back(sent[i]);
+          continue;
+        end
+
+        arrival = arrivals.pop_front();
+        if (arrival.stamp - stamps[i] != RING_LATENCY) begin
+          fail($sformatf("ring frame returned after %0d ring cycles", arrival.stamp - stamps[i]));
+        end
+        if (arrival.frame[43] !== 1'b0 || arrival.frame[41:32] !== {4'(STATION), 6'(addresses[sent[i]])}) begin
+          fail($sformatf("read of register %0d returned as %011h", addresses[sent[i]], arrival.frame));
+        end
+        if (arrival.frame[42] === 1'b1) begin
+          values[sent[i]] = arrival.frame[31:0];
+        end else begin
+          pending.push_back(sent[i]);
+        end
+      end
+      if (pending.size() > 0) repeat (2) @(negedge ring_clk);
+    end
+  endtask
+
   task automatic check_status(string where);
-    logic [31:0] value;
+    int          addresses [$];
+    logic [31:0] values [$];
     logic [31:0] wanted;
 
-    for (int address = 2; address <= 7; address++) begin
-      ring_read(address, value);
-      case (address)
+    addresses = '{2, 3, 4, 5, 6, 7};
+    ring_reads(addresses, values);
+    foreach (addresses[i]) begin
+      case (addresses[i])
         2:       wanted = lane_segments;
         3:       wanted = lane_bytes;
         4:       wanted = lane_records;
@@ -468,7 +539,9 @@ module lane_tb;
         6:       wanted = lane_cut;
         default: wanted = 0;
       endcase
-      if (value !== wanted) fail($sformatf("%s: register %0d reads %0d, expected %0d", where, address, value, wanted));
+      if (values[i] !== wanted) begin
+        fail($sformatf("%s: register %0d reads %0d, expected %0d", where, addresses[i], values[i], wanted));
+      end
     end
   endtask
 
@@ -674,7 +747,55 @@ module lane_tb;
       queue_file(8'(10 + variant), payload, splits);
     end
     wait_idle("halving");
+
+    aimed_files();
     check_status("halving");
+  endtask
+
+  // A file ends on the byte of its second halving, or one byte before it, so
+  // that a count left one off by the first halving moves the second across
+  // the close.
+  task automatic aimed_files();
+    localparam int VARIANTS = 6;
+
+    DigestFile  scratch;
+    bytes_t     payload;
+    bytes_t     part;
+    int         first;
+    int         second;
+    int         split [VARIANTS];
+    int         stop [VARIANTS];
+    logic [7:0] slot [VARIANTS];
+
+    scratch = new();
+    for (int bucket = 0; bucket < 64; bucket++) begin
+      payload = aimed_bytes(bucket, 560, 24'($urandom));
+      scratch.clear();
+      foreach (payload[i]) scratch.add_byte(payload[i]);
+      if (scratch.halving_bytes.size() < 2) abort($sformatf("bucket %0d: aimed bytes halve only %0d times", bucket,
+                                                            scratch.halving_bytes.size()));
+      first  = scratch.halving_bytes[0];
+      second = scratch.halving_bytes[1];
+
+      // First halving on byte 0, 1 and 2 of a cycle, each with both ends
+      for (int variant = 0; variant < VARIANTS; variant++) begin
+        slot[variant]  = 8'(128 + (VARIANTS * bucket + variant) % 128);
+        split[variant] = first - 30 - variant % 3;
+        stop[variant]  = variant < 3 ? second + 1 : second;
+      end
+
+      // Interleaved, so that counts near the top pass through the SRAMs
+      for (int half = 0; half < 2; half++) begin
+        for (int variant = 0; variant < VARIANTS; variant++) begin
+          part.delete();
+          for (int i = half ? split[variant] : 0; i < (half ? stop[variant] : split[variant]); i++) begin
+            part.push_back(payload[i]);
+          end
+          queue_segment(slot[variant], part, half == 1);
+        end
+      end
+      if (bucket % 16 == 15) wait_idle("aimed files");
+    end
   endtask
 
   task automatic run_reuse();
@@ -783,6 +904,8 @@ module lane_tb;
   task automatic run_ring();
     logic [31:0] value;
     logic [31:0] pattern;
+    int          addresses [$];
+    logic [31:0] values [$];
 
     wait_credits();
     wait_ring_ready();
@@ -814,6 +937,14 @@ module lane_tb;
     check_status("ring");
     ring_read(1, value);
     if (value !== pattern) fail("SCRATCH lost its value");
+
+    // Unused addresses one high bit away from BYTES
+    addresses = '{6'h0B, 6'h13, 6'h23, 6'h03};
+    ring_reads(addresses, values);
+    for (int i = 0; i < 3; i++) begin
+      if (values[i] !== 0) fail($sformatf("unused address %02h reads %0d", addresses[i], values[i]));
+    end
+    if (values[3] !== lane_bytes) fail($sformatf("BYTES reads %0d, expected %0d", values[3], lane_bytes));
   endtask
 
   task automatic run_resets();
@@ -901,7 +1032,7 @@ module lane_tb;
     foreach (files[s]) files[s] = new();
     clear_model();
 
-    limit_cycles = 40000;
+    limit_cycles = 100000;
     fork
       begin
         #(real'(limit_cycles) * period_ns);
