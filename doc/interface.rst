@@ -285,7 +285,8 @@ record. The order of files that close in different lanes is therefore free.
 
 After a core reset of the cluster alone, a record may be cut short on the egress: the
 receiver discards every beat since the last ``out_last`` that it saw. ``out_valid`` is
-low while the core reset is asserted and until a whole record is ready to send.
+low from the eighth ``clk`` cycle after ``rst_n`` falls, while the core reset is asserted,
+and until a whole record is ready to send.
 
 4.4 Lane throughput and stalls
 ------------------------------

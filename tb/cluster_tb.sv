@@ -88,12 +88,12 @@ module cluster_tb;
   typedef enum int {ACCEPTED, CUT, DROP_CREDIT, DROP_COUNT, DROP_FRAME} outcome_t;
   typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_t;
 
-  // The egress sees the core reset only after the spine stations, and no
-  // cycle count is specified for out_valid, so the bench allows 16 cycles.
+  // The egress sees the core reset only after the spine stations, so
+  // out_valid may stay high for up to 8 cycles after rst_n falls.
   localparam int LANES          = 8;
   localparam int CONTEXTS       = 2048;
   localparam int QUIET_START    = 4;
-  localparam int EGRESS_QUIET   = 16;
+  localparam int EGRESS_QUIET   = 8;
   localparam int FIRST_CREDIT   = 320;
   localparam int CREDIT_IGNORE  = 32;
   localparam int RING_LATENCY   = 19;
