@@ -327,7 +327,8 @@ The station named by the frame executes the access and sets the acknowledge bit,
 its core half is in reset or, for a status register, its value has not yet been fetched.
 A frame that comes back with the acknowledge bit clear had no effect, and the master sends
 it again. The master must send a refused frame again before it sends another frame to the
-same station. A frame to a station number over 8 returns unchanged.
+same station. Where several frames to one station come back refused, the master sends
+them again in the order in which it first sent them. A frame to a station number over 8 returns unchanged.
 
 5.2 Access rules
 ----------------
