@@ -16,13 +16,18 @@ POPPY   := poppy
 PNR_EXE := $(LAYPNR)
 PNR_RUN := $(LAYPNR) -no_init -no_splash -threads $(NUM_CORES) -exit
 
+# laypnr's tree builder trades skew for slack unless -max_skew bounds it.
+# Sign-off holds clock edges at the registers to 60 ps at TT, and the leaves
+# aim at 4/5 of the -max_sink_slew given at SS, which leaves that some room.
+LANE_PNR_ARGS := CTS_TOOL_ARGS='-max_skew 30 -max_sink_slew 60'
+
 # =============================================================================
 # Simulation
 # =============================================================================
 # Four-state simulation of RTL and netlists. The kit's cell models carry
 # timing checks, which a zero-delay netlist run must leave off.
 
-SIM_FOURSTATE := $(POPPY) sim -nospecify
+SIM_FOURSTATE := $(POPPY) sim -nospecify --threads $(NUM_CORES) --build-threads $(NUM_CORES)
 
 # =============================================================================
 # Synthesis
@@ -135,3 +140,9 @@ $(LANE_EQ)/pass: $(LANE_EQ)/inputs.sha256 $(LANE_DIR)/place/digest_lane.odb
 
 .PHONY: lane-equiv
 lane-equiv: $(LANE_EQ)/pass
+
+# =============================================================================
+# Cluster
+# =============================================================================
+
+-include tools/cluster_tools.mk
