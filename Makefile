@@ -22,7 +22,7 @@ LANE_RTL    ?= $(call rtl_files,designs/digest_lane.json)
 CLUSTER_RTL ?= $(call rtl_files,design.json)
 
 .PHONY: all
-all: synth-lane synth-cluster lane-place lane-check lane-abstract lane-equiv
+all: synth-lane synth-cluster lane-place lane-check lane-equiv lane-final lane-views cluster-final
 
 # =============================================================================
 # Content stamps
@@ -74,10 +74,30 @@ ci:
 	python3 -m pytest -q model
 	signoff run signoff/digest_lane.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_lane_function
 	signoff run signoff/digest_cluster.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/ci_cluster_function
-	$(MAKE) lane-place lane-check lane-equiv lane-abstract synth-cluster
+	$(MAKE) lane-place lane-check lane-equiv lane-abstract synth-cluster LANE_VIEW_STAGE=place
 	signoff run signoff/digest_lane.toml --early $(LANE_DIR)/place/digest_lane.def --out $(BUILD)/signoff/ci_lane_early
 	signoff run signoff/digest_cluster.toml --early $(CLUSTER_SYNTH)/digest_cluster.v --out $(BUILD)/signoff/ci_cluster_early
-	$(MAKE) check-latency check-xprop
+	$(MAKE) check-macros check-latency check-xprop
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+# Every level is built to GDS and judged, lane first, because the top's
+# levels check reads the lane's verdict. Every step runs, and the target
+# fails at the end if any of them failed.
+
+SIGNOFF_DIR := $(BUILD)/signoff
+
+.PHONY: signoff
+signoff:
+	$(MAKE) lane-final lane-views lane-equiv
+	$(MAKE) cluster-final
+	@status=0; \
+	  signoff run signoff/digest_lane.toml --out $(SIGNOFF_DIR)/digest_lane || status=1; \
+	  signoff run signoff/digest_cluster.toml --out $(SIGNOFF_DIR)/digest_cluster || status=1; \
+	  $(MAKE) checks || status=1; \
+	  tail -n 1 $(SIGNOFF_DIR)/digest_lane/summary.txt $(SIGNOFF_DIR)/digest_cluster/summary.txt 2>/dev/null; \
+	  exit $$status
 
 .PHONY: clean
 clean:

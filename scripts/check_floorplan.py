@@ -168,6 +168,12 @@ def utilization(components, masters, rows, units):
         bottom = min(bottom, int(y) / units)
         right = max(right, (int(x) + int(count) * int(step)) / units)
         top = max(top, int(y) / units + height)
+
+    # Rows stop short of a macro that stands flush with the core's edge
+    for name, box in outline_boxes(components, masters, units).items():
+        if masters[components[name][0]].get("block"):
+            left, bottom = min(left, box[0]), min(bottom, box[1])
+            right, top = max(right, box[2]), max(top, box[3])
     return 100.0 * area / ((right - left) * (top - bottom))
 
 

@@ -3,16 +3,26 @@
 # -----------------------------------------------------------------------------
 # Times in ps and loads in fF, as in the ASAP7 Liberty.
 
-# Mode from MODE, as a Tcl or environment variable
-set mode func
-if {[info exists ::MODE]} {
-  set mode $::MODE
-} elseif {[info exists ::env(MODE)]} {
-  set mode $::env(MODE)
+# Value of a switch, set as a Tcl or environment variable
+proc lane_switch {name default} {
+  if {[info exists ::$name]} {
+    return [set ::$name]
+  }
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $default
 }
+
+set mode [lane_switch MODE func]
 if {$mode ni {func shift}} {
   error "digest_lane.sdc: unknown mode $mode"
 }
+
+# Layout leaves scan_en free after the clock tree, so that its tree is
+# buffered. Timing views leave out the port drivers.
+set scan_enable_free [lane_switch SCAN_ENABLE_FREE 0]
+set port_drivers     [lane_switch PORT_DRIVERS 1]
 
 # =============================================================================
 # Clocks
@@ -36,15 +46,24 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # func mode keeps scan_en low, so the chains are timed only in their own mode.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
-} else {
+} elseif {!$scan_enable_free} {
   set_case_analysis 0 [get_ports scan_en]
+}
+
+# With scan_en free, its setup to the scan muxes and clock gates belongs to
+# shift mode, where it has the whole 10 ns period.
+if {$mode eq "func" && $scan_enable_free} {
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # =============================================================================
 # Drivers and loads
 # =============================================================================
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# A timing view would count the driver into every arc of its ports
+if {$port_drivers} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5.0 [all_outputs]
 
 # =============================================================================

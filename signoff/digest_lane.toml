@@ -43,6 +43,16 @@ scheme = "static"
 from   = ["lane_id"]
 reason = "tied to the lane number at the top and constant while the lane runs"
 
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.request", "u_ring.acknowledge", "u_ring.fetch_addr", "u_ring.holding"]
+reason = "four-phase request and acknowledge between the ring and core halves of the station, each bit through two flops; the address is set a ring cycle before the request rises and the holding register a core cycle before the acknowledge rises, and both stay unchanged until the handshake ends"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reset", "ring_reset"]
+reason = "each domain's reset, taken through a flop of its own domain at the lane pin, enters the other domain of the ring station through a two-flop synchronizer"
+
 # Macros
 [[macro]]
 name  = "fakeram_256x128"

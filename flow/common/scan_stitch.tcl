@@ -136,7 +136,9 @@ dict for {port chains} $scan_chains {
     set scan_out [$block findBTerm "scan_out\[$index\]"]
     set old [$scan_out getNet]
     $scan_out disconnect
-    if {$old ne "NULL" && [$old getBTermCount] == 0} {
+    # The tie that held scan_out low may also feed logic, such as the zero
+    # bits of a lane number, so it goes only when nothing else is left on it.
+    if {$old ne "NULL" && [$old getBTermCount] == 0 && [$old getITermCount] == 1} {
       foreach iterm [$old getITerms] {
         set driver [$iterm getInst]
         if {[$iterm isOutputSignal] && [[$driver getMaster] getName] ne "" && [string match TIE* [[$driver getMaster] getName]]} {

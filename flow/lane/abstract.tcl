@@ -1,18 +1,26 @@
 # -----------------------------------------------------------------------------
 # abstract.tcl : lane LEF and timing view of one corner
 # -----------------------------------------------------------------------------
-# One corner a session: with several loaded, every view would take the slow
-# clock-to-output and hide hold at the top.
 
 foreach lib $env(LANE_LIBS) {
   read_liberty $lib
 }
 read_db $env(LANE_DB)
 
+# A placed lane has no tree yet, so its clocks stay ideal
+set routed [expr {$env(LANE_PARASITICS) eq "extracted"}]
 set ::MODE func
-read_sdc $env(ABSTRACT_SDC)
-source $env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set ::PORT_DRIVERS 0
+set ::clock_tree_built $routed
+read_sdc $env(PROJECT_SDC)
+source [file join [file dirname [info script]] layer_rc.tcl]
+
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $env(LANE_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name digest_lane_$env(ABSTRACT_CORNER) -cell_name digest_lane $env(ABSTRACT_LIB)
 

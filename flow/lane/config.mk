@@ -17,10 +17,19 @@ export SDC_FILE        = $(PROJECT_DIR)/sdc/digest_lane.sdc
 export ADDITIONAL_LEFS = $(foreach m,fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_LIBS = $(foreach m,fakeram_256x128 fakeregfile_128x64,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
-# Slow corner for every stage through placement, RVT first for taps and ties.
-# SLVT is loaded for timing repair only, since synthesis maps to RVT and LVT.
+# Slow corner for synthesis views, RVT first for taps and ties. SLVT is
+# loaded for timing repair only, since synthesis maps to RVT and LVT.
 export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT SLVT
+
+# Setup at SS and hold at SS and FF. The SRAMs have one typical view, which
+# serves both corners under the SDC's 10% derate.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LANE_SDC_FILE         = $(PROJECT_DIR)/sdc/digest_lane.sdc
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/lane/layer_rc.tcl
 
 # =============================================================================
 # Floorplan
@@ -54,3 +63,46 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
 export POST_RESIZE_TCL        = $(PROJECT_DIR)/flow/lane/place_repair.tcl
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+# The SRAM clock pins leave the net before the tree is built and join the
+# register tree after it, because the tree builder would give them a macro
+# tree of their own with another insertion delay. Timing repair follows the
+# tree in the post-tree hook, once the port budgets have taken its latency.
+
+export PRE_CTS_TCL  = $(PROJECT_DIR)/flow/lane/cts_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/lane/cts_repair.tcl
+
+export CLOCK_BUFFER_CELL = BUFx12f_ASAP7_75t_L
+export CLOCK_GATE_CELL   = ICGx4_ASAP7_75t_L
+
+# The bounds on skew and clock edges are options of the layout tool itself,
+# so they come from the tools include as CTS_TOOL_ARGS.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list $(CLOCK_BUFFER_CELL) -root_buf $(CLOCK_BUFFER_CELL) \
+                  $(CTS_TOOL_ARGS)
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 5
+
+export MIN_CLK_ROUTING_LAYER = M4
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Overflow in the strip under B1 and B2 still falls after 20 rounds of
+# rerouting, so the router gets up to 80.
+export FASTROUTE_TCL         = $(PROJECT_DIR)/flow/lane/fastroute.tcl
+export GLOBAL_ROUTE_ARGS     = -congestion_iterations 80 -congestion_report_iter_step 20 -verbose
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane/route_report.tcl
+
+# =============================================================================
+# Finishing
+# =============================================================================
+# Neither SRAM has a layout in the kit, so both stand as empty cells.
+
+export GDS_ALLOW_EMPTY = fake.*

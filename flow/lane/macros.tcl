@@ -61,6 +61,9 @@ foreach {name part} $::env(LANE_COLUMN_SHARES) {
 # =============================================================================
 # Every macro is upright: its M4 pins on the left edge face west in R0 and
 # east in MY. B1 and B2 stand back to back between the two count channels.
+# B3 stands flush with the east edge and faces the second channel across the
+# quartile column. With the quartile unit east of B3, the wide bus between
+# the channel and the quartile logic would cross B3 on M6 alone.
 
 set x [expr {$core_lx + $column(input) + $halo}]
 set y_low  [expr {$core_ly + $halo}]
@@ -80,20 +83,22 @@ place_macro -macro_name [$bucket_ram_1 getName] -location [list $x $y_low] -orie
 set x [expr {$x + $ram_width + 2 * $halo}]
 place_macro -macro_name [$bucket_ram_2 getName] -location [list $x $y_low] -orientation MY
 
-set x [expr {$x + $ram_width + $halo + $column(count_b) + $halo}]
-place_macro -macro_name [$bucket_ram_3 getName] -location [list $x $y_low] -orientation R0
+# The snap room keeps place_macro's rounding inside the core
+set east [expr {floor(($core_ux - $ram_width - 0.1 - $core_lx) / $site) * $site + $core_lx}]
+place_macro -macro_name [$bucket_ram_3 getName] -location [list $east $y_low] -orientation R0
 
 # =============================================================================
 # Quartile region
 # =============================================================================
 # Only registers keep their unit's name in the flat netlist, so the region
-# holds the quartile unit's registers and its logic follows them east. The
-# region is inclusive, so other logic may still use the space left there.
+# holds the quartile unit's registers between the second count channel and
+# B3, and its logic follows them. The region is inclusive, so other logic may
+# still use the space left there.
 
-set x [expr {$x + $ram_width + $halo}]
+set x [expr {$x + $ram_width + $halo + $column(count_b)}]
 set quartile [odb::dbRegion_create $block quartile]
 $quartile setRegionType INCLUSIVE
-odb::dbBox_create $quartile [ord::microns_to_dbu $x] [$core yMin] [$core xMax] [$core yMax]
+odb::dbBox_create $quartile [ord::microns_to_dbu $x] [$core yMin] [ord::microns_to_dbu [expr {$east - $halo}]] [$core yMax]
 set members 0
 foreach inst [$block getInsts] {
   if {[string match u_quartile.* [$inst getName]]} {
