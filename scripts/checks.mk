@@ -9,12 +9,14 @@ CHECK_PYTHON := cd scripts/checks && python3 -B
 # The four-state simulator's command line lives with the tool settings
 SIM_FOURSTATE ?=
 
-KIT_LEF    := $(FLOW_HOME)/platforms/asap7/lef
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-CELL_LEFS  := $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-SRAM_LEFS  := $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_128x64.lef
 LANE_LEF   := $(BUILD)/digest_lane/abstract/digest_lane.lef
 MEM_MODELS := rtl/sim/fakeram_256x128.sv rtl/sim/fakeregfile_128x64.sv
+
+# Layout figures read the build folder, and each level's simulations its
+# latest netlist
+CHECK_BUILD   ?= $(BUILD)
+latest_netlist = $(firstword $(wildcard $(foreach stage,final route cts place,$(BUILD)/$(1)/$(stage)/$(1).v)))
 
 check_empty :=
 check_space := $(check_empty) $(check_empty)
@@ -26,7 +28,7 @@ CHECK_CLUSTER_LOGS ?= $(BUILD)/flow_cluster/logs/asap7/digest_cluster/base
 
 .PHONY: checks check-utilization check-slvt-share check-hold-buffers check-latency check-macros \
         check-xprop check-xprop-netlist check-clock-tree check-flat-timing \
-        check-port-budgets check-scan
+        check-port-budgets check-scan check-selftest
 
 CHECK_NAMES := utilization slvt_share hold_buffers clock_tree flat_timing port_budgets latency \
                macros xprop xprop_netlist scan
@@ -34,7 +36,10 @@ CHECK_NAMES := utilization slvt_share hold_buffers clock_tree flat_timing port_b
 # Every check runs, and the target fails at the end if any of them failed
 checks: CHECK_IGNORE := -
 checks: $(addprefix check-,$(subst _,-,$(CHECK_NAMES)))
-	@for name in $(CHECK_NAMES); do tail -n 1 $(CHECKS_DIR)/$$name.txt; done | tee $(CHECKS_DIR)/verdicts.txt
+	@for name in $(CHECK_NAMES); do \
+	  if [ -f $(CHECKS_DIR)/$$name.txt ]; then tail -n 1 $(CHECKS_DIR)/$$name.txt; \
+	  else echo "CHECK $$name FAIL: no report"; fi; \
+	done | tee $(CHECKS_DIR)/verdicts.txt
 	@failed=$$(grep -cv ' PASS$$' $(CHECKS_DIR)/verdicts.txt); \
 	  if [ "$$failed" -ne 0 ]; then echo "$$failed checks failed"; exit 1; fi
 
@@ -43,18 +48,18 @@ checks: $(addprefix check-,$(subst _,-,$(CHECK_NAMES)))
 # =============================================================================
 
 check-utilization:
-	$(CHECK_IGNORE)@$(CHECK_RUN) utilization 600 $(wildcard $(BUILD)/digest_*/*/digest_*.def) -- \
-	  bash -c '$(CHECK_PYTHON) utilization.py --build $(abspath $(BUILD)) \
-	    --level digest_lane=$(call comma_list,$(CELL_LEFS) $(SRAM_LEFS)) \
+	$(CHECK_IGNORE)@$(CHECK_RUN) utilization 600 $(wildcard $(CHECK_BUILD)/digest_*/*/digest_*.def) -- \
+	  bash -c '$(CHECK_PYTHON) utilization.py --build $(abspath $(CHECK_BUILD)) \
+	    --level digest_lane=$(call comma_list,$(CELL_LEFS) $(MACRO_LEFS)) \
 	    --level digest_cluster=$(call comma_list,$(CELL_LEFS) $(abspath $(LANE_LEF)))'
 
 check-slvt-share:
-	$(CHECK_IGNORE)@$(CHECK_RUN) slvt_share 600 $(wildcard $(BUILD)/digest_*/*/digest_*.def) -- \
-	  bash -c '$(CHECK_PYTHON) slvt_share.py --build $(abspath $(BUILD)) --level digest_lane --level digest_cluster'
+	$(CHECK_IGNORE)@$(CHECK_RUN) slvt_share 600 $(wildcard $(CHECK_BUILD)/digest_*/*/digest_*.def) -- \
+	  bash -c '$(CHECK_PYTHON) slvt_share.py --build $(abspath $(CHECK_BUILD)) --level digest_lane --level digest_cluster'
 
 check-hold-buffers:
-	$(CHECK_IGNORE)@$(CHECK_RUN) hold_buffers 600 $(wildcard $(BUILD)/digest_*/*/digest_*.def) -- \
-	  bash -c '$(CHECK_PYTHON) hold_buffers.py --build $(abspath $(BUILD)) \
+	$(CHECK_IGNORE)@$(CHECK_RUN) hold_buffers 600 $(wildcard $(CHECK_BUILD)/digest_*/*/digest_*.def) -- \
+	  bash -c '$(CHECK_PYTHON) hold_buffers.py --build $(abspath $(CHECK_BUILD)) \
 	    --level digest_lane=$(abspath $(CHECK_LANE_LOGS))=$(call comma_list,$(CELL_LEFS)) \
 	    --level digest_cluster=$(abspath $(CHECK_CLUSTER_LOGS))=$(call comma_list,$(CELL_LEFS))'
 
@@ -66,12 +71,16 @@ LATENCY_RTL ?= $(CLUSTER_RTL) $(MEM_MODELS)
 
 check-latency:
 	$(CHECK_IGNORE)@$(CHECK_RUN) latency 1200 $(LATENCY_RTL) tests/latency/latency_tb.sv -- \
-	  tests/latency/run.sh $(CHECKS_DIR)/latency $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(LATENCY_RTL)
+	  env CHECK_THREADS=$(NUM_CORES) tests/latency/run.sh $(CHECKS_DIR)/latency \
+	  $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v $(LATENCY_RTL)
 
 # Write and read-back of each macro wrapper on its model
+MACRO_MODEL_DIR ?= rtl/sim
+
 check-macros:
-	$(CHECK_IGNORE)@$(CHECK_RUN) macros 600 $(MEM_MODELS) rtl/ram_256x128.sv rtl/regfile_128x64.sv tests/macros/macro_tb.sv -- \
-	  env BUILD=$(BUILD) tests/macros/run.sh
+	$(CHECK_IGNORE)@$(CHECK_RUN) macros 600 $(addprefix $(MACRO_MODEL_DIR)/,$(notdir $(MEM_MODELS))) \
+	  rtl/ram_256x128.sv rtl/regfile_128x64.sv tests/macros/macro_tb.sv -- \
+	  env BUILD=$(CHECKS_DIR) MACRO_MODELS=$(MACRO_MODEL_DIR) CHECK_THREADS=$(NUM_CORES) tests/macros/run.sh
 
 XPROP_RTL ?= $(CLUSTER_RTL) $(MEM_MODELS)
 
@@ -80,9 +89,9 @@ check-xprop:
 	  tests/xprop/run.sh xprop $(CHECKS_DIR)/xprop '$(SIM_FOURSTATE)' \
 	  $(KIT_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v -- $(XPROP_RTL)
 
-# The synthesized netlists, with the kit's cell models and no timing
+# The latest netlists, with the kit's cell models and no timing
 RVT_MODELS       = $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v)
-XPROP_NETLISTS  ?= $(BUILD)/digest_lane/synth/digest_lane.v $(BUILD)/digest_cluster/synth/digest_cluster.v
+XPROP_NETLISTS  ?= $(call latest_netlist,digest_lane) $(call latest_netlist,digest_cluster)
 XPROP_NET_DIR   := $(CHECKS_DIR)/xprop_netlist
 
 check-xprop-netlist:
@@ -98,8 +107,6 @@ check-xprop-netlist:
 # =============================================================================
 # Lane chains on the lane netlist first, then every cluster chain through the
 # cluster netlist and its lanes. Each level's latest stitched netlist is used.
-
-latest_netlist = $(firstword $(wildcard $(foreach stage,final route cts place,$(BUILD)/$(1)/$(stage)/$(1).v)))
 
 SCAN_LANE_NETLIST    ?= $(call latest_netlist,digest_lane)
 SCAN_CLUSTER_NETLIST ?= $(call latest_netlist,digest_cluster)
@@ -119,19 +126,13 @@ check-scan:
 # budget checks.
 
 TIMER_RUN ?= $(PNR_RUN)
-KIT_LIB   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 FLAT_DIR  := $(CHECKS_DIR)/flat
-
-flat_libs = $(foreach vt,RVT LVT SLVT,$(KIT_LIB)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
-              $(foreach group,INVBUF_$(vt)_$(1)_nldm_220122 SIMPLE_$(vt)_$(1)_nldm_211120 \
-                AO_$(vt)_$(1)_nldm_211120 OA_$(vt)_$(1)_nldm_211120,$(KIT_LIB)/asap7sc7p5t_$(group).lib.gz)) \
-            $(KIT_LIB)/fakeram_256x128.lib $(KIT_LIB)/fakeregfile_128x64.lib
 
 # The layout files are read, never made here: a stamp of their sums in
 # flat_run.sh decides whether the sessions run again.
-FLAT_INPUTS = $(wildcard $(BUILD)/digest_*/place/digest_*.odb $(BUILD)/digest_*/cts/digest_*.odb \
-                $(BUILD)/digest_*/route/digest_*.odb $(BUILD)/signoff/digest_*/layout/final.v \
-                $(BUILD)/signoff/digest_*/parasitics/*.spef) \
+FLAT_INPUTS = $(wildcard $(foreach stage,place cts route final,$(BUILD)/digest_*/$(stage)/digest_*.odb) \
+                $(foreach stage,route final,$(BUILD)/digest_*/$(stage)/digest_*.v $(BUILD)/digest_*/$(stage)/digest_*.spef) \
+                $(BUILD)/signoff/digest_*/layout/final.v $(BUILD)/signoff/digest_*/parasitics/*.spef) \
               sdc/digest_cluster.sdc scripts/checks/flat_run.sh scripts/checks/flat_session.tcl \
               scripts/checks/level_parasitics.tcl
 
@@ -140,21 +141,33 @@ FLAT_INPUTS = $(wildcard $(BUILD)/digest_*/place/digest_*.odb $(BUILD)/digest_*/
 flat-data:
 	@mkdir -p $(FLAT_DIR)
 	@rm -f $(FLAT_DIR)/failed.txt
-	@TIMER_RUN='$(TIMER_RUN)' BUILD=$(BUILD) LIBS_SS='$(call flat_libs,SS)' LIBS_FF='$(call flat_libs,FF)' \
+	@TIMER_RUN='$(TIMER_RUN)' BUILD=$(BUILD) LIBS_SS='$(CELL_LIBS_SS) $(MACRO_LIBS)' LIBS_FF='$(CELL_LIBS_FF) $(MACRO_LIBS)' \
 	  LANE_LIB_SS=$(BUILD)/digest_lane/abstract/digest_lane_SS.lib FLAT_INPUTS='$(FLAT_INPUTS)' \
 	  timeout 3000 scripts/checks/flat_run.sh $(FLAT_DIR) > $(FLAT_DIR)/run.log 2>&1 \
 	  || { echo "sessions ended with status $$?"; tail -n 3 $(FLAT_DIR)/run.log; } > $(FLAT_DIR)/failed.txt
 
-flat_check = bash -c '$(CHECK_PYTHON) $(1)'
+flat_check     = bash -c '$(CHECK_PYTHON) $(1)'
+FLAT_SESSIONS ?= flat-data
+FLAT_DATA     ?= $(FLAT_DIR)
 
-check-clock-tree: flat-data
+check-clock-tree: $(FLAT_SESSIONS)
 	$(CHECK_IGNORE)@$(CHECK_RUN) clock_tree 3600 $(FLAT_INPUTS) -- \
-	  $(call flat_check,clock_tree.py --data $(abspath $(FLAT_DIR)))
+	  $(call flat_check,clock_tree.py --data $(abspath $(FLAT_DATA)))
 
-check-flat-timing: flat-data
+check-flat-timing: $(FLAT_SESSIONS)
 	$(CHECK_IGNORE)@$(CHECK_RUN) flat_timing 3600 $(FLAT_INPUTS) -- \
-	  $(call flat_check,flat_timing.py --data $(abspath $(FLAT_DIR)))
+	  $(call flat_check,flat_timing.py --data $(abspath $(FLAT_DATA)))
 
-check-port-budgets: flat-data
+check-port-budgets: $(FLAT_SESSIONS)
 	$(CHECK_IGNORE)@$(CHECK_RUN) port_budgets 3600 $(FLAT_INPUTS) sdc/digest_lane.sdc -- \
-	  $(call flat_check,port_budgets.py --data $(abspath $(FLAT_DIR)) --sdc $(abspath sdc/digest_lane.sdc))
+	  $(call flat_check,port_budgets.py --data $(abspath $(FLAT_DATA)) --sdc $(abspath sdc/digest_lane.sdc))
+
+# =============================================================================
+# Self-test
+# =============================================================================
+# Each check once more, on a corrupted copy of its input, where it must fail.
+# Runs outside the checks target, after it has made the flat sessions.
+
+check-selftest:
+	$(CHECK_IGNORE)@$(CHECK_RUN) selftest 7200 scripts/checks/selftest.sh scripts/checks/bad_inputs.py -- \
+	  env MAKE='$(MAKE)' BUILD=$(BUILD) CHECKS_DIR=$(CHECKS_DIR) CLUSTER_RTL='$(CLUSTER_RTL)' scripts/checks/selftest.sh

@@ -21,7 +21,8 @@ def number(text, where):
 def read_session(path):
     if not Path(path).is_file():
         raise CheckError(f"missing session data {path}")
-    session = {"slack": {}, "lane_mean": {}, "ports": [], "clock_flop": {}, "clock_sram": {}}
+    session = {"slack": {}, "paths": [], "lane_mean": {}, "ports": [], "clock_lane_pin": {}, "clock_flop": {},
+               "clock_sram": {}}
     for line_number, line in enumerate(Path(path).read_text().splitlines(), 1):
         fields = line.split("\t")
         where = f"{path}:{line_number}"
@@ -32,6 +33,12 @@ def read_session(path):
             session["period"] = number(fields[1], where)
         elif kind == "slack" and len(fields) == 4:
             session["slack"][fields[1]] = (number(fields[2], where), number(fields[3], where))
+        elif kind == "path" and len(fields) == 5:
+            session["paths"].append((fields[1], number(fields[2], where), fields[3], fields[4]))
+        elif kind == "annotation" and len(fields) == 7:
+            counts = [int(number(v, where)) for v in fields[1:6]]
+            session["annotation"] = dict(zip(("drivers", "unloaded", "ties", "loaded", "partial"), counts))
+            session["annotation"]["examples"] = fields[6]
         elif kind == "lane_mean" and len(fields) == 4:
             session["lane_mean"][(fields[1], fields[2])] = number(fields[3], where)
         elif kind == "port" and len(fields) == 5 and fields[4] == "none":
@@ -43,11 +50,13 @@ def read_session(path):
                                      "required_max": values[2], "required_min": values[3]})
         elif kind == "clock_flop" and len(fields) == 3:
             session["clock_flop"].setdefault(fields[1], []).append(number(fields[2], where))
+        elif kind == "clock_lane_pin" and len(fields) == 4:
+            session["clock_lane_pin"].setdefault(fields[1], []).append(number(fields[3], where))
         elif kind == "clock_sram" and len(fields) == 3:
             session["clock_sram"][fields[1]] = number(fields[2], where)
         else:
             raise CheckError(f"{where}: unparsed line: {line[:80]}")
-    if "source" not in session or len(session["slack"]) != 2:
+    if "source" not in session or len(session["slack"]) != 2 or "annotation" not in session:
         raise CheckError(f"{path}: incomplete session data")
     return session
 

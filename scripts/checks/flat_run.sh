@@ -4,7 +4,8 @@
 # -----------------------------------------------------------------------------
 # Usage: flat_run.sh OUT_DIR
 # Environment: TIMER_RUN (timer command line that takes a Tcl script last),
-# BUILD, LIBS_SS, LIBS_FF (cell and SRAM Liberty), LANE_LIB_SS (lane view).
+# BUILD, LIBS_SS, LIBS_FF (cell and SRAM Liberty), LANE_LIB_SS (lane view),
+# FLAT_INPUTS (files whose sums decide a rerun).
 set -u -o pipefail
 
 out=$1
@@ -16,7 +17,7 @@ if [ -f "$out/stamp" ] && [ "$(cat "$out/stamp")" = "$stamp" ] && [ -f "$out/sou
   echo "flat_run.sh: inputs unchanged, sessions kept"
   exit 0
 fi
-rm -f "$out/stamp" "$out/source.txt" "$out"/*.tsv
+rm -f "$out/stamp" "$out/source.txt" "$out"/*.tsv "$out"/*.unannotated
 
 if [ -z "${TIMER_RUN:-}" ]; then
   echo "flat_run.sh: no timer command (TIMER_RUN)"
@@ -26,26 +27,37 @@ fi
 # =============================================================================
 # Netlists and parasitics
 # =============================================================================
-# Sign-off's extracted parasitics when both levels have them, else estimates
-# from the latest placed database of each level.
+# Each level takes the newer of sign-off's extraction and the flow's final
+# one, else the routed extraction, else estimates from its latest placed
+# database. ASAP7 has one set of RC rules, so the flow's single SPEF serves
+# both corners.
 
 signoff=$BUILD/signoff
-if [ -f "$signoff/digest_lane/layout/final.v" ] && [ -f "$signoff/digest_cluster/layout/final.v" ] &&
-   [ -f "$signoff/digest_lane/parasitics/SS.spef" ] && [ -f "$signoff/digest_cluster/parasitics/SS.spef" ] &&
-   [ -f "$signoff/digest_lane/parasitics/FF.spef" ] && [ -f "$signoff/digest_cluster/parasitics/FF.spef" ]; then
-  source_text="extracted by sign-off, routed"
-  tree=1
-  lane_netlist=$signoff/digest_lane/layout/final.v
-  cluster_netlist=$signoff/digest_cluster/layout/final.v
-  for corner in SS FF; do
-    declare "lane_spef_$corner=$signoff/digest_lane/parasitics/$corner.spef"
-    declare "cluster_spef_$corner=$signoff/digest_cluster/parasitics/$corner.spef"
-  done
-else
-  stages=()
-  for level in digest_lane digest_cluster; do
+sources=()
+tree=1
+for level in digest_lane digest_cluster; do
+  netlist=""
+  final=$BUILD/$level/final/$level.v
+  signed=$signoff/$level/layout/final.v
+  if [ -f "$signed" ] && [ -f "$signoff/$level/parasitics/SS.spef" ] && [ -f "$signoff/$level/parasitics/FF.spef" ] &&
+     { [ ! -f "$final" ] || [ ! "$final" -nt "$signed" ]; }; then
+    netlist=$signed
+    spef_SS=$signoff/$level/parasitics/SS.spef
+    spef_FF=$signoff/$level/parasitics/FF.spef
+    sources+=("$level extracted by sign-off")
+  elif [ -f "$final" ] && [ -f "$BUILD/$level/final/$level.spef" ]; then
+    netlist=$final
+    spef_SS=$BUILD/$level/final/$level.spef
+    spef_FF=$spef_SS
+    sources+=("$level extracted at final")
+  elif [ -f "$BUILD/$level/route/$level.v" ] && [ -f "$BUILD/$level/route/$level.spef" ]; then
+    netlist=$BUILD/$level/route/$level.v
+    spef_SS=$BUILD/$level/route/$level.spef
+    spef_FF=$spef_SS
+    sources+=("$level extracted at route")
+  else
     stage=""
-    for candidate in route cts place; do
+    for candidate in final route cts place; do
       if [ -f "$BUILD/$level/$candidate/$level.odb" ]; then
         stage=$candidate
         break
@@ -55,7 +67,6 @@ else
       echo "flat_run.sh: no placed database of $level"
       exit 1
     fi
-    stages+=("$stage")
     libs="$LIBS_SS"
     if [ "$level" = digest_cluster ]; then
       libs="$libs $LANE_LIB_SS"
@@ -67,20 +78,21 @@ else
         echo "flat_run.sh: parasitics of $level failed"
         exit 1
       }
-  done
-  source_text="estimated from placement, lane at ${stages[0]}, cluster at ${stages[1]}"
-  tree=0
-  if [ "${stages[0]}" != place ] && [ "${stages[1]}" != place ]; then
-    tree=1
-  else
-    source_text="$source_text, no clock tree"
+    netlist=$out/$level.v
+    spef_SS=$out/$level.spef
+    spef_FF=$spef_SS
+    sources+=("$level estimated at $stage")
+    if [ "$stage" = place ]; then
+      tree=0
+    fi
   fi
-  lane_netlist=$out/digest_lane.v
-  cluster_netlist=$out/digest_cluster.v
-  for corner in SS FF; do
-    declare "lane_spef_$corner=$out/digest_lane.spef"
-    declare "cluster_spef_$corner=$out/digest_cluster.spef"
-  done
+  declare "${level#digest_}_netlist=$netlist"
+  declare "${level#digest_}_spef_SS=$spef_SS"
+  declare "${level#digest_}_spef_FF=$spef_FF"
+done
+source_text="${sources[0]}, ${sources[1]}"
+if [ "$tree" = 0 ]; then
+  source_text="$source_text, no clock tree"
 fi
 
 # =============================================================================

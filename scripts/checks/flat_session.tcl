@@ -24,6 +24,9 @@ foreach lane $lanes {
   read_spef -path $lane $::env(FLAT_LANE_SPEF)
 }
 
+# Port delays count from the mean clock arrival only once the tree is built,
+# and the SDC asks for it while it is read.
+set ::clock_tree_built $::env(FLAT_TREE)
 read_sdc $::env(FLAT_SDC)
 if {$::env(FLAT_TREE)} {
   set_propagated_clock [all_clocks]
@@ -40,20 +43,94 @@ puts $out "period\t[get_property [get_clocks clk] period]"
 puts $out "slack\tsetup\t[worst_slack -max]\t[total_negative_slack -max]"
 puts $out "slack\thold\t[worst_slack -min]\t[total_negative_slack -min]"
 
+# Worst paths
+foreach {kind delay} {setup max hold min} {
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 5 -sort_by_slack] {
+    set from [get_full_name [get_property $path startpoint]]
+    set to [get_full_name [get_property $path endpoint]]
+    puts $out "path\t$kind\t[get_property $path slack]\t$from\t$to"
+  }
+}
+
+# =============================================================================
+# Annotation
+# =============================================================================
+# A driver without parasitics counts only where its net has a load. Tie cells
+# and unused outputs are listed apart, so that a SPEF read under the wrong
+# path shows as thousands of loaded nets.
+
+set report $::env(FLAT_OUT).unannotated
+report_parasitic_annotation -report_unannotated > $report
+set listing [open $report]
+set lines [split [string trim [read $listing]] "\n"]
+close $listing
+set sections [dict create]
+set section ""
+foreach line $lines {
+  if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers} $line -> count section]} {
+    dict set sections $section count $count
+    dict set sections $section names {}
+  } elseif {$section ne "" && [string match " *" $line]} {
+    dict with sections $section {
+      lappend names [string trim $line]
+    }
+  } else {
+    error "flat_session.tcl: unread line in $report: $line"
+  }
+}
+dict for {section content} $sections {
+  if {[dict get $content count] != [llength [dict get $content names]]} {
+    error "flat_session.tcl: $report lists [llength [dict get $content names]] $section drivers, not [dict get $content count]"
+  }
+}
+if {![dict exists $sections unannotated]} {
+  error "flat_session.tcl: no count of unannotated drivers in $report"
+}
+set drivers [dict get $sections unannotated names]
+set partial 0
+if {[dict exists $sections "partially unannotated"]} {
+  set partial [dict get $sections "partially unannotated" count]
+}
+set loaded {}
+set unloaded 0
+set ties 0
+foreach name $drivers {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] == 0} {
+    set pin [get_ports -quiet $name]
+  }
+  if {[llength $pin] != 1} {
+    error "flat_session.tcl: unannotated driver '$name' not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+               [get_ports -quiet -of_objects $net -filter "direction == output"]]
+  if {[llength $loads] == 0} {
+    incr unloaded
+  } elseif {[get_property $pin object_type] eq "Pin" &&
+            [string match TIE* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    incr ties
+  } else {
+    lappend loaded [get_full_name $net]
+  }
+}
+puts $out "annotation\t[llength $drivers]\t$unloaded\t$ties\t[llength $loaded]\t$partial\t[join [lrange $loaded 0 4] { }]"
+
 # =============================================================================
 # Lane pins
 # =============================================================================
 # Each lane pin is measured at the cell inside the lane that its net reaches
 # first, the port buffer beside the pin.
 
-# Ideal clocks arrive at 0 before the tree
+# Each flop's latency is taken midway between its early and late arrival, as
+# the lane's own port delays take it. Ideal clocks arrive at 0 before the tree.
 proc mean_arrival {pins} {
   if {!$::env(FLAT_TREE)} {
     return 0.0
   }
   set total 0.0
   foreach pin $pins {
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    set total [expr {$total + ([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
   }
   expr {$total / [llength $pins]}
 }
@@ -114,6 +191,18 @@ foreach lane $lanes {
 # shows what the unbuffered net gives.
 
 set_propagated_clock [all_clocks]
+
+# Top share, at the first cell inside each lane's clk pin
+foreach lane $lanes {
+  set pins [get_pins -quiet -of_objects [get_nets -quiet $lane/clk] -filter "direction == input"]
+  if {[llength $pins] == 0} {
+    error "flat_session.tcl: $lane/clk reaches no cell"
+  }
+  foreach pin $pins {
+    puts $out "clock_lane_pin\t$lane\t[get_full_name $pin]\t[get_property $pin arrival_max_rise]"
+  }
+}
+
 dict for {group pins} $flop_groups {
   foreach pin $pins {
     puts $out "clock_flop\t$group\t[get_property $pin arrival_max_rise]"

@@ -26,6 +26,7 @@ proc set_clock_uncertainty {args} {
 
 proc get_ports {patterns} { return [list ports $patterns] }
 proc get_clocks {names} { return $names }
+proc get_lib_cells {patterns} { return [list lib_cells $patterns] }
 proc all_clocks {} { return [dict keys $::periods] }
 proc all_inputs {} { return {ports *} }
 proc all_outputs {} { return {ports *} }

@@ -75,7 +75,16 @@ def read_def(path):
     return scale, rows, components
 
 
-def core_box(rows, scale, sizes):
+def die_box(path, scale):
+    match = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", Path(path).read_text(), re.M)
+    if not match:
+        raise CheckError(f"{path}: no rectangular DIEAREA")
+    return tuple(int(value) / scale for value in match.groups())
+
+
+# Rows stop at the halo of a macro that stands at the core edge, so the core
+# is the die less the margin that the rows keep at its lower left corner.
+def core_box(rows, scale, sizes, die):
     site = f"site:{rows[0][0]}"
     if site not in sizes:
         raise CheckError(f"no LEF size for row site {rows[0][0]}")
@@ -84,6 +93,8 @@ def core_box(rows, scale, sizes):
     bottom = min(int(r[2]) for r in rows) / scale
     right = max(int(r[1]) + int(r[3]) * int(r[5]) for r in rows) / scale
     top = max(int(r[2]) for r in rows) / scale + height
+    right = max(right, die[2] - (left - die[0]))
+    top = max(top, die[3] - (bottom - die[1]))
     return left, bottom, right, top
 
 

@@ -5,7 +5,7 @@
 import argparse
 import sys
 
-from layout import FILL, TAP, CheckError, area_of, core_box, read_def, read_lef_sizes, stage_defs
+from layout import FILL, TAP, CheckError, area_of, core_box, die_box, read_def, read_lef_sizes, stage_defs
 
 # Lane target at the floorplan, in percent
 LANE_TARGET    = 52.0
@@ -14,7 +14,7 @@ LANE_TOLERANCE = 2.0
 
 def measure(path, sizes):
     scale, rows, components = read_def(path)
-    left, bottom, right, top = core_box(rows, scale, sizes)
+    left, bottom, right, top = core_box(rows, scale, sizes, die_box(path, scale))
     core = (right - left) * (top - bottom)
     cells = taps = macros = 0.0
     for component in components:

@@ -9,7 +9,7 @@ build=${BUILD:-build}/macros
 models=${MACRO_MODELS:-rtl/sim}
 mkdir -p "$build"
 
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module macro_tb \
+if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "${CHECK_THREADS:-1}" --top-module macro_tb \
      --Mdir "$build/obj" -o Vmacro_tb \
      "$models/fakeram_256x128.sv" "$models/fakeregfile_128x64.sv" \
      rtl/ram_256x128.sv rtl/regfile_128x64.sv tests/macros/macro_tb.sv \

@@ -58,4 +58,8 @@ python3 -B scripts/checks/cell_models.py "$out/cells_lvt.v" "$models"/asap7sc7p5
   echo tests/scan/scan_tb.sv
 } > "$out/$top.f"
 
-$simulator -f "$out/$top.f" --top scan_tb "+check=$name" $(cat "$out/$top.args")
+# The testbench ends with $finish either way, so its verdict line decides
+$simulator -f "$out/$top.f" --top scan_tb "+check=$name" $(cat "$out/$top.args") 2>&1 | tee "$out/$top.log"
+status=${PIPESTATUS[0]}
+verdict=$(grep "^CHECK $name " "$out/$top.log" | tail -n 1)
+[ "$status" -eq 0 ] && [ "$verdict" = "CHECK $name PASS" ]

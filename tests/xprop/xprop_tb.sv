@@ -73,7 +73,7 @@ module xprop_tb;
 
   typedef enum int {
     IN_CREDIT, OUT_VALID, OUT_LAST, LANE_REC_REQ, LANE_REC_VALID, LANE_IN_CREDIT,
-    RING_OUT_VALID, RING_READY, SIGNALS
+    LANE_ID, LANE_IN_VALID, LANE_REC_GRANT, RING_OUT_VALID, RING_READY, SIGNALS
   } signal_t;
 
   int cycle      = 0;
@@ -161,7 +161,7 @@ module xprop_tb;
     end else if (credits != 1024) begin
       $display("CHECK %s FAIL: %0d of 1024 initial credits returned", check, credits);
     end else if (failures != 0) begin
-      $display("CHECK %s FAIL: %0d control outputs unknown after reset", check, failures);
+      $display("CHECK %s FAIL: %0d watched controls unknown after reset", check, failures);
     end else begin
       $display("CHECK %s PASS", check);
     end
@@ -171,15 +171,19 @@ module xprop_tb;
 endmodule
 
 // -----------------------------------------------------------------------------
-// Lane outputs at the pins of every lane instance
+// Controls at the pins of every lane instance
 // -----------------------------------------------------------------------------
 // Bound by module name, so that the RTL and a netlist with other instance
-// names are watched alike.
+// names are watched alike. lane_id is tied at the top, so an undriven tie in
+// a layout shows here.
 module lane_watch (
-  input logic clk,
-  input logic rec_req,
-  input logic rec_valid,
-  input logic in_credit
+  input logic       clk,
+  input logic [2:0] lane_id,
+  input logic       in_valid,
+  input logic       rec_grant,
+  input logic       rec_req,
+  input logic       rec_valid,
+  input logic       in_credit
 );
 
   initial xprop_tb.lanes_watched++;
@@ -189,6 +193,9 @@ module lane_watch (
       xprop_tb.note(xprop_tb.LANE_REC_REQ,   $isunknown(rec_req),   xprop_tb.cycle);
       xprop_tb.note(xprop_tb.LANE_REC_VALID, $isunknown(rec_valid), xprop_tb.cycle);
       xprop_tb.note(xprop_tb.LANE_IN_CREDIT, $isunknown(in_credit), xprop_tb.cycle);
+      xprop_tb.note(xprop_tb.LANE_ID,        $isunknown(lane_id),   xprop_tb.cycle);
+      xprop_tb.note(xprop_tb.LANE_IN_VALID,  $isunknown(in_valid),  xprop_tb.cycle);
+      xprop_tb.note(xprop_tb.LANE_REC_GRANT, $isunknown(rec_grant), xprop_tb.cycle);
     end
   end
 
