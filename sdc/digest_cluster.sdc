@@ -92,12 +92,21 @@ set_output_delay {*}$core_clock -min 0.0           $egress_out_ports
 set_input_delay {*}$core_clock -max $egress_delay [get_ports out_ready]
 set_input_delay {*}$core_clock -min 0.0           [get_ports out_ready]
 
-# Core reset and scan enable
-set_input_delay {*}$core_clock -max $core_half [get_ports {rst_n scan_en}]
-set_input_delay {*}$core_clock -min 0.0        [get_ports {rst_n scan_en}]
+# Scan enable
+set_input_delay {*}$core_clock -max $core_half [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0.0        [get_ports scan_en]
+
+# Resets
+# Both resets are asynchronous, so their delays count from the clock source
+# and not from the mean arrival of the tree, which would leave the wire bound
+# below no time at all once the tree is built.
+set_input_delay -clock clk      -max $core_half [get_ports rst_n]
+set_input_delay -clock clk      -min 0.0        [get_ports rst_n]
+set_input_delay -clock ring_clk -max $ring_half [get_ports ring_rst_n]
+set_input_delay -clock ring_clk -min 0.0        [get_ports ring_rst_n]
 
 # Register ring
-set ring_in_ports  [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
+set ring_in_ports  [get_ports {ring_in_valid ring_in_data[*]}]
 set ring_out_ports [get_ports {ring_out_valid ring_out_data[*] ring_ready}]
 set_input_delay  {*}$ring_clock -max $ring_half $ring_in_ports
 set_input_delay  {*}$ring_clock -min 0.0        $ring_in_ports
@@ -151,6 +160,31 @@ set_false_path -hold -from [get_ports rst_n]
 # ring_rst_n likewise, bounded to one ring period.
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
+
+# =============================================================================
+# Lane identity
+# =============================================================================
+
+# The netlist ties lane_id of lane k to k. The tie cells start no timed path,
+# yet the lane view checks lane_id against clk, so the constants are stated
+# on the lane pins themselves.
+set lane_id_low  {}
+set lane_id_high {}
+for {set lane 0} {$lane < 8} {incr lane} {
+    for {set bit 0} {$bit < 3} {incr bit} {
+        if {($lane >> $bit) & 1} {
+            lappend lane_id_high "u_lane_$lane/lane_id\[$bit\]"
+        } else {
+            lappend lane_id_low "u_lane_$lane/lane_id\[$bit\]"
+        }
+    }
+}
+
+# Lane identity bits tied low
+set_case_analysis 0 [get_pins $lane_id_low]
+
+# Lane identity bits tied high
+set_case_analysis 1 [get_pins $lane_id_high]
 
 # =============================================================================
 # Clock crossings

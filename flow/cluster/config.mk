@@ -14,14 +14,19 @@ export PLATFORM        = asap7
 # =============================================================================
 
 export SDC_FILE        = $(PROJECT_DIR)/sdc/digest_cluster.sdc
-export ADDITIONAL_LEFS = $(LANE_VIEWS_DIR)/digest_lane.lef
-export ADDITIONAL_LIBS = $(LANE_VIEWS_DIR)/digest_lane_SS.lib
+export ADDITIONAL_LEFS = $(CLUSTER_LANE_VIEWS)/digest_lane.lef
+export ADDITIONAL_LIBS = $(CLUSTER_LANE_VIEWS)/digest_lane_SS.lib
 
 # Slow corner for every stage through placement, RVT first for taps and ties
 export CORNER       = WC
 export ASAP7_USE_VT = RVT LVT
 
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/cluster/layer_rc.tcl
+
+# Setup at the slow corner, hold at both, with the lane's view of each
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(CLUSTER_LANE_VIEWS)/digest_lane_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(CLUSTER_LANE_VIEWS)/digest_lane_FF.lib
 
 # =============================================================================
 # Floorplan
@@ -37,9 +42,8 @@ export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/cluster/regions.tcl
 export PDN_TCL              = $(FLOW_DIR)/cluster/pdn.tcl
 export POST_PDN_TCL         = $(FLOW_DIR)/cluster/post_pdn.tcl
 
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
 
 # =============================================================================
 # Placement
@@ -56,3 +60,43 @@ export PLACE_DENSITY          = 0.55
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+# The trunk is built by script and the tree builder works only below it.
+# Timing is repaired after the top's branches have been delayed to the lanes,
+# with the constraints read again, so that port budgets follow the tree.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cluster/clock_trunk.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cluster/clock_balance.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLUSTER_SDC            = $(PROJECT_DIR)/sdc/digest_cluster.sdc
+
+# The ingress inputs need hold buffers at the fast corner and have little
+# setup slack at the slow one, since both are timed from the mean arrival
+# with 5% derates on about 420 ps of tree. Hold ended about 10 ps under its
+# repair margin once routed and extracted, and the setup margin keeps hold
+# repair from taking the last of the inputs' setup slack.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN  = 20
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+# Clock nets above the leaves, the trunk among them, take M6 and M7.
+export MIN_CLK_ROUTING_LAYER = M6
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/cluster/clock_trim.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/cluster/global_route_report.tcl
+export POST_FILLCELL_TCL     = $(FLOW_DIR)/cluster/route_write.tcl
+
+# =============================================================================
+# Final
+# =============================================================================
+
+# The lanes come in by their own GDS. The SRAMs inside them have no layout
+# in the kit, so the merge lets their cells stay empty.
+export ADDITIONAL_GDS  = $(LANE_GDS)
+export GDS_ALLOW_EMPTY = fake.*

@@ -25,13 +25,17 @@ add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.400 -off
 # Straps over the whole cluster
 # The M7 pairs stand half a pitch either side of the spine centre, so the clock
 # trunk has free M7 tracks up the middle of the spine.
+# Each lane draws about 0.1 A through its M6 straps, and M7 to M9 have 0.4 ohm
+# a square. With M7 at 10.8 um and M8 and M9 at 25 um the drop at the lanes
+# was 14%, shared by all four layers, so M7 takes the lane's own M6 pitch and
+# M8 and M9 a quarter of the bump pitch.
 source $::env(OBJECTS_DIR)/floorplan.tcl
-set m7_pitch     10.800
+set m7_pitch     5.400
 set m7_pair_half [expr {(0.544 + 0.480 + 0.544) / 2}]
 set m7_offset    [expr {fmod($floorplan_spine_center + $m7_pitch / 2 - $m7_pair_half - [lindex $floorplan_core 0], $m7_pitch)}]
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.480 -pitch $m7_pitch -offset $m7_offset
-add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 25.000 -offset 6.000
-add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 25.000 -offset 6.000
+add_pdn_stripe -grid top -layer M8 -width 1.600 -spacing 1.600 -pitch 12.500 -offset 6.000
+add_pdn_stripe -grid top -layer M9 -width 1.600 -spacing 1.600 -pitch 12.500 -offset 6.000
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

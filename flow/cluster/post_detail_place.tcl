@@ -1,6 +1,8 @@
 # -----------------------------------------------------------------------------
-# post_detail_place.tcl : placed DEF, netlist and slack report
+# post_detail_place.tcl : driver check, placed DEF, netlist and slack
 # -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] input_drivers.tcl]
 
 set report $::env(REPORTS_DIR)/3_5_place_dp_timing.rpt
 

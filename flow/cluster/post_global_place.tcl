@@ -2,7 +2,33 @@
 # post_global_place.tcl : top scan chains and slow-corner slack
 # -----------------------------------------------------------------------------
 
+# =============================================================================
+# Scan chains
+# =============================================================================
+
 source [file join [file dirname [info script]] .. common scan_stitch.tcl]
+
+# Synthesis holds the top's scan outputs and the lanes' zero lane_id bits on
+# one tie net, which takes a scan port's name once the port buffers go. After
+# stitching, that net keeps the name without the port. In one run the tie
+# repair then dropped its tie cell and left those lane_id pins undriven, so
+# the net is renamed here and input_drivers.tcl stops the flow on any input
+# without a driver.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match {scan_out\[*} $name]} continue
+    set stale [$block findNet $name]
+    if {$stale ne "NULL" && $stale ne [$bterm getNet]} {
+        regexp {\[(\d+)\]} $name -> index
+        $stale rename scan_tie_$index
+        puts "post_global_place.tcl: net $name, held by a tie, renamed scan_tie_$index"
+    }
+}
+
+# =============================================================================
+# Slack
+# =============================================================================
 
 set report $::env(REPORTS_DIR)/3_3_place_gp_timing.rpt
 

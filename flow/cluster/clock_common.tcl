@@ -1,0 +1,142 @@
+# -----------------------------------------------------------------------------
+# clock_common.tcl : lane targets and branch delays of the core clock
+# -----------------------------------------------------------------------------
+
+# Clock tree delay behind a pin of a block's timing view, at the given slew,
+# for the kind min_clock_tree_path or max_clock_tree_path
+proc view_latency {liberty pin kind slew} {
+    set channel [open $liberty]
+    set text [read $channel]
+    close $channel
+    set start [string first "pin(\"$pin\")" $text]
+    set path  [string first $kind $text $start]
+    if {$start < 0 || $path < 0} {
+        error "clock_common.tcl: pin $pin of $liberty has no $kind"
+    }
+    if {![regexp -start $path {cell_rise\((\w+)\)\s*\{\s*values\("([^"]*)"\)} $text -> template values]} {
+        error "clock_common.tcl: unreadable $kind of $pin in $liberty"
+    }
+    set values [split $values ,]
+    if {$template eq "scalar"} {
+        return [lindex $values 0]
+    }
+    set pattern [string map [list NAME $template] {lu_table_template\(NAME\).*?index_1\("([^"]*)"}]
+    if {![regexp $pattern $text -> index]} {
+        error "clock_common.tcl: no template $template in $liberty"
+    }
+    set index [split $index ,]
+    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+    set x0 [lindex $index [expr {$i - 1}]]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values [expr {$i - 1}]]
+    set y1 [lindex $values $i]
+    expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc arrival {pin} {
+    get_property $pin arrival_max_rise
+}
+
+# Mean clock arrival at the lanes' registers, from each lane's clk pin and the
+# middle of the tree delays of its slow view
+proc lane_target {} {
+    set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *digest_lane*]
+    set pins   {}
+    set delays {}
+    foreach lane [get_cells -filter "ref_name == digest_lane"] {
+        set pin   [get_pins [get_full_name $lane]/clk]
+        set slew  [get_property $pin slew_max_rise]
+        lappend pins   [arrival $pin]
+        lappend delays [expr {([view_latency $view clk min_clock_tree_path $slew] +
+                               [view_latency $view clk max_clock_tree_path $slew]) / 2}]
+    }
+    if {[llength $pins] != 8} {
+        error "clock_common.tcl: [llength $pins] lanes, not 8"
+    }
+    set target [expr {[mean $pins] + [mean $delays]}]
+    puts [format "lane registers at %.1f ps: clk pins %.1f to %.1f ps, mid tree delay %.1f to %.1f ps" $target \
+        [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] \
+        [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+    return $target
+}
+
+# Input and output pin of a branch root, which is a buffer or a clock gate
+proc root_pins {inst} {
+    if {[$inst findITerm GCLK] ne "NULL"} {
+        return {CLK GCLK}
+    }
+    return {A Y}
+}
+
+# Register clock pins below a branch root, through the tree and clock gates
+proc root_registers {inst} {
+    set registers {}
+    set nets [list [[$inst findITerm [lindex [root_pins $inst] 1]] getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set load [$iterm getInst]
+            set gated [$load findITerm GCLK]
+            if {$gated ne "NULL"} {
+                lappend nets [$gated getNet]
+            } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend registers [get_pins "[$load getName]/CLK"]
+            } else {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend nets [$output getNet]
+                    }
+                }
+            }
+        }
+    }
+    return $registers
+}
+
+proc root_mean {registers} {
+    mean [lmap pin $registers { arrival $pin }]
+}
+
+# Branch roots of the top's registers, and the clock gates
+proc branch_roots {} {
+    concat [get_cells clock_branch_*] [get_cells -filter "ref_name =~ ICG*" *]
+}
+
+# One more delay cell in front of a branch root, at the root
+proc add_delay {root cell} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set inst  [$block findInst $root]
+    set box   [$inst getBBox]
+    set delay [insert_buffer -buffer_cell $cell -load_pins [list $root/[lindex [root_pins $inst] 0]] \
+        -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+        -buffer_name clock_delay -net_name clock_delay_out]
+    set_dont_touch [get_full_name $delay]
+}
+
+# The delay cell right in front of a branch root taken out, its input net
+# joined to the root; returns 0 where the root has none
+proc remove_delay {root} {
+    set block [ord::get_db_block]
+    set inst  [$block findInst $root]
+    set input [$inst findITerm [lindex [root_pins $inst] 0]]
+    set net   [$input getNet]
+    set delay [[$net getFirstOutput] getInst]
+    if {![string match clock_delay* [$delay getName]]} {
+        return 0
+    }
+    set feed [[$delay findITerm A] getNet]
+    unset_dont_touch [$delay getName]
+    $input disconnect
+    [$delay findITerm A] disconnect
+    [$delay findITerm Y] disconnect
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $net
+    $input connect $feed
+    return 1
+}

@@ -1,0 +1,43 @@
+# -----------------------------------------------------------------------------
+# clock_trim.tcl : branch delays trimmed on global routes
+# -----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_common.tcl]
+
+set delay_cell BUFx4_ASAP7_75t_R
+set step       36.0
+
+# Placement estimates put the lane pins about 20 ps early and some branches
+# as far off the other way, so each branch is set again on global routes, a
+# delay cell at a time, before the flow routes for good and repairs hold. A
+# branch within 0.6 of a step is left, because the branches share feeds and
+# a change of one moves its neighbours a little. The step is a delay cell on
+# global routes at the slow corner, 33 to 37 ps, so that a branch cannot
+# swing back and forth across the target.
+set_propagated_clock [all_clocks]
+for {set round 1} {$round <= 3} {incr round} {
+    global_route
+    estimate_parasitics -global_routing
+    set target [lane_target]
+
+    set changes 0
+    foreach root [branch_roots] {
+        set name  [get_full_name $root]
+        set error [expr {$target - [root_mean [root_registers [[ord::get_db_block] findInst $name]]]}]
+        set count [expr {abs($error) < 0.6 * $step ? 0 : int(round($error / $step))}]
+        set moved 0
+        for {set k 0} {$k < $count} {incr k} {
+            add_delay $name $delay_cell
+            incr moved
+        }
+        for {set k 0} {$k < -$count && [remove_delay $name]} {incr k} {
+            incr moved -1
+        }
+        incr changes [expr {abs($moved)}]
+        puts [format "round %d branch %-20s %7.1f ps early, %+d delay cells" $round $name $error $moved]
+    }
+    if {!$changes} {
+        break
+    }
+    detailed_placement
+}
