@@ -280,8 +280,10 @@ lane-final: $(LANE_DIR)/final/digest_lane.odb
 # LEF and one Liberty file for each corner, each corner in a session of its
 # own, because with several loaded every view would take the slow
 # clock-to-output. The constraints are read without port drivers, which the
-# timing model would otherwise count into every arc. CI writes them from the
-# placed lane (LANE_VIEW_STAGE=place).
+# timing model would otherwise count into every arc. The supply straps of the
+# LEF are cut at the M5 pitch, where the lane's grid feeds them, because the
+# top's drop analysis draws a block's current at the middle of each pin
+# rectangle. CI writes the views from the placed lane (LANE_VIEW_STAGE=place).
 
 LANE_ABSTRACT   := $(LANE_DIR)/abstract
 LANE_CORNERS    := SS TT FF
@@ -289,7 +291,7 @@ LANE_VIEW_STAGE ?= final
 
 $(LANE_ABSTRACT)/inputs.sha256: | $(LANE_DIR)/$(LANE_VIEW_STAGE)/digest_lane.odb
 $(LANE_ABSTRACT)/inputs.sha256: FORCE
-	$(call stamp,$(LANE_DIR)/$(LANE_VIEW_STAGE)/digest_lane.odb $(LANE_SDC) flow/lane/abstract.tcl flow/lane/layer_rc.tcl,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF) $(LANE_VIEW_STAGE))
+	$(call stamp,$(LANE_DIR)/$(LANE_VIEW_STAGE)/digest_lane.odb $(LANE_SDC) flow/lane/abstract.tcl flow/lane/layer_rc.tcl flow/lane/supply_pieces.py,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF) $(LANE_VIEW_STAGE))
 
 $(LANE_ABSTRACT)/digest_lane.lef: $(LANE_ABSTRACT)/inputs.sha256 $(LANE_DIR)/$(LANE_VIEW_STAGE)/digest_lane.odb
 	@echo "views of digest_lane from $(LANE_VIEW_STAGE) at $(LANE_CORNERS)"
@@ -303,6 +305,7 @@ $(LANE_ABSTRACT)/digest_lane.lef: $(LANE_ABSTRACT)/inputs.sha256 $(LANE_DIR)/$(L
 	  $(if $(filter SS,$(corner)),ABSTRACT_LEF=$@) \
 	  $(PNR_RUN) flow/lane/abstract.tcl > $(@D)/abstract_$(corner).log 2>&1 \
 	  || { tail -20 $(@D)/abstract_$(corner).log; exit 1; };)
+	@python3 flow/lane/supply_pieces.py $@ 5.4 M6
 	@ls $(@D)/digest_lane.lef $(@D)/digest_lane_*.lib
 
 .PHONY: lane-views lane-abstract
