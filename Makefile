@@ -96,7 +96,6 @@ signoff:
 	  signoff run signoff/digest_lane.toml --out $(SIGNOFF_DIR)/digest_lane || status=1; \
 	  signoff run signoff/digest_cluster.toml --out $(SIGNOFF_DIR)/digest_cluster || status=1; \
 	  $(MAKE) checks || status=1; \
-	  tail -n 1 $(SIGNOFF_DIR)/digest_lane/summary.txt $(SIGNOFF_DIR)/digest_cluster/summary.txt 2>/dev/null; \
 	  exit $$status
 
 .PHONY: clean

@@ -71,7 +71,7 @@ that covers each. A run named ``+test=NAME`` is a run of the cluster testbench.
        a stale record after the sweep.
      - medium
      - A clock gate passes the clock while its domain's reset is asserted.
-     - ``+test=core_reset``, four-state reset simulation
+     - ``+test=core_reset``, four-state reset simulation (``make check-xprop``)
    * - DR-8
      - The foot checked only credit. A dropped end beat left file A open, and file B was
        then hashed into A. Byte counts of 17 to 31, empty beats without close and close
@@ -106,13 +106,15 @@ that covers each. A run named ``+test=NAME`` is a run of the cluster testbench.
      - medium
      - The count channels are compact, and the decision may be computed one cycle ahead
        from the next cycle's increments.
-     - placed lane timing at SS with scan flops, clock gates, OCV and uncertainty
+     - routed lane timing at SS with scan flops, clock gates, OCV and uncertainty
+       (sign-off slack, run R5), flat timing (``make check-flat-timing``)
    * - DR-13
      - The far lane's sinks lie about 333 um of trunk and 285 um of lane tree from the
        cluster pin, so 250 ps was too little for the lane's part.
      - low
      - About 220 ps in the top and 330 ps in the lane, with trunks on M6 and M7.
      - table of insertion delay per lane and SRAM clock pin
+       (``make check-clock-tree``, run R6)
 
 2 Second Review
 ===============

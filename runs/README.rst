@@ -19,7 +19,13 @@ R2   2026-12-22 5814630 lane           placement           +14.8   0        +16.
 R3   2026-12-22 5814630 cluster        placement           +18.2   0        +5.2   n/a      n/a   n/a
 R4   2026-12-22 800147d lane           placement           +12.5   0        +16.4  n/a      n/a   5,036
 R4   2026-12-22 800147d cluster        placement           +53.8   0        +1.6   n/a      n/a   1,930
+R5   2026-12-22 02622b8 lane           routed, GDS         +37.2   0        +9.5   0        0     5,286
+R6   2026-12-22 56d849b cluster        routed, merged GDS  +28.8   0        +6.4   0        0     2,297
 ==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
+
+From R5 on, clocks are propagated through the built tree, parasitics are extracted from
+the routed wires, and hold is at FF. Overflow counts global-route edges with more wires
+than tracks.
 
 R2 and R3 ran on a working tree whose flow scripts were committed later, in dc2557b,
 with ``BYTES_PER_CYCLE`` at 4. R4 is the first run wholly from committed files.
@@ -30,5 +36,13 @@ with ``BYTES_PER_CYCLE`` at 4. R4 is the first run wholly from committed files.
 * ``r1_bytes_per_cycle.rst``: lane size against ``BYTES_PER_CYCLE`` (R1).
 * ``r2_lane_placement.rst``: first placed lane, Vt choice in repair (R2, R4).
 * ``r3_cluster_placement.rst``: station regions and the foot of the top (R3, R4).
+* ``r5_lane_route.rst``: lane clock tree, routing and sign-off (R5).
+* ``r6_cluster_route.rst``: cluster trunk, routing, supply drop and sign-off (R6).
 
-Layout pictures of each level are in ``pictures/``.
+Excerpts of the latest full sign-off run of each level are in ``signoff/``, and
+``signoff.csv`` holds the figures that sign-off's record check compares, written by
+``signoff run --record``.
+
+Layout pictures of each level are in ``pictures/``. Each is the flow's own picture of
+that stage (``flow/lane/picture.tcl``, ``flow/cluster/picture.tcl``), scaled down with
+ImageMagick (``convert -resize 1000x -colors 64``).
