@@ -47,6 +47,20 @@ Sign-off of the R6 top (with the full-width straps) gave::
   drop/VDD           7.09 %     (at most 2) at u_lane_5
   SIGNOFF FAIL digest_cluster: 28 passed; failed: ir, record
 
+The views were written again with the cut straps, the top rebuilt from them with the
+same timing, and the full sign-off run of commit 3b02472
+(``runs/signoff/digest_cluster.txt``) gave::
+
+  setup/func/SS      +13.5 ps   in_data[66] to u_ingress.data_q[66]
+  hold/func/FF       +11.2 ps   ring_in_data[19] to ring_foot_data[19]
+  drop/VDD           0.83 %     (at most 2)
+  drop/VSS           0.75 %     (at most 2)
+  levels             the lane's own run says PASS
+  SIGNOFF PASS digest_cluster: 29 passed
+
+A rebuild of both levels in a fresh clone of commit f0b8b7f gave the same DEF, netlists
+and views byte for byte, and GDS files that differ only in their date records.
+
 Open: the setup and hold margins of the top are small, limited by the 5% derate on about
 420 ps of clock tree. Two runs of the same inputs gave different placements, which was
 not explained. The ECO stage of the top was removed after one trial left open nets, and
