@@ -10,10 +10,9 @@ source [file join [file dirname [info script]] .. common scan_stitch.tcl]
 
 # Synthesis holds the top's scan outputs and the lanes' zero lane_id bits on
 # one tie net, which takes a scan port's name once the port buffers go. After
-# stitching, that net keeps the name without the port. In one run the tie
-# repair then dropped its tie cell and left those lane_id pins undriven, so
-# the net is renamed here and input_drivers.tcl stops the flow on any input
-# without a driver.
+# stitching, the tie still drives the lane_id bits under that name, though
+# the port has left it, so the net is renamed. input_drivers.tcl stops the
+# flow on any input without a driver.
 set block [ord::get_db_block]
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
