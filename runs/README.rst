@@ -30,6 +30,23 @@ than tracks.
 R2 and R3 ran on a working tree whose flow scripts were committed later, in dc2557b,
 with ``BYTES_PER_CYCLE`` at 4. R4 is the first run wholly from committed files.
 
+The full sign-off runs are listed in the following table, failed ones included. Runs
+made on a working tree name the commit that later held their fix.
+
+===================== ========== ======= ============== ============================================
+Run                   Level      Commit  Verdict        Failed checks and figures
+===================== ========== ======= ============== ============================================
+R5, first             lane       02622b8 FAIL           electrical (``scan_en`` tree 376 ps at SS, limit
+                                                        320), crossings (42 unlisted), record
+R5                    lane       02622b8 PASS           none (27 passed, record written)
+R6, first             cluster    02622b8 FAIL           equiv, rtl, gatesim, power, ir (``lane_id`` bits
+                                                        of seven lanes undriven), crossings
+R6, grid 1            cluster    56d849b FAIL           ir (14.5% VDD, 10.5% VSS), record
+R6, grid 2            cluster    56d849b FAIL           ir (7.09% VDD, 5.32% VSS), record
+R6, cut lane straps   cluster    3b02472 PASS           none (29 passed, record written)
+R5, check of record   lane       7ef4434 PASS           none (28 passed, record compared)
+===================== ========== ======= ============== ============================================
+
 2 Records
 =========
 
