@@ -95,3 +95,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_ingress_bytes_per_cycle"
 min = 15.0
+
+# Outline at RTL freeze: four lane pairs, spine, foot and egress band
+[[goal]]
+figure = "die_area_um2"
+max = 244200

@@ -44,3 +44,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at RTL freeze: the lane core at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 24650
