@@ -41,18 +41,33 @@ proc arrival {pin} {
     get_property $pin arrival_max_rise
 }
 
+# Late cell derate of the cluster constraints
+proc late_derate {} {
+    set channel [open $::env(CLUSTER_SDC)]
+    set text [read $channel]
+    close $channel
+    if {![regexp {set_timing_derate\s+-late\s+-cell_delay\s+([0-9.]+)} $text -> derate]} {
+        error "clock_common.tcl: no late cell derate in $::env(CLUSTER_SDC)"
+    }
+    return $derate
+}
+
 # Mean clock arrival at the lanes' registers, from each lane's clk pin and the
-# middle of the tree delays of its slow view
+# middle of the tree delays of its slow view. The view's delays carry no
+# derate while the arrivals compared with the target are late ones, so the
+# lane's share is scaled by the late derate. Unscaled, the top's registers
+# ended about 10 ps ahead of the lanes' at SS.
 proc lane_target {} {
     set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *digest_lane*]
+    set derate [late_derate]
     set pins   {}
     set delays {}
     foreach lane [get_cells -filter "ref_name == digest_lane"] {
         set pin   [get_pins [get_full_name $lane]/clk]
         set slew  [get_property $pin slew_max_rise]
         lappend pins   [arrival $pin]
-        lappend delays [expr {([view_latency $view clk min_clock_tree_path $slew] +
-                               [view_latency $view clk max_clock_tree_path $slew]) / 2}]
+        lappend delays [expr {$derate * ([view_latency $view clk min_clock_tree_path $slew] +
+                                         [view_latency $view clk max_clock_tree_path $slew]) / 2}]
     }
     if {[llength $pins] != 8} {
         error "clock_common.tcl: [llength $pins] lanes, not 8"

@@ -41,3 +41,39 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     detailed_placement
 }
+
+# =============================================================================
+# Fine trim
+# =============================================================================
+
+# A delay cell moves a branch by a whole step, which can leave it 0.6 of a
+# step off the target. That left the foot about 15 ps ahead of the lanes,
+# and its flops capture the ingress beat and launch the credits. Each buffer
+# root of the top's own branches therefore takes the drive, among sizes that
+# keep the tree's slew, that brings its registers nearest the target. The
+# clock gates keep theirs, because the platform bars their other sizes.
+set root_sizes {BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+                BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+global_route
+estimate_parasitics -global_routing
+set target [lane_target]
+foreach root [get_cells clock_branch_*] {
+    set name      [get_full_name $root]
+    set registers [root_registers [[ord::get_db_block] findInst $name]]
+    set first     [get_property $root ref_name]
+    set best      $first
+    set best_error [expr {$target - [root_mean $registers]}]
+    set start_error $best_error
+    foreach size $root_sizes {
+        replace_cell $root [get_lib_cells $size]
+        estimate_parasitics -global_routing
+        set error [expr {$target - [root_mean $registers]}]
+        if {abs($error) < abs($best_error)} {
+            set best       $size
+            set best_error $error
+        }
+    }
+    replace_cell $root [get_lib_cells $best]
+    puts [format "fine branch %-20s %7.1f ps early as %s, %7.1f ps as %s" $name $start_error $first $best_error $best]
+}
+detailed_placement

@@ -10,6 +10,13 @@ CLUSTER_LOGS       := $(CLUSTER_FLOW)/logs/asap7/digest_cluster/base
 CLUSTER_CONFIG     := flow/cluster/config.mk
 CLUSTER_LANE_VIEWS ?= $(LANE_DIR)/abstract
 
+# Every stage reads the lane's LEF and both timing views, so every stamp sums
+# them. The floorplan's outline and clock taps are restored into the flow's
+# work folder before each later stage, whose hooks and settings read them.
+CLUSTER_LANE_FILES := $(CLUSTER_LANE_VIEWS)/digest_lane.lef $(CLUSTER_LANE_VIEWS)/digest_lane_SS.lib \
+                      $(CLUSTER_LANE_VIEWS)/digest_lane_FF.lib
+CLUSTER_RESTORE_FLOORPLAN = cp $(CLUSTER_DIR)/floorplan/floorplan.mk $(CLUSTER_DIR)/floorplan/floorplan.tcl $(CLUSTER_OBJECTS)/
+
 CLUSTER_FLOORPLAN_SCRIPTS := $(CLUSTER_CONFIG) flow/cluster/floorplan.py flow/cluster/layer_rc.tcl \
                              flow/cluster/lanes.tcl flow/cluster/regions.tcl flow/cluster/region_members.tcl \
                              flow/cluster/pins.tcl flow/cluster/pdn.tcl flow/cluster/post_pdn.tcl \
@@ -62,7 +69,7 @@ endef
 
 $(CLUSTER_DIR)/floorplan/inputs.sha256: FORCE
 	$(call stamp,$(CLUSTER_SYNTH)/digest_cluster.v $(CLUSTER_SDC) $(CLUSTER_FLOORPLAN_SCRIPTS) \
-	  $(CLUSTER_LANE_VIEWS)/digest_lane.lef $(CLUSTER_LANE_VIEWS)/digest_lane_SS.lib,$(DONT_USE) $(NUM_CORES))
+	  $(CLUSTER_LANE_FILES),$(DONT_USE) $(NUM_CORES))
 
 $(CLUSTER_DIR)/floorplan/digest_cluster.odb: $(CLUSTER_DIR)/floorplan/inputs.sha256 $(CLUSTER_SYNTH)/digest_cluster.v
 	rm -rf $(CLUSTER_FLOW)/results $(CLUSTER_FLOW)/logs $(CLUSTER_FLOW)/reports $(CLUSTER_FLOW)/objects
@@ -97,12 +104,13 @@ cluster-bumps: $(CLUSTER_DIR)/floorplan/digest_cluster.odb
 
 $(CLUSTER_DIR)/place/inputs.sha256: $(CLUSTER_DIR)/floorplan/digest_cluster.odb FORCE
 	$(call stamp,$(CLUSTER_DIR)/floorplan/digest_cluster.odb $(CLUSTER_PLACE_SCRIPTS) \
-	  $(CLUSTER_LANE_VIEWS)/digest_lane_SS.lib,$(NUM_CORES))
+	  $(CLUSTER_LANE_FILES),$(NUM_CORES))
 
 $(CLUSTER_DIR)/place/digest_cluster.odb: $(CLUSTER_DIR)/place/inputs.sha256 $(CLUSTER_DIR)/floorplan/digest_cluster.odb
 	rm -f $(CLUSTER_RESULTS)/3_* $(CLUSTER_REPORTS)/3_* $(CLUSTER_LOGS)/3_*
 	cp $(CLUSTER_DIR)/floorplan/digest_cluster.odb $(CLUSTER_RESULTS)/2_floorplan.odb
 	cp $(CLUSTER_DIR)/floorplan/digest_cluster.sdc $(CLUSTER_RESULTS)/2_floorplan.sdc
+	$(CLUSTER_RESTORE_FLOORPLAN)
 	$(CLUSTER_FLOW_MAKE) do-place
 	mkdir -p $(@D)
 	cp $(CLUSTER_RESULTS)/3_3_place_gp.odb $(@D)/digest_cluster_global.odb
@@ -127,12 +135,13 @@ CLUSTER_CTS_SCRIPTS := $(CLUSTER_CONFIG) flow/cluster/layer_rc.tcl flow/cluster/
 
 $(CLUSTER_DIR)/cts/inputs.sha256: $(CLUSTER_DIR)/place/digest_cluster.odb FORCE
 	$(call stamp,$(CLUSTER_DIR)/place/digest_cluster.odb $(CLUSTER_CTS_SCRIPTS) \
-	  $(CLUSTER_LANE_VIEWS)/digest_lane_SS.lib $(CLUSTER_LANE_VIEWS)/digest_lane_FF.lib,$(NUM_CORES))
+	  $(CLUSTER_LANE_FILES),$(NUM_CORES))
 
 $(CLUSTER_DIR)/cts/digest_cluster.odb: $(CLUSTER_DIR)/cts/inputs.sha256 $(CLUSTER_DIR)/place/digest_cluster.odb
 	rm -f $(CLUSTER_RESULTS)/4_* $(CLUSTER_REPORTS)/4_* $(CLUSTER_LOGS)/4_*
 	cp $(CLUSTER_DIR)/place/digest_cluster.odb $(CLUSTER_RESULTS)/3_place.odb
 	cp $(CLUSTER_DIR)/place/digest_cluster.sdc $(CLUSTER_RESULTS)/3_place.sdc
+	$(CLUSTER_RESTORE_FLOORPLAN)
 	$(CLUSTER_FLOW_MAKE) do-cts > $(CLUSTER_FLOW)/cts.log 2>&1 \
 	  || { grep -B5 -m1 "Error\|ERROR" $(CLUSTER_FLOW)/cts.log || tail -20 $(CLUSTER_FLOW)/cts.log; exit 1; }
 	mkdir -p $(@D)
@@ -157,12 +166,13 @@ CLUSTER_ROUTE_SCRIPTS := $(CLUSTER_CONFIG) flow/cluster/layer_rc.tcl flow/cluste
                          flow/cluster/input_drivers.tcl
 
 $(CLUSTER_DIR)/grt/inputs.sha256: $(CLUSTER_DIR)/cts/digest_cluster.odb FORCE
-	$(call stamp,$(CLUSTER_DIR)/cts/digest_cluster.odb $(CLUSTER_ROUTE_SCRIPTS),$(NUM_CORES))
+	$(call stamp,$(CLUSTER_DIR)/cts/digest_cluster.odb $(CLUSTER_ROUTE_SCRIPTS) $(CLUSTER_SDC) $(CLUSTER_LANE_FILES),$(NUM_CORES))
 
 $(CLUSTER_DIR)/grt/digest_cluster.odb: $(CLUSTER_DIR)/grt/inputs.sha256 $(CLUSTER_DIR)/cts/digest_cluster.odb
 	rm -f $(CLUSTER_RESULTS)/5_* $(CLUSTER_REPORTS)/5_* $(CLUSTER_LOGS)/5_*
 	cp $(CLUSTER_DIR)/cts/digest_cluster.odb $(CLUSTER_RESULTS)/4_cts.odb
 	cp $(CLUSTER_DIR)/cts/digest_cluster.sdc $(CLUSTER_RESULTS)/4_cts.sdc
+	$(CLUSTER_RESTORE_FLOORPLAN)
 	$(CLUSTER_FLOW_MAKE) do-grt > $(CLUSTER_FLOW)/grt.log 2>&1 \
 	  || { grep -B5 -m1 "Error\|ERROR" $(CLUSTER_FLOW)/grt.log || tail -20 $(CLUSTER_FLOW)/grt.log; exit 1; }
 	mkdir -p $(@D)
@@ -192,7 +202,8 @@ define cluster_route_report
 endef
 
 $(CLUSTER_DIR)/route/inputs.sha256: $(CLUSTER_DIR)/grt/digest_cluster.odb FORCE
-	$(call stamp,$(CLUSTER_DIR)/grt/digest_cluster.odb $(CLUSTER_ROUTE_SCRIPTS) flow/cluster/route_report.tcl,$(NUM_CORES))
+	$(call stamp,$(CLUSTER_DIR)/grt/digest_cluster.odb $(CLUSTER_ROUTE_SCRIPTS) flow/cluster/route_report.tcl \
+	  flow/cluster/stage_report.tcl $(CLUSTER_LANE_FILES),$(NUM_CORES))
 
 $(CLUSTER_DIR)/route/digest_cluster.odb: $(CLUSTER_DIR)/route/inputs.sha256 $(CLUSTER_DIR)/grt/digest_cluster.odb
 	@awk '/^Total/ { total = $$NF; seen = 1 } END { exit !seen || total != 0 }' $(CLUSTER_DIR)/grt/congestion.txt \
@@ -200,6 +211,7 @@ $(CLUSTER_DIR)/route/digest_cluster.odb: $(CLUSTER_DIR)/route/inputs.sha256 $(CL
 	rm -f $(CLUSTER_RESULTS)/5_2_* $(CLUSTER_RESULTS)/5_3_* $(CLUSTER_RESULTS)/5_route.* $(CLUSTER_LOGS)/5_2_* $(CLUSTER_LOGS)/5_3_*
 	cp $(CLUSTER_DIR)/grt/digest_cluster.odb $(CLUSTER_RESULTS)/5_1_grt.odb
 	cp $(CLUSTER_DIR)/grt/digest_cluster.sdc $(CLUSTER_RESULTS)/5_1_grt.sdc
+	$(CLUSTER_RESTORE_FLOORPLAN)
 	$(CLUSTER_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(CLUSTER_FLOW)/route.log 2>&1 \
 	  || { grep -B5 -m1 "Error\|ERROR" $(CLUSTER_FLOW)/route.log || tail -20 $(CLUSTER_FLOW)/route.log; exit 1; }
 	mkdir -p $(@D)
@@ -216,20 +228,60 @@ $(CLUSTER_DIR)/route/digest_cluster.odb: $(CLUSTER_DIR)/route/inputs.sha256 $(CL
 cluster-route: $(CLUSTER_DIR)/route/digest_cluster.odb
 
 # =============================================================================
+# ECO
+# =============================================================================
+# Repairs setup and hold at both corners on the extracted routed top and
+# routes only the touched nets again. The final stage takes the ECO database
+# with CLUSTER_FINAL_SOURCE=eco. The stage fails on any router violation, and
+# the extraction of its report fails on any open net.
+
+CLUSTER_ECO_SETUP ?= 5
+CLUSTER_ECO_HOLD  ?= 5
+
+$(CLUSTER_DIR)/eco/inputs.sha256: $(CLUSTER_DIR)/route/digest_cluster.odb FORCE
+	$(call stamp,$(CLUSTER_DIR)/route/digest_cluster.odb flow/cluster/eco.tcl flow/cluster/layer_rc.tcl \
+	  flow/cluster/route_report.tcl flow/cluster/stage_report.tcl $(CLUSTER_SDC) $(CLUSTER_LANE_FILES),$(CLUSTER_ECO_SETUP) $(CLUSTER_ECO_HOLD) $(DONT_USE) $(NUM_CORES))
+
+$(CLUSTER_DIR)/eco/digest_cluster.odb: $(CLUSTER_DIR)/eco/inputs.sha256 $(CLUSTER_DIR)/route/digest_cluster.odb
+	mkdir -p $(@D)
+	rm -f $@ $@.new $(@D)/digest_cluster.spef
+	ECO_SOURCE_DB=$(CLUSTER_DIR)/route/digest_cluster.odb ECO_SDC=$(CLUSTER_DIR)/route/digest_cluster.sdc \
+	  SLOW_LIBS='$(CLUSTER_TIMER_LIBS_SLOW)' FAST_LIBS='$(CLUSTER_TIMER_LIBS_FAST)' ECO_DONT_USE='$(DONT_USE)' \
+	  PLATFORM_DIR=$(ASAP7_DIR) ECO_SETUP_MARGIN=$(CLUSTER_ECO_SETUP) ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD) \
+	  ECO_SPEF=$(@D)/routed.spef ECO_DRC_REPORT=$(@D)/drc.rpt ECO_DB=$@.new \
+	  ECO_DEF=$(@D)/digest_cluster.def ECO_NETLIST=$(@D)/digest_cluster.v \
+	  $(PNR_RUN) flow/cluster/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	grep "^eco:" $(@D)/eco.log
+	@awk '/Number of violations =/ { count = $$NF + 0; seen = 1 } END { exit !seen || count != 0 }' $(@D)/eco.log \
+	  || { echo "ECO detailed route left violations or gave no count, see $(@D)/eco.log"; exit 1; }
+	cp $(CLUSTER_DIR)/route/digest_cluster.sdc $(@D)/digest_cluster.sdc
+	$(call cluster_route_report,$@.new,$(@D)/digest_cluster.sdc,$(@D)/eco_timing.rpt,$(@D)/digest_cluster.spef)
+	mv $@.new $@
+	$(call cluster_stage_report,$(@D),extracted,$(@D)/digest_cluster.spef)
+	$(call cluster_picture,$(@D)/digest_cluster.def,$(@D)/digest_cluster.png)
+
+.PHONY: cluster-eco
+cluster-eco: $(CLUSTER_DIR)/eco/digest_cluster.odb
+	$(MAKE) --no-print-directory cluster-final CLUSTER_FINAL_SOURCE=eco
+
+# =============================================================================
 # Final
 # =============================================================================
 # The final database, DEF, netlist and parasitics, then the GDS with the eight
 # lanes merged in at their orientation, once the lane's own GDS exists.
 
-LANE_GDS ?= $(LANE_DIR)/final/digest_lane.gds
+LANE_GDS             ?= $(LANE_DIR)/final/digest_lane.gds
+CLUSTER_FINAL_SOURCE ?= route
+CLUSTER_FINAL_DB     := $(CLUSTER_DIR)/$(CLUSTER_FINAL_SOURCE)/digest_cluster.odb
 
-$(CLUSTER_DIR)/final/inputs.sha256: $(CLUSTER_DIR)/route/digest_cluster.odb FORCE
-	$(call stamp,$(CLUSTER_DIR)/route/digest_cluster.odb $(CLUSTER_CONFIG),$(NUM_CORES))
+$(CLUSTER_DIR)/final/inputs.sha256: $(CLUSTER_FINAL_DB) FORCE
+	$(call stamp,$(CLUSTER_FINAL_DB) $(CLUSTER_CONFIG) $(CLUSTER_LANE_FILES),$(CLUSTER_FINAL_SOURCE) $(NUM_CORES))
 
-$(CLUSTER_DIR)/final/digest_cluster.odb: $(CLUSTER_DIR)/final/inputs.sha256 $(CLUSTER_DIR)/route/digest_cluster.odb
+$(CLUSTER_DIR)/final/digest_cluster.odb: $(CLUSTER_DIR)/final/inputs.sha256 $(CLUSTER_FINAL_DB)
 	rm -f $(CLUSTER_RESULTS)/6_* $(CLUSTER_LOGS)/6_*
-	cp $(CLUSTER_DIR)/route/digest_cluster.odb $(CLUSTER_RESULTS)/5_route.odb
-	cp $(CLUSTER_DIR)/route/digest_cluster.sdc $(CLUSTER_RESULTS)/5_route.sdc
+	cp $(CLUSTER_FINAL_DB) $(CLUSTER_RESULTS)/5_route.odb
+	cp $(CLUSTER_DIR)/$(CLUSTER_FINAL_SOURCE)/digest_cluster.sdc $(CLUSTER_RESULTS)/5_route.sdc
+	$(CLUSTER_RESTORE_FLOORPLAN)
 	$(CLUSTER_FLOW_MAKE) do-finish > $(CLUSTER_FLOW)/final.log 2>&1 \
 	  || { grep -B5 -m1 "Error\|ERROR" $(CLUSTER_FLOW)/final.log || tail -20 $(CLUSTER_FLOW)/final.log; exit 1; }
 	mkdir -p $(@D)

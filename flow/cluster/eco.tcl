@@ -1,0 +1,127 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : timing repair on the routed cluster
+# -----------------------------------------------------------------------------
+
+define_corners slow fast
+foreach library $::env(SLOW_LIBS) {
+    read_liberty -corner slow $library
+}
+foreach library $::env(FAST_LIBS) {
+    read_liberty -corner fast $library
+}
+read_db $::env(ECO_SOURCE_DB)
+
+set ::MODE func
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] layer_rc.tcl]
+set_dont_use $::env(ECO_DONT_USE)
+
+set_global_routing_layer_adjustment M2-M7 0.25
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# =============================================================================
+# Parasitics
+# =============================================================================
+# One extraction of the routed wires, read into both corners, as the route
+# stage's own report does.
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(ECO_SPEF)
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# =============================================================================
+# Repair
+# =============================================================================
+# Every cell is locked while the legalizer runs, so that only the cells that
+# the repair adds or resizes move. Neighbours that moved would take their
+# routed nets with them, and those nets would have to be routed again too.
+
+set block [ord::get_db_block]
+
+# The fill goes back with the same cells once the ECO is routed
+set fill_cells {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match FILLER* $master] || [string match DECAP* $master]} {
+        dict set fill_cells $master 1
+    }
+}
+remove_fillers
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+# Hold takes the kit's delay cells too, as in the clock tree stage
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+set_dont_use [get_lib_cells HB*]
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# =============================================================================
+# Touched nets
+# =============================================================================
+# A net of a new, resized or moved cell loses its wires, so that the router
+# lays it again. Every other net keeps its wires.
+
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added,\
+      [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(ECO_DRC_REPORT) -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# =============================================================================
+# Fill and supplies
+# =============================================================================
+
+filler_placement [dict keys $fill_cells]
+global_connect
+check_placement -verbose
+
+write_db $::env(ECO_DB)
+write_def $::env(ECO_DEF)
+write_verilog -remove_cells [get_lib_cells {TAPCELL* FILLER* DECAP*}] $::env(ECO_NETLIST)
