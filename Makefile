@@ -45,6 +45,9 @@ include flow/common/asap7.mk
 include tools/tools.mk
 include flow/lane/lane.mk
 include flow/cluster/cluster.mk
+include flow/common/views.mk
+include eco/eco.mk
+include tools/eco.mk
 include scripts/checks.mk
 include flow/common/stage_order.mk
 
@@ -83,19 +86,28 @@ ci:
 # Sign-off
 # =============================================================================
 # Every level is built to GDS and judged, lane first, because the top's
-# levels check reads the lane's verdict. Every step runs, and the target
-# fails at the end if any of them failed.
+# levels check reads the lane's verdict. A lane ECO, where eco/ holds a
+# patch, is built on the frozen lane and judged by its own configuration.
+# Every step runs, and the target fails at the end if any of them failed.
 
-SIGNOFF_DIR := $(BUILD)/signoff
+# SIGNOFF_FLAGS=--release judges the release bars as well. The judging
+# line calls make through a copy of its name, so that make -n only prints it.
+
+SIGNOFF_DIR   := $(BUILD)/signoff
+SIGNOFF_FLAGS ?=
+JUDGE_MAKE    := $(MAKE)
 
 .PHONY: signoff
 signoff:
 	$(MAKE) lane-final lane-views lane-equiv
+	$(MAKE) eco
 	$(MAKE) cluster-final
+	$(MAKE) views
 	@status=0; \
-	  signoff run signoff/digest_lane.toml --out $(SIGNOFF_DIR)/digest_lane || status=1; \
-	  signoff run signoff/digest_cluster.toml --out $(SIGNOFF_DIR)/digest_cluster || status=1; \
-	  $(MAKE) checks || status=1; \
+	  signoff run signoff/digest_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/digest_lane || status=1; \
+	  $(if $(ECO_PATCHES),$(JUDGE_MAKE) eco-signoff || status=1;) \
+	  signoff run signoff/digest_cluster.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/digest_cluster || status=1; \
+	  $(JUDGE_MAKE) checks || status=1; \
 	  exit $$status
 
 .PHONY: clean
