@@ -159,3 +159,65 @@ resets. The faults are listed in the following table.
      - medium
      - Output ``ring_ready`` is high only when every station has left ring reset.
      - ``+test=ring_reset``
+
+3 Review of the late changes
+============================
+
+The Interface Specification was worked through again after the late interface changes.
+Each case was then run as a directed test on the design as it stood. The cases are
+listed in the following table. A lane testbench run is marked as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-18
+     - An empty close beat, alone or as the end beat of a segment of full beats, takes a
+       buffer entry but has no byte to hash, so it might never free the entry. Each such
+       beat would cost its lane one credit for good, and its close might never reach the
+       quartile unit.
+     - high
+     - None: held as specified. The aligner issues the empty beat as a token of 0 bytes
+       and frees its entry. The Interface Specification, sections 4.1 and 4.4, now
+       states the entry and the cycle that such a beat takes.
+     - lane ``+test=empty_close`` (1,400 empty close beats, every credit and record
+       checked), model test of empty close beats
+   * - DR-19
+     - After a ring reset alone, ``BEATS`` could read 0, its old value, or a count that
+       misses the beats accepted during the reset. A lane in core reset might also stop
+       forwarding ring frames to farther stations while ``ring_ready`` stays high.
+     - high
+     - Specification settled. The status counters are in the core domain and count
+       through a ring reset. Every station forwards frames through a core reset and
+       refuses only the frames addressed to it (sections 2.3 and 2.4).
+     - ``+test=ring_counts``, lane ``+test=ring_pass``
+   * - DR-20
+     - Scan ports ``4k + 3`` and 35 shift on ``ring_clk``, but the plan budgeted every
+       scan port against the scan shift clock on ``clk``. The scan shift simulation
+       drove ``ring_clk`` from ``clk``, so a ring-domain flop clocked by ``clk`` went
+       unseen.
+     - high
+     - The plan's port budgets name the clock of each interface. The scan shift
+       simulation shifts the core chains with ``ring_clk`` stopped, then the ring chains
+       with ``clk`` stopped.
+     - scan shift simulation of both levels (``make check-scan``)
+   * - DR-21
+     - A beat between the end of the foot's reset and the end of its lane's sweep was
+       both ignored and dropped under rule 1.
+     - low
+     - Specification settled. Beats sampled at the first 67 edges after ``rst_n`` rises
+       are ignored, and later ones before the first credit are dropped under rule 1 and
+       counted in ``DROP_CREDIT`` (section 2.2).
+     - ``+test=core_reset``
+   * - DR-22
+     - Through a two-flop synchronizer, ``ring_rst_n`` falling just before an edge can
+       leave ``ring_ready`` high in the second ring cycle.
+     - low
+     - Specification settled. ``ring_ready`` falls at the second ``ring_clk`` edge after
+       the fall, or the third when the first stage misses it (section 2.3).
+     - ``+test=ring_ready``, falls at five phases of ``ring_clk``

@@ -46,11 +46,16 @@ A core reset alone has the following effect:
 * a record being sent on the egress is abandoned (section 4.3);
 * every lane clears all 256 of its contexts by a write sweep of its five context
   SRAMs, which takes 256 cycles after the lane's reset ends;
-* ``in_valid`` is ignored until the sweep of the beat's lane has ended, and no
-  credit is returned before then;
+* ``in_valid`` is ignored while the foot is in reset, which covers the beats sampled
+  at the first 67 rising ``clk`` edges after ``rst_n`` rises (68 when ``rst_n`` rises
+  within a setup time of an edge);
+* a beat sampled after that and before the first credit of its lane is checked as any
+  other (section 4.1), so it is dropped under rule 1 and counted in ``DROP_CREDIT``;
+* no credit is returned before the sweep of the lane has ended;
 * each lane then returns its 128 initial credits, one pulse a cycle;
 * the status counters of the top and of each lane return to 0;
-* every ring station leaves the acknowledge bit clear while its core half is in reset.
+* every ring station refuses the frames addressed to it and forwards all others
+  (section 2.4).
 
 ``in_credit`` is low from the fourth ``clk`` cycle after ``rst_n`` falls until the
 sweep has ended. The sender must clear its credit counters when it asserts ``rst_n``,
@@ -64,22 +69,31 @@ after it rises. The first credit after a reset arrives at least 320 cycles after
 ``ring_rst_n`` is asynchronous and active low, with a minimum low time of two
 ``ring_clk`` cycles. The foot synchronizes it in two stages and holds the internal ring
 reset for 16 ring cycles after the synchronized ``ring_rst_n`` has risen. A ring reset
-alone returns every ring register to its default and loses every frame in flight.
-Hashing, credits and records are not disturbed.
+alone returns ``SCRATCH`` and the fetch state of every station to their defaults and
+loses every frame in flight. Hashing, credits and records are not disturbed. The status
+counters are core-domain registers and keep counting through a ring reset, so a status
+register read after ``ring_ready`` rises gives the count since the last core reset,
+with the beats accepted during the ring reset included.
 
-``ring_ready`` is low from the second ring cycle after ``ring_rst_n`` falls until the
-last station has left reset. The ring master sends frames only while ``ring_ready`` is
+``ring_ready`` falls at the second rising ``ring_clk`` edge after ``ring_rst_n`` falls,
+or at the third when the first synchronizer stage misses a fall close to an edge, so it
+is low at most three ring periods (30 ns) after the fall. It stays low until the last
+station has left reset. The ring master sends frames only while ``ring_ready`` is
 high. A frame sent while it is low may be lost.
 
 2.4 Resets across the two domains
 ---------------------------------
 
 Each station's ring half receives its core reset through a synchronizer, and its core
-half receives the ring reset likewise. Both halves stay idle while either reset is
-asserted. The core reset is held for 64 ``clk`` cycles (57 ns) because the ring half
-needs up to three ring cycles (30 ns) to see it. The ring half is therefore idle before
-the core half leaves reset. Only status values cross between the halves, so no reset of
-one side can cause a register write to be repeated or invented.
+half receives the ring reset likewise. While either reset is asserted, the station
+starts no status fetch and serves no access of its own: a frame addressed to it returns
+unchanged, with the acknowledge bit clear. The rest of each domain runs on. The status
+counters keep counting through a ring reset, and every station forwards frames to other
+stations through a core reset, so no such frame is lost or changed while ``ring_ready``
+stays high. The core reset is held for 64 ``clk`` cycles (57 ns) because the ring half
+needs up to three ring cycles (30 ns) to see it. The ring half therefore sees every core
+reset before the core half leaves it. Only status values cross between the halves, so no
+reset of one side can cause a register write to be repeated or invented.
 
 3 Ports
 =======
@@ -209,11 +223,13 @@ the error flag set and keeps the bytes already accepted. The foot counts each ou
 the status registers of station 0.
 
 Every accepted beat occupies one lane buffer entry until it has been hashed, and freeing
-the entry returns the credit. A dropped beat that had a credit has its credit returned by
-the foot, through a count of pending returns for each lane that is merged with the lane's
-own returns. ``in_credit[k]`` pulses at most once a cycle, so credits that meet are sent
-in later cycles. No credit is lost or created while neither reset is asserted: after the
-sender has sent its last beat, the credits that it holds reach 128 for every lane.
+the entry returns the credit. This includes an end beat with no bytes, which the lane
+takes in at most one hashing cycle. A dropped beat that had a credit has its credit
+returned by the foot, through a count of pending returns for each lane that is merged
+with the lane's own returns. ``in_credit[k]`` pulses at most once a cycle, so credits
+that meet are sent in later cycles. No credit is lost or created while neither reset is
+asserted: after the sender has sent its last beat, the credits that it holds reach 128
+for every lane.
 
 4.2 Digest of a file
 --------------------
@@ -293,7 +309,8 @@ and until a whole record is ready to send.
 
 A lane hashes ``BYTES_PER_CYCLE`` bytes a cycle (3, set in ``rtl/digest_pkg.sv``). Every
 segment starts a new cycle, so a segment of ``n`` bytes takes ``n / BYTES_PER_CYCLE``
-cycles rounded up. When a segment follows directly on another segment of the
+cycles rounded up, and one cycle when ``n`` is 0. An empty end beat after full beats
+may add one cycle. When a segment follows directly on another segment of the
 same context, hashing continues with no lost cycle. A segment of another context costs at
 most two cycles. While the quartile unit or the record queue of a lane is full, the lane
 stops hashing and returns no credit, so backpressure reaches the sender only through
@@ -346,7 +363,7 @@ replaces the data field, and an acknowledged write returns it unchanged.
 -----------------------
 
 The registers of the top are listed in the following table. Counters are 32 bits, wrap
-around, and return to 0 on a core reset. ``SCRATCH`` returns to 0 on a ring reset.
+around, and return to 0 only on a core reset. ``SCRATCH`` returns to 0 on a ring reset.
 
 ======= ================ ===== ==========================================================
 Address Name             Type  Content
@@ -404,4 +421,9 @@ A ring read of a status register while a    acknowledge bit clear until the new 
 fetch of another address is pending
 Core reset while a record is on the egress  the record is cut (section 4.3)
 Core reset with credits in flight           no credit reaches ``in_credit`` (section 2.2)
+A frame to another station passes a         forwarded unchanged (section 2.4)
+station whose core half is in reset
+Ring reset while beats are counted          counted, the value is kept (section 2.3)
+A beat after the foot leaves reset and      dropped under rule 1, counted in ``DROP_CREDIT``
+before the lane's first credit              (section 2.2)
 =========================================== ==================================================

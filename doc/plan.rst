@@ -344,19 +344,23 @@ testbench's sustained workload.
 9.1 Ports
 ---------
 
-The port budgets in ``func`` mode are given in the following table. They count from the
-mean clock arrival at the port registers. Ingress and credit use 65% of the period,
-because the reassembler is across the die.
+The port budgets are given in the following table. They count from the mean clock
+arrival at the port registers. Ingress and credit use 65% of the period, because the
+reassembler is across the die. The data ports are budgeted in ``func`` mode and the scan
+ports in ``shift`` mode, in which ``clk`` carries the scan shift clock. The ring-domain
+chains (scan ports ``4k + 3`` and 35) shift on ``ring_clk``, so their budgets are half
+the ring period against ``ring_clk``.
 
-========================== ============ =============
-Interface                  Input delay  Output delay
-========================== ============ =============
-ingress (``in_*``)         578 ps
-ingress credit                          578 ps
-egress (``out_*``)         400 ps       400 ps
-ring                       5 ns         5 ns
-scan (``shift`` mode)      5 ns         5 ns
-========================== ============ =============
+========================== ============ ============ =============
+Interface                  Clock        Input delay  Output delay
+========================== ============ ============ =============
+ingress (``in_*``)         ``clk``      578 ps
+ingress credit             ``clk``                   578 ps
+egress (``out_*``)         ``clk``      400 ps       400 ps
+ring                       ``ring_clk`` 5 ns         5 ns
+scan, core-domain chains   ``clk``      5 ns         5 ns
+scan, ring-domain chains   ``ring_clk`` 5 ns         5 ns
+========================== ============ ============ =============
 
 9.2 Ingress margin
 ------------------
@@ -419,22 +423,32 @@ buffer release to ``in_credit``     lane credit flop, row station, mid station, 
 With both bounds met and two cycles allowed for the sender to turn a credit into a beat,
 a credit returns at most 14 cycles after its beat was sent, apart from the time the beat
 waits to be hashed. A lane fed one beat a cycle needs 14 credits to cover the loop, so
-114 of its 128 entries remain to absorb bursts. A lane that hashes 4 bytes a cycle drains
-a quarter of an entry a cycle, so at the full ingress rate its buffer fills by 0.75
-entries a cycle and takes a burst of about 170 beats (2,700 bytes). Under traffic spread
-over all lanes each lane receives about one beat in eight cycles, and the loop holds only
-two of its credits.
+114 of its 128 entries remain to absorb bursts.
+
+A lane hashes 3 bytes a cycle, so it frees 3/16 of an entry a cycle. When the whole
+ingress feeds one lane, its buffer fills by 13/16 of an entry a cycle. A sender that
+starts with all 128 credits and sends n beats back to back has by then got back the
+credits of 3/16 (n - 14) entries, so it runs out after about 154 beats (about 2,460
+bytes) and then sends at the lane's own rate. Under traffic spread over all lanes each
+lane receives about one beat in eight cycles, which it hashes in 5.3, and the loop holds
+only two of its credits.
 
 10.3 Capacity
 -------------
 
-The eight lanes hash 8 x 4 = 32 bytes a cycle against 16 at the ingress, and 24 bytes at
-3 bytes a cycle, so the ingress sets the cluster's rate. At the full ingress rate spread
-over all lanes each lane receives 2 bytes a cycle. A segment of 64 bytes that needs a
-swap still hashes 64 / 18 = 3.6 bytes a cycle, so swaps cost no throughput. The ingress carries whole beats, so a segment's last beat is partly empty.
-For segment lengths spread evenly from 64 to 1,460 bytes the average last beat wastes
-7.5 bytes, which caps the payload at about 15.84 bytes a cycle against the required
-15.0.
+The eight lanes hash 8 x 3 = 24 bytes a cycle against 16 at the ingress, so the ingress
+sets the cluster's rate. At the full ingress rate spread over all lanes each lane
+receives 2 bytes a cycle, two thirds of what it hashes. Every segment starts hashing on
+a new cycle, so a segment of 64 bytes takes 22 cycles, and at most 24 with a context
+swap. It is then hashed at 64 / 24 = 2.7 bytes a cycle, still above the lane's share,
+so swaps cost no throughput.
+
+The ingress carries whole beats, so a segment's last beat is partly empty. For segment
+lengths spread evenly from 64 to 1,460 bytes the average last beat wastes 7.5 bytes,
+which caps the payload at about 15.84 bytes a cycle against the required 15.0. The
+sustained workload of the cluster testbench (section 11) measures 15.85 bytes a cycle at
+the ingress. Its segment lengths are drawn at random from that range, so its average
+last beat is close to the estimate but not equal to it.
 
 11 Verification Plan
 ====================

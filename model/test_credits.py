@@ -17,8 +17,13 @@ def segment_entries(length):
 
 def run_sender(bytes_per_cycle, segment_lengths, pack_segments):
     """Send every beat against credit and return the credits held at the end."""
-    buffer = LaneBuffer(bytes_per_cycle, pack_segments)
     beats = [entry for length in segment_lengths for entry in segment_entries(length)]
+    return send_entries(bytes_per_cycle, beats, pack_segments)
+
+
+def send_entries(bytes_per_cycle, beats, pack_segments):
+    buffer = LaneBuffer(bytes_per_cycle, pack_segments)
+    beats = list(beats)
     credits = BUFFER_ENTRIES
     pulses = 0
     most_freed = 0
@@ -58,3 +63,18 @@ def test_mixed_segments_return_every_credit(bytes_per_cycle, pack_segments):
     lengths = [rng.randint(1, 1460) for _ in range(200)]
     credits, pulses, _ = run_sender(bytes_per_cycle, lengths, pack_segments)
     assert credits == BUFFER_ENTRIES
+
+
+@pytest.mark.parametrize("pack_segments", (False, True))
+@pytest.mark.parametrize("bytes_per_cycle", (3, 4, 5, 6))
+def test_empty_close_beats_return_every_credit(bytes_per_cycle, pack_segments):
+    rng = random.Random(90 + bytes_per_cycle)
+    alone = [(0, True)] * 300
+    after_full_beat = [(BEAT_BYTES, True), (0, True)] * 200
+    empty_end = []
+    for _ in range(200):
+        empty_end += [(BEAT_BYTES, False)] * rng.randint(1, 4) + [(0, True)]
+    beats = alone + after_full_beat + empty_end
+    credits, pulses, _ = send_entries(bytes_per_cycle, beats, pack_segments)
+    assert credits == BUFFER_ENTRIES
+    assert pulses == len(beats)

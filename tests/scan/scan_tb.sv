@@ -16,11 +16,18 @@ module scan_tb;
   // Shift clocks
   // ===========================================================================
 
-  // clk and ring_clk shift together at 100 MHz. Every chain keeps to one of
-  // them, so the two may share edges here.
-  logic clk = 1'b0;
+  // The core chains shift on clk with ring_clk stopped, then the ring chains
+  // on ring_clk with clk stopped, so that a flop on the wrong clock breaks its
+  // chain. The phase changes while the shift clock is low.
+  logic shift_clk  = 1'b0;
+  logic ring_phase = 1'b0;
+  logic clk;
+  logic ring_clk;
 
-  initial forever #5.0 clk = ~clk;
+  initial forever #5.0 shift_clk = ~shift_clk;
+
+  assign clk      = shift_clk & !ring_phase;
+  assign ring_clk = shift_clk & ring_phase;
 
   // ===========================================================================
   // Design
@@ -45,7 +52,7 @@ module scan_tb;
     .out_last       (),
     .out_data       (),
     .out_ready      (1'b0),
-    .ring_clk       (clk),
+    .ring_clk       (ring_clk),
     .ring_rst_n     (1'b1),
     .ring_in_valid  (1'b0),
     .ring_in_data   (44'd0),
@@ -60,7 +67,7 @@ module scan_tb;
   digest_lane dut (
     .clk            (clk),
     .rst_n          (1'b1),
-    .ring_clk       (clk),
+    .ring_clk       (ring_clk),
     .ring_rst_n     (1'b1),
     .lane_id        (3'd0),
     .in_valid       (1'b0),
@@ -125,27 +132,40 @@ module scan_tb;
 
   logic [31:0] lfsr    [CHAINS];
   logic        pattern [CHAINS][HISTORY];
-  int          cycle = 0;
+  int          cycle   = 0;
+  bit          shifted = 0;
+
+  // Chain 3 of every lane group and port 35 are in the ring domain
+  function automatic bit ring_chain(int j);
+    return j % 4 == 3;
+  endfunction
 
   initial begin
     #1;
     for (int j = 0; j < CHAINS; j++) lfsr[j] = 32'hACE1_0000 ^ (j * 32'h9E37);
-    forever begin
-      @(negedge clk);
-      for (int j = 0; j < CHAINS; j++) begin
-        if (cycle >= length[j]) begin
-          compared[j]++;
-          if (scan_out[j] !== (pattern[j][(cycle - length[j]) % HISTORY] ^ invert[j][0])) begin
-            if (wrong[j] == 0) first_bad[j] = cycle;
-            wrong[j]++;
+    wait (longest > 0);
+    for (int phase = 0; phase < 2; phase++) begin
+      ring_phase = phase[0];
+      cycle      = 0;
+      while (cycle < longest + SETTLE) begin
+        @(negedge shift_clk);
+        for (int j = 0; j < CHAINS; j++) begin
+          if (ring_chain(j) != phase[0]) continue;
+          if (cycle >= length[j]) begin
+            compared[j]++;
+            if (scan_out[j] !== (pattern[j][(cycle - length[j]) % HISTORY] ^ invert[j][0])) begin
+              if (wrong[j] == 0) first_bad[j] = cycle;
+              wrong[j]++;
+            end
           end
+          pattern[j][cycle % HISTORY] = lfsr[j][0];
+          scan_in[j] <= lfsr[j][0];
+          lfsr[j] = {lfsr[j][30:0], lfsr[j][31] ^ lfsr[j][21] ^ lfsr[j][1] ^ lfsr[j][0]};
         end
-        pattern[j][cycle % HISTORY] = lfsr[j][0];
-        scan_in[j] <= lfsr[j][0];
-        lfsr[j] = {lfsr[j][30:0], lfsr[j][31] ^ lfsr[j][21] ^ lfsr[j][1] ^ lfsr[j][0]};
+        cycle++;
       end
-      cycle++;
     end
+    shifted = 1;
   end
 
   initial begin
@@ -155,17 +175,16 @@ module scan_tb;
       $display("CHECK %s FAIL: chain of %0d flops is longer than the pattern history", check, longest);
       $finish;
     end
-    wait (cycle == longest + SETTLE);
-    @(posedge clk);
+    wait (shifted);
 
     failures = 0;
-    $display("chain  length  inverted  compared  wrong  first wrong cycle");
+    $display("chain  clock     length  inverted  compared  wrong  first wrong cycle");
     for (int j = 0; j < CHAINS; j++) begin
-      $display("%5d  %6d  %8d  %8d  %5d  %17s", j, length[j], invert[j], compared[j], wrong[j],
-               wrong[j] != 0 ? $sformatf("%0d", first_bad[j]) : "none");
+      $display("%5d  %-8s  %6d  %8d  %8d  %5d  %17s", j, ring_chain(j) ? "ring_clk" : "clk", length[j], invert[j],
+               compared[j], wrong[j], wrong[j] != 0 ? $sformatf("%0d", first_bad[j]) : "none");
       if (wrong[j] != 0 || compared[j] < SETTLE) failures++;
     end
-    $display("rule: scan_en 1, every chain shifted %0d cycles past its length, output equal to the input of length cycles before, inverted as the chain's parity", SETTLE);
+    $display("rule: scan_en 1, core chains shifted on clk alone, then ring chains on ring_clk alone, each %0d cycles past the longest chain, output equal to the input of length cycles before, inverted as the chain's parity", SETTLE);
     if (failures != 0) begin
       $display("CHECK %s FAIL: %0d chains do not shift", check, failures);
     end else begin
