@@ -2,44 +2,177 @@
 Digest Cluster: Integration Notes
 ====================================
 
-1 Instances
-===========
+1 Block
+=======
 
-A chip places two instances of ``digest_cluster``, one for each link direction. Each
-is a hard block of about 550 um by 422 um that contains its eight lanes. Ingress, credit,
-ring, reset, clock and scan pins sit at the foot of the spine on the south edge, and the
-egress pins at the north end of the spine. The block uses every layer up to M9 (signals
-to M7, power on M8 and M9), so chip signals route around it.
+A chip places two instances of ``digest_cluster``, one for each link direction. Each is
+a hard block that contains eight instances of the lane ``digest_lane``, which is laid out
+once as a hard block of its own. The figures in this document are measured on the
+build of commit 3b02472, which passed sign-off at both levels (the lane's layout is
+unchanged since commit 02622b8). They will be measured again on the release build.
 
-2 Ports and Budgets
-===================
+The outlines and layers of both levels are given in the following table. The outlines
+are read from the final DEF of each level.
 
-The ports are specified in the Interface Specification, section 3.1. Their timing
-budgets in ``func`` mode are given in the following table. Each budget counts from the
-mean clock arrival at the block's port registers, and the chip must meet the rest of the
-period outside the block.
+========= ===================== =============== ================= ============================
+Level     Outline (um)          Signal routing  Supply            Pins
+========= ===================== =============== ================= ============================
+lane      272.43 x 90.45        M2 to M6        M1, M2, M5, M6    west edge, M4 and M6
+cluster   578.988 x 421.74      M2 to M7        M1, M2, M5 to M9  south and north edge, M5
+========= ===================== =============== ================= ============================
 
-========================================= ============ ============= ====================
-Ports                                     Input delay  Output delay  Clock
-========================================= ============ ============= ====================
-``in_valid``, ``in_ctx``, ``in_bytes``,   578 ps                     ``clk``
-``in_start``, ``in_end``, ``in_close``,
-``in_data``
-``in_credit``                                          578 ps        ``clk``
-``out_ready``                             400 ps                     ``clk``
-``out_valid``, ``out_last``, ``out_data``              400 ps        ``clk``
-``ring_in_valid``, ``ring_in_data``       5 ns                       ``ring_clk``
-``ring_out_valid``, ``ring_out_data``,                 5 ns          ``ring_clk``
-``ring_ready``
-``scan_in``, ``scan_out`` (shift mode)    5 ns         5 ns          scan shift clock
-========================================= ============ ============= ====================
+The cluster uses every layer up to M9, and M8 and M9 carry only supply, so chip signals
+must route around the block. The lanes stand in four rows on either side of a vertical
+spine 30.02 um wide, with the east lanes in R0 and the west lanes mirrored (MY), so that
+every lane's pins face the spine. The lane origins are given in the following table.
+
+============ ============ ============ ============== =============
+Row          East lane    West lane    Origin y (um)  Origin x (um)
+============ ============ ============ ============== =============
+1 (south)    ``u_lane_0`` ``u_lane_1`` 25.92          304.506, 2.052
+2            ``u_lane_2`` ``u_lane_3`` 120.96         304.506, 2.052
+3            ``u_lane_4`` ``u_lane_5`` 216.00         304.506, 2.052
+4 (north)    ``u_lane_6`` ``u_lane_7`` 311.04         304.506, 2.052
+============ ============ ============ ============== =============
+
+The rows are 95.04 um apart, which leaves plain channels of 4.59 um between them. The
+foot below row 1 is 25.92 um tall and the north end above row 4 is 20.25 um tall.
+
+2 Pins
+======
+
+2.1 Cluster pins
+----------------
+
+The cluster's signal pins are on M5, at the foot of the spine on the south edge and at
+its north end. Their positions are given in the following table as the range of pin
+centres along the edge.
+
+=============== ======================================================= ====== =============== =====
+Group           Ports                                                   Edge   x (um)          Pins
+=============== ======================================================= ====== =============== =====
+ring out        ``ring_out_valid``, ``ring_out_data``, ``ring_ready``   south  228.16-241.12   46
+ring in         ``ring_in_valid``, ``ring_in_data``                     south  241.40-254.08   45
+ring clock      ``ring_rst_n``, ``ring_clk``                            south  254.36, 254.65  2
+scan in         ``scan_in``                                             south  254.94-265.02   36
+ingress         ``in_valid``, ``in_ctx``, ``in_bytes``, ``in_start``,   south  265.31-308.22   148
+                ``in_end``, ``in_close``, ``in_data``
+core clock      ``clk``, ``rst_n``                                      south  289.50, 289.79  2
+credit          ``in_credit``                                           south  308.51-310.52   8
+scan out        ``scan_en``, ``scan_out``                               south  310.81-321.18   37
+egress          ``out_data``, ``out_valid``, ``out_last``,              north  280.00-299.00   67
+                ``out_ready``
+supply          ``VDD``, ``VSS``                                        top    M9 straps       2
+=============== ======================================================= ====== =============== =====
+
+The ``clk`` pin stands at the centre line of the spine. The supply pins are the M9
+straps themselves, on which the bumps of section 8 land.
+
+2.2 Lane pins
+-------------
+
+Every lane pin is on the lane's west edge, on M4 or M6. Their positions are given in the
+following table as the range of pin centres up that edge, from the lane's own origin.
+In a mirrored lane the same positions lie on its east edge.
+
+=============== ======================================================= =============== ===== ======
+Group           Ports                                                   y (um)          Pins  Layers
+=============== ======================================================= =============== ===== ======
+records         ``rec_req``, ``rec_valid``, ``rec_data``, ``rec_grant`` 0.78-8.36       67    M4, M6
+identity        ``lane_id``                                             2.41-3.47       3     M4
+ring            ``ring_in_valid``, ``ring_in_data``,                    1.68-20.50      90    M4, M6
+                ``ring_out_valid``, ``ring_out_data``
+ring clock      ``ring_rst_n``, ``ring_clk``                            9.87, 11.54     2     M6
+credit          ``in_credit``                                           25.16           1     M4
+scan            ``scan_en``, ``scan_in``, ``scan_out``                  1.74-68.27      9     M4, M6
+core clock      ``clk``                                                 42.64           1     M6
+core reset      ``rst_n``                                               50.12           1     M4
+ingress         ``in_valid``, ``in_slot``, ``in_bytes``, ``in_start``,  12.78-72.59     145   M4, M6
+                ``in_end``, ``in_close``, ``in_data``
+supply          ``VDD``, ``VSS``                                        M6 straps       2     M6
+=============== ======================================================= =============== ===== ======
+
+3 Port Timing
+=============
+
+3.1 Cluster budgets
+-------------------
+
+The ports are specified in the Interface Specification, section 3.1. Their budgets are
+given in the following table. Each budget counts from the mean clock arrival at the
+block's port registers (section 5), every minimum delay is 0, and the chip must meet the
+rest of the period outside the block. Each input is driven by a ``BUFx4`` and each output
+sees a 5 fF load.
+
+========================================================== ============ ========== ===========
+Ports                                                      Clock        ``func``   ``shift``
+========================================================== ============ ========== ===========
+ingress (``in_*`` inputs), input delay                     ``clk``      578 ps     5 ns
+``in_credit``, output delay                                ``clk``      578 ps     5 ns
+``out_valid``, ``out_last``, ``out_data``, output delay    ``clk``      400 ps     5 ns
+``out_ready``, input delay                                 ``clk``      400 ps     5 ns
+``scan_en``, input delay                                   ``clk``      444.4 ps   5 ns
+ring ports and ``ring_ready``                              ``ring_clk`` 5 ns       5 ns
+scan ports (section 7)                                     both         hold only  5 ns
+========================================================== ============ ========== ===========
 
 The ingress and credit budgets leave the chip 65% of the core period, because the
-reassembler is across the die. Each port is modelled with a ``BUFx4`` driver and a 5 fF
-load.
+reassembler is across the die. Flat timing of the block leaves 5.0 ps of setup slack at
+SS from ``in_data[66]`` to its ingress flop (flat-timing check of commit 3b02472), so the
+chip must meet the ingress budget in full.
 
-3 Sender
-========
+``rst_n`` and ``ring_rst_n`` are asynchronous. Each is bounded by one period of its own
+clock to the first flop of its synchronizer at the foot, and has no hold check.
+
+3.2 Lane budgets
+----------------
+
+The lane's port budgets of commit 3b02472 are given in the following table. They count
+from the mean clock arrival at the lane's flops, and every minimum delay is 0.
+
+============ ======================================================= ============ ========= ========= =======
+Group        Ports                                                   Clock        ``func``  ``shift`` Share
+============ ======================================================= ============ ========= ========= =======
+core inputs  ``rst_n``, ``in_*``, ``rec_grant``, ``scan_en``,        ``clk``      533.28 ps 6 ns      60%
+             ``scan_in[2:0]`` (input delay)
+core outputs ``in_credit``, ``rec_req``, ``rec_valid``,                 ``clk``      533.28 ps 6 ns      60%
+             ``rec_data``, ``scan_out[2:0]`` (output delay)
+ring inputs  ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``     ``ring_clk`` 5 ns      5 ns      50%
+             (input delay)
+ring outputs ``ring_out_valid``, ``ring_out_data`` (output delay)    ``ring_clk`` 5 ns      5 ns      50%
+ring chain   ``scan_in[3]``, ``scan_out[3]`` (input and output)      ``ring_clk`` 6 ns      6 ns      60%
+identity     ``lane_id`` (maximum delay, no hold check)              none         888.8 ps  10 ns     static
+============ ======================================================= ============ ========= ========= =======
+
+Every lane input is captured by a flop next to its pin and every lane output is driven
+by one, so the lane's side of a port path is a clock-to-output or a setup, one port
+buffer and a few um of wire (about 100 ps at SS). The top's side is a spine-station flop
+15 to 130 um away, with up to 130 ps of buffered wire and up to 100 ps of skew across the
+boundary (about 300 ps). The top therefore gets 60% of the period and the lane 40%. The
+ring ports take half the ring period, as at the cluster pins. The ring chain's scan
+ports pass straight through the top and take the same 60% as the core ports.
+``lane_id`` is tied at the top and bounded by one core period without clock latency.
+The values are read back from the lane constraints by ``scripts/checks/lane_budgets.tcl``.
+
+The port-budget check times every lane pin in all eight placed contexts, at SS and FF,
+against these budgets. Its worst margins over the eight lanes at commit 3b02472 are
+given in the following table.
+
+========= ============== ========= =============================== ======
+Mode      Check          Margin    Worst pin                       Corner
+========= ============== ========= =============================== ======
+``func``  input setup    56.4 ps   ``u_lane_7/rst_n``              SS
+``func``  input hold     4.4 ps    ``u_lane_1/in_slot[5]``         FF
+``func``  output setup   110.5 ps  ``u_lane_7/rec_valid``          SS
+``func``  output hold    35.9 ps   ``u_lane_7/rec_data[61]``       SS
+``shift`` input setup    533.2 ps  ``u_lane_7/scan_in[2]``         SS
+``shift`` input hold     4.4 ps    ``u_lane_1/in_slot[5]``         FF
+``shift`` output setup   572.5 ps  ``u_lane_6/scan_out[2]``        SS
+``shift`` output hold    22.6 ps   ``u_lane_0/scan_out[0]``        FF
+========= ============== ========= =============================== ======
+
+4 Sender, Receiver and Ring Master
+==================================
 
 The reassembler keeps a credit counter for each of the eight lanes. It sends a beat of
 context ``c`` only while the counter of lane ``c[2:0]`` is above zero, decrements that
@@ -49,22 +182,10 @@ returns after its reset sweep. Beats of different lanes may interleave, but with
 lane a segment's beats must be contiguous, and each beat must satisfy the byte-count and
 framing rules of the Interface Specification, section 4.1.
 
-On a core reset the sender follows the rule of the Interface Specification, section
-2.2. It clears its counters when it asserts ``rst_n``, and holds them at zero, ignoring
-``in_credit``, while ``rst_n`` is low and for 32 cycles after it rises.
-
-4 Receiver
-==========
-
-The receiver takes a beat in each cycle in which ``out_valid`` and ``out_ready`` are
-both high, and may hold ``out_ready`` low for as long as it needs. A record is the three
-beats up to and including the beat with ``out_last``. After a core reset of the cluster
-the receiver discards every beat since the last ``out_last`` that it saw. Records of one
-lane arrive in the order in which their files closed, and records of different lanes in
-grant order.
-
-5 Ring Master
-=============
+The receiver takes a beat in each cycle in which ``out_valid`` and ``out_ready`` are both
+high, and may hold ``out_ready`` low for as long as it needs. A record is the three beats
+up to and including the beat with ``out_last``. Records of one lane arrive in the order
+in which their files closed, and records of different lanes in grant order.
 
 The ring master sends frames only while ``ring_ready`` is high. Each frame returns after
 a fixed latency (Interface Specification, section 5.1). A frame that returns with the
@@ -72,62 +193,160 @@ acknowledge bit clear had no effect, and the master sends it again before it sen
 other frame to the same station. A read of a status register is always refused once,
 while the station fetches the value, and is answered when it is sent again.
 
-6 Resets and Clocks
+5 Clocks and Resets
 ===================
 
-``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each must stay low for at least two
-cycles of its own clock while that clock runs. Either reset may be asserted alone, at
-any time. At power-up both are asserted and both clocks run. No transfer is accepted at
-a port while the logic behind it is in reset, and the first credit after a core reset
-arrives no earlier than the Interface Specification, section 2.2, states.
+``clk`` runs at 1.125 GHz (888.8 ps) and ``ring_clk`` at 100 MHz, and the two are
+asynchronous. In ``shift`` mode the scan shift clock of 100 MHz is applied on ``clk``
+with ``scan_en`` high, and ``ring_clk`` must run as well to shift the ring-domain chains.
 
-``clk`` runs at 1.125 GHz and ``ring_clk`` at 100 MHz, and the two are asynchronous. In
-shift mode the scan shift clock of 100 MHz is applied on ``clk`` with ``scan_en`` high,
-and ``ring_clk`` must run as well to shift the ring-domain chains. The insertion delay
-from the block's ``clk`` pin to its registers is at most 595 ps. The chip's clock tree
-balances the block's ``clk`` pin against the insertion delay given in the block's
-Liberty view.
+The port budgets of section 3.1 count from the mean clock arrival at the port registers,
+as measured by the sign-off of commit 3b02472 and given in the following table. The
+clock of every port register stays within 25.8 ps of that mean.
+
+========= ======================== =========================
+Corner    ``clk`` mean arrival     ``ring_clk`` mean arrival
+========= ======================== =========================
+SS        425.5 ps                 340.3 ps
+TT        316.7 ps                 248.8 ps
+FF        252.9 ps                 196.5 ps
+========= ======================== =========================
+
+``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each must stay low for at least two
+cycles of its own clock while that clock runs. Either reset may be asserted alone, at any
+time. At power-up both are asserted and both clocks run. On a core reset the sender
+clears its counters when it asserts ``rst_n``, and holds them at zero, ignoring
+``in_credit``, while ``rst_n`` is low and for 32 cycles after it rises (Interface
+Specification, section 2.2). After a core reset the receiver discards every beat since
+the last ``out_last`` that it saw.
+
+6 Clock Insertion Delay
+=======================
+
+The insertion delay from the cluster ``clk`` pin to any flop or SRAM clock pin must be at
+most 595 ps, and the skew across both levels at most 100 ps. The top's trunk reaches the
+lane pins in 227 to 233 ps at SS, and each lane's own tree adds 257 to 259 ps. The
+table of this section is generated by ``make insertion-table`` from the clock-tree
+check. The run below read the flat timing sessions of the build of commit 3b02472, the
+same data that the check of that commit read.
+
+.. include:: insertion_delay.rst
 
 7 Scan
 ======
 
 The block has 36 scan chains, each with its own input and output port. Chain ``j`` of
-lane ``k`` is on port ``4k + j``, and ports 32 to 35 carry the top's chains. The chains
-are listed by clock domain in the following table.
+lane ``k`` is on port ``4k + j``, and ports 32 to 35 carry the top's chains. Every chain
+shifts at 100 MHz, either on the scan shift clock applied on ``clk`` or on ``ring_clk``,
+with ``scan_en`` high, and its ports take half of that period as input and output delay.
+The chains are given in the following table, with their lengths from the scan check of
+commit 3b02472.
 
-=================================== ==================
-Ports                               Shift clock
-=================================== ==================
-``4k``, ``4k + 1``, ``4k + 2``      ``clk``
-``4k + 3``                          ``ring_clk``
-32, 33, 34                          ``clk``
-35                                  ``ring_clk``
-=================================== ==================
+===== ============ ===== ====== =============== =====
+Port  Level        Chain Domain Shift clock     Flops
+===== ============ ===== ====== =============== =====
+0     ``u_lane_0`` 0     core   ``clk``         1979
+1     ``u_lane_0`` 1     core   ``clk``         1979
+2     ``u_lane_0`` 2     core   ``clk``         1979
+3     ``u_lane_0`` 3     ring   ``ring_clk``    232
+4     ``u_lane_1`` 0     core   ``clk``         1979
+5     ``u_lane_1`` 1     core   ``clk``         1979
+6     ``u_lane_1`` 2     core   ``clk``         1979
+7     ``u_lane_1`` 3     ring   ``ring_clk``    232
+8     ``u_lane_2`` 0     core   ``clk``         1979
+9     ``u_lane_2`` 1     core   ``clk``         1979
+10    ``u_lane_2`` 2     core   ``clk``         1979
+11    ``u_lane_2`` 3     ring   ``ring_clk``    232
+12    ``u_lane_3`` 0     core   ``clk``         1979
+13    ``u_lane_3`` 1     core   ``clk``         1979
+14    ``u_lane_3`` 2     core   ``clk``         1979
+15    ``u_lane_3`` 3     ring   ``ring_clk``    232
+16    ``u_lane_4`` 0     core   ``clk``         1979
+17    ``u_lane_4`` 1     core   ``clk``         1979
+18    ``u_lane_4`` 2     core   ``clk``         1979
+19    ``u_lane_4`` 3     ring   ``ring_clk``    232
+20    ``u_lane_5`` 0     core   ``clk``         1979
+21    ``u_lane_5`` 1     core   ``clk``         1979
+22    ``u_lane_5`` 2     core   ``clk``         1979
+23    ``u_lane_5`` 3     ring   ``ring_clk``    232
+24    ``u_lane_6`` 0     core   ``clk``         1979
+25    ``u_lane_6`` 1     core   ``clk``         1979
+26    ``u_lane_6`` 2     core   ``clk``         1979
+27    ``u_lane_6`` 3     ring   ``ring_clk``    232
+28    ``u_lane_7`` 0     core   ``clk``         1979
+29    ``u_lane_7`` 1     core   ``clk``         1979
+30    ``u_lane_7`` 2     core   ``clk``         1979
+31    ``u_lane_7`` 3     ring   ``ring_clk``    232
+32    top          0     core   ``clk``         1022
+33    top          1     core   ``clk``         1022
+34    top          2     core   ``clk``         1022
+35    top          3     ring   ``ring_clk``    292
+===== ============ ===== ====== =============== =====
+
+The longest chains load in 1,979 cycles (19.8 us). The core-domain chains of a lane pass
+through an odd number of inversions, so their output is the complement of the bit
+shifted in 1,979 cycles before. The other chains do not invert.
 
 8 Power
 =======
 
-The block is fed by a bump array of each rail on a 50 um pitch over its M9 straps. The
-static IR drop inside the block is limited to 3% of the 0.63 V supply (1% in each lane
-and 2% in the top), so the chip's grid up to the bumps is budgeted separately. The
-estimated macro power is 25 mW for each lane and 200 mW for the block, and the logic's
-power follows the activity of the sustained workload.
+The block is fed by a bump array of each rail on a 50 um pitch over its M9 straps. Each
+bump stands where an M9 strap of its rail crosses an M8 strap of the same rail. The
+arrays are given in the following table.
+
+===== ======= ================ ====================================
+Rail  Bumps   Columns x rows   First bump (um)
+===== ======= ================ ====================================
+VDD   108     12 x 9           x 11.25, y 11.4
+VSS   88      11 x 8           x 33.05, y 33.2
+===== ======= ================ ====================================
+
+Sign-off takes each bump as three ideal supply points 6 um apart along its strap, so the
+chip's grid and package up to the bumps are budgeted separately. Static IR drop is
+limited to 3% of the 0.63 V supply, of which the lane takes 1% and the top 2% because
+their drops add. The measured drops are given in the following table.
+
+========= ======== ================= =================
+Level     Limit    VDD               VSS
+========= ======== ================= =================
+lane      1%       0.99% (6.21 mV)   0.99% (6.21 mV)
+top       2%       0.83% (5.24 mV)   0.75% (4.72 mV)
+========= ======== ================= =================
+
+The power measured by sign-off at SS in ``func`` mode is given in the following table.
+The lane's figure comes from its own testbench's credit run, and the cluster counts each
+of its eight lanes at that figure beside its own logic from the sustained workload
+(15.85 bytes a cycle at ingress). The SRAM power is only what their typical-only
+Liberty views and the specification's estimates (4 mW for each 256x128 and 2.5 mW for
+each 128x64 macro) give, so these figures and the IR drops above are estimates. Activity
+comes from simulation without cell delays, so glitch power is not included.
+
+===================== ============ ===============
+Group                 Lane (mW)    Cluster (mW)
+===================== ============ ===============
+clock tree            2.48         1.25
+sequential            4.94         1.75
+combinational         2.23         1.71
+SRAMs and lanes       53.22        502.98
+total                 62.87        507.68
+===================== ============ ===============
+
+At this power the cluster draws about 0.81 A from the 0.63 V supply.
 
 9 Hand-off Views
 ================
 
-The repository's Makefile builds the views of the block that chip integration receives.
-They are listed in the following table.
+The Makefile's ``views`` target writes the views of each level that chip integration
+receives. They are listed in the following table. They have not yet been written from
+the build of commit 3b02472.
 
 ============ ==========================================================
 View         Content
 ============ ==========================================================
-GDS          merged layout of the cluster with its lanes and macros
+GDS          merged layout with the lanes and macros
 LEF          abstract with pins, blockages and supply pins
 Liberty      timing views at SS, TT and FF
-netlist      routed Verilog netlist of the cluster
-SPEF         extracted parasitics of the routed cluster
+netlist      routed Verilog netlist
+SPEF         extracted parasitics of the routed level
 SDC          constraints of ``func`` and ``shift`` modes at the ports
 ============ ==========================================================
-
-The figures in this document are the specification's targets, not measured results.

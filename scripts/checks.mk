@@ -163,6 +163,16 @@ check-port-budgets: $(FLAT_SESSIONS)
 	  $(call flat_check,port_budgets.py --data $(abspath $(FLAT_DATA)) --sdc $(abspath sdc/digest_lane.sdc))
 
 # =============================================================================
+# Insertion delay table
+# =============================================================================
+# The integration notes include doc/insertion_delay.rst, written from the
+# clock-tree check's report.
+
+.PHONY: insertion-table
+insertion-table: check-clock-tree
+	python3 -B scripts/insertion_table.py --report $(CHECKS_DIR)/clock_tree.txt --output doc/insertion_delay.rst
+
+# =============================================================================
 # Self-test
 # =============================================================================
 # Each check once more, on a corrupted copy of its input, where it must fail.

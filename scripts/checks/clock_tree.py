@@ -64,18 +64,18 @@ def main():
             failures.append(f"{corner}: a clock sink has no arrival")
             continue
 
-        if corner == "SS":
-            print(f"{'sinks (func, SS)':<58} {'pins':>6} {'min ps':>8} {'max ps':>8}")
-            for name, count, low, high in rows:
-                print(f"{name:<58} {count:>6} {low:>8.1f} {high:>8.1f}")
-            print()
-            print(f"{'lane (func, SS)':<10} {'clk pin ps':>10} {'flops max':>10} {'SRAMs max':>10} {'in lane ps':>10}")
-            for lane in lanes:
-                pin = max(session["clock_lane_pin"][lane])
-                flops = max(session["clock_flop"].get(lane, [float("nan")]))
-                memories = max(max(arrivals) for instance, arrivals in srams.items() if lane_of(instance) == lane)
-                print(f"{lane:<10} {pin:>10.1f} {flops:>10.1f} {memories:>10.1f} {max(flops, memories) - pin:>10.1f}")
-            print()
+        # Sink and lane tables of each corner, read back by the insertion table
+        print(f"{f'sinks (func, {corner})':<58} {'pins':>6} {'min ps':>8} {'max ps':>8}")
+        for name, count, low, high in rows:
+            print(f"{name:<58} {count:>6} {low:>8.1f} {high:>8.1f}")
+        print()
+        print(f"{f'lane (func, {corner})':<10} {'clk pin ps':>10} {'flops max':>10} {'SRAMs max':>10} {'in lane ps':>10}")
+        for lane in lanes:
+            pin = max(session["clock_lane_pin"][lane])
+            flops = max(session["clock_flop"].get(lane, [float("nan")]))
+            memories = max(max(arrivals) for instance, arrivals in srams.items() if lane_of(instance) == lane)
+            print(f"{lane:<10} {pin:>10.1f} {flops:>10.1f} {memories:>10.1f} {max(flops, memories) - pin:>10.1f}")
+        print()
 
         insertion = max(every)
         sinks = [value for _, _, low, high in rows for value in (low, high)]
