@@ -71,7 +71,9 @@
       "+test=ring",
       "+test=core_reset",
       "+test=egress_reset",
-      "+test=ring_reset"
+      "+test=ring_reset",
+      "+test=ring_counts",
+      "+test=ring_ready"
     ]
   },
   "spec": "doc/interface.rst",

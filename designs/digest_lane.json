@@ -65,7 +65,10 @@
       "+test=throughput",
       "+test=grant",
       "+test=ring",
-      "+test=resets"
+      "+test=resets",
+      "+test=fetch",
+      "+test=empty_close",
+      "+test=ring_pass"
     ]
   },
   "spec": "doc/interface.rst",

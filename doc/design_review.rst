@@ -221,3 +221,39 @@ listed in the following table. A lane testbench run is marked as such.
      - Specification settled. ``ring_ready`` falls at the second ``ring_clk`` edge after
        the fall, or the third when the first stage misses it (section 2.3).
      - ``+test=ring_ready``, falls at five phases of ``ring_clk``
+
+4 Findings from Surviving Mutants
+=================================
+
+Two mutants that survive every testbench run change logic that no run can observe. The
+logic is listed in the following table with the decision taken on design grounds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Decision
+     - Covered by
+   * - DR-23
+     - In ``lane_counts``, the term ``!(update_valid && update_close_flag)`` of the
+       halving look-ahead never changes a halving decision at 3 bytes a cycle. The only
+       token that reaches the index stage while a close is in the update stage is the
+       first token of the next file of the same slot, whose position is 0, so none of
+       its bytes is hashed. A mutant without the term passes every run.
+     - low
+     - None: kept. At 4 to 6 bytes a cycle, which the plan allows, that first token
+       hashes from byte 3 on, and the term then keeps the closing file's counts from
+       halving the new file.
+     - property proof on the whole lane with legal beats assumed
+   * - DR-24
+     - The reset value of a lane's ``level_seen`` is never read in the cluster. A fetch
+       samples it only after the ring half has seen the core reset end, and by then it
+       holds ``level``. A mutant of its reset value passes every cluster run.
+     - low
+     - None: kept. At the lane's own pins a core reset shorter than three ring cycles
+       can leave a fetch running, which then samples the first cycle after reset, so
+       ``LEVEL`` must read 0 there like every other status register.
+     - reading of the RTL; lane ``+test=fetch`` checks when a fetch samples

@@ -354,7 +354,10 @@ A read of ``IDENT`` or ``SCRATCH`` is served at once. A read of a status registe
 the value from the core domain: the first frame starts the fetch and returns with the
 acknowledge bit clear, and the frame sent again once the fetch is done (within 8 ring
 cycles) returns the value with the acknowledge bit set. Each acknowledged read of a status
-register uses its fetched value up, so the next read fetches afresh. A write to
+register uses its fetched value up, so the next read fetches afresh. A fetch samples the
+register once, two to three core cycles after the second ``ring_clk`` edge that follows
+the station's receipt of the starting frame, and the acknowledged read returns that
+sample even where the register has changed since. A write to
 ``SCRATCH`` takes effect at once. A write to any other address is acknowledged and has no
 effect. A read of an unused address is acknowledged and returns 0. An acknowledged read
 replaces the data field, and an acknowledged write returns it unchanged.

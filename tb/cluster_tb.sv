@@ -1514,6 +1514,9 @@ module cluster_tb;
     random_traffic(40, 1, 200, 4);
     wait_idle("queued record");
     check_status("after queued records");
+
+    // Beats from rst_n rising to the first credit
+    early_beats();
   endtask
 
   // A core reset after each beat of a record, out_ready low and high
@@ -1606,6 +1609,156 @@ module cluster_tb;
     end
   endtask
 
+  // The status counters are in the core domain, so a ring reset alone leaves
+  // them counting. Frames pass every station while the core domain is in
+  // reset, and come back with the acknowledge bit clear.
+  task automatic run_ring_counts();
+    localparam int FRAMES = 24;
+
+    logic [31:0] value;
+    logic [43:0] frames [$];
+    longint      stamps [$];
+    logic [43:0] frame;
+    arrival_t    arrival;
+    int          waited;
+
+    wait_credits();
+    wait_ring_ready();
+    ring_write(0, 1, 32'h2468_ACE0);
+
+    // Shortest ring reset in full traffic
+    gap_percent = 0;
+    for (int round = 0; round < 3; round++) begin
+      random_traffic(150, 16, 600, 6);
+      wait_cycles(300 + 250 * round);
+      ring_reset(2);
+      wait_ring_ready();
+      send_pause = 1;
+      wait_cycles(40);
+      ring_read(0, 2, value);
+      if (value !== top_beats) fail($sformatf("BEATS reads %0d after a ring reset, expected %0d", value, top_beats));
+      ring_read(0, 3, value);
+      if (value !== top_bytes) fail($sformatf("BYTES reads %0d after a ring reset, expected %0d", value, top_bytes));
+      send_pause = 0;
+    end
+    ring_read(0, 1, value);
+    if (value !== 0) fail($sformatf("station 0 SCRATCH reads %08h after a ring reset", value));
+    wait_idle("ring counts");
+    check_status("ring counts");
+
+    // Frames to the top, the farthest lane and no station during a core reset
+    random_traffic(60, 16, 400, 6);
+    wait_cycles(400);
+    fork
+      core_reset(500);
+      begin
+        repeat (8) @(negedge ring_clk);
+        arrivals.delete();
+        for (int i = 0; i < FRAMES; i++) begin
+          frame = {1'(i % 2), 1'b0, 4'(i % 3 == 0 ? 0 : (i % 3 == 1 ? LANES : 15)), 6'(i % 4), 32'($urandom)};
+          frames.push_back(frame);
+          stamps.push_back(ring_cycle);
+          ring_in_valid = 1'b1;
+          ring_in_data  = frame;
+          @(negedge ring_clk);
+          if (ring_ready !== 1'b1) fail("ring_ready low during a core reset");
+        end
+        ring_in_valid = 1'b0;
+        if (rst_n) fail("core reset ended before the last frame was sent");
+
+        foreach (frames[i]) begin
+          waited = 0;
+          while (arrivals.size() == 0) begin
+            @(negedge ring_clk);
+            waited++;
+            if (waited > RING_LATENCY + 8) abort("ring frame lost during a core reset");
+          end
+          arrival = arrivals.pop_front();
+          if (arrival.stamp - stamps[i] != RING_LATENCY) begin
+            fail($sformatf("frame %0d returned after %0d ring cycles", i, arrival.stamp - stamps[i]));
+          end
+          if (arrival.frame !== frames[i]) begin
+            fail($sformatf("frame %011h returned as %011h during a core reset", frames[i], arrival.frame));
+          end
+        end
+      end
+    join
+    random_traffic(40, 16, 300, 6);
+    wait_idle("frames during a core reset");
+    check_status("frames during a core reset");
+  endtask
+
+  // A beat sampled at one of the first FOOT_RELEASE - 1 clk edges after rst_n
+  // rises meets the foot in reset and is ignored. Later beats before the
+  // lane's first credit are dropped under rule 1.
+  task automatic early_beats();
+    localparam int FOOT_RELEASE = 68;
+    localparam int EARLY_BEATS  = 120;
+    localparam int LANE         = 6;
+
+    logic [31:0] value;
+    int          counted;
+
+    send_pause = 1;
+    fork
+      core_reset(4);
+      begin
+        @(posedge rst_n);
+        for (int edge_count = 1; edge_count <= EARLY_BEATS; edge_count++) begin
+          if (edge_count > 1) @(negedge clk);
+          #(period_ns / 4.0);
+          in_valid = 1'b1;
+          in_ctx   = context_of(LANE, 9);
+          in_bytes = 5'd16;
+          in_start = 1'b1;
+          in_end   = 1'b1;
+          in_close = 1'b0;
+          if (edge_count >= FOOT_RELEASE) top_drop_credit++;
+        end
+      end
+    join
+    counted = EARLY_BEATS - FOOT_RELEASE + 1;
+    if (top_drop_credit != counted) fail("early beats: model count off");
+
+    ring_read(0, 4, value);
+    if (value !== counted) fail($sformatf("DROP_CREDIT reads %0d after %0d early beats, expected %0d", value, EARLY_BEATS, counted));
+    ring_read(0, 2, value);
+    if (value !== 0) fail($sformatf("BEATS reads %0d after early beats", value));
+    send_pause = 0;
+    wait_credits();
+    random_traffic(30, 1, 200, 4);
+    wait_idle("early beats");
+    check_status("early beats");
+  endtask
+
+  // ring_ready falls at the second ring_clk edge after ring_rst_n falls,
+  // whatever the phase of the fall against ring_clk
+  task automatic run_ring_ready();
+    real phases [5] = '{0.1, 2.5, 5.0, 7.5, 9.9};
+
+    foreach (phases[p]) begin
+      wait_ring_ready();
+      @(posedge ring_clk);
+      #(phases[p]);
+      ring_rst_n = 1'b0;
+      ring_epoch++;
+      @(posedge ring_clk);
+      @(posedge ring_clk);
+      #0.5;
+      if (ring_ready !== 1'b0) fail($sformatf("ring_ready high at the second ring edge, fall %0.1f ns after an edge", phases[p]));
+      repeat (2) begin
+        @(posedge ring_clk);
+        #0.5;
+        if (ring_ready !== 1'b0) fail("ring_ready rose while ring_rst_n is low");
+      end
+      ring_rst_n       = 1'b1;
+      ring_quiet_from  = ring_cycle;
+      ring_quiet_until = ring_cycle + 16;
+    end
+    wait_ring_ready();
+    check_status("ring ready");
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -1643,6 +1796,8 @@ module cluster_tb;
       "core_reset":   run_core_reset();
       "egress_reset": run_egress_reset();
       "ring_reset":   run_ring_reset();
+      "ring_counts":  run_ring_counts();
+      "ring_ready":   run_ring_ready();
       default:        abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

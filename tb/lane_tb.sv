@@ -1020,6 +1020,111 @@ module lane_tb;
     check_status("resets");
   endtask
 
+  // Full beats, then an end beat with close and no byte
+  function automatic void queue_empty_end(logic [7:0] slot, bytes_t payload);
+    beat_t beat;
+
+    queue_segment(slot, payload, 0);
+    reopen_segment();
+    beat.slot  = slot;
+    beat.bytes = 5'd0;
+    beat.first = 0;
+    beat.last  = 1;
+    beat.close = 1;
+    beat.data  = {$urandom, $urandom, $urandom, $urandom};
+    send_queue.push_back(beat);
+  endfunction
+
+  // Every empty close beat takes a buffer entry, so each pass runs well over
+  // 128 of them and checks that every credit and record comes back.
+  task automatic run_empty_close();
+    wait_credits();
+    for (int pass = 0; pass < 2; pass++) begin
+      gap_percent = 40 * pass;
+
+      // Empty one-beat files
+      for (int i = 0; i < 300; i++) queue_segment(i % 2 ? 8'd30 : 8'(30 + i % 5), random_bytes(0), 1);
+      wait_idle("empty files");
+
+      // Each after a full one-beat segment of its slot
+      for (int i = 0; i < 200; i++) begin
+        queue_segment(8'(36 + i % 3), random_bytes(16), 0);
+        queue_segment(8'(36 + i % 3), random_bytes(0), 1);
+      end
+      wait_idle("empty close after a full beat");
+
+      // Segments that end in an empty close beat
+      for (int i = 0; i < 200; i++) begin
+        queue_empty_end(8'(40 + i % 4), random_bytes(16 * (1 + $urandom % 4)));
+      end
+      wait_idle("empty end beat");
+      check_status("empty close");
+    end
+  endtask
+
+  // Frames travel through the lane while its core half is in reset. Frames
+  // to other stations come back unchanged, and the lane's own come back
+  // refused, also unchanged, so that a write to SCRATCH has no effect.
+  task automatic run_ring_pass();
+    localparam int FRAMES = 36;
+
+    logic [43:0] frames [$];
+    longint      stamps [$];
+    logic [43:0] frame;
+    logic [31:0] value;
+    arrival_t    arrival;
+    int          waited;
+
+    wait_credits();
+    wait_ring_ready();
+    ring_write(1, 32'h1357_9BDF);
+    gap_percent = 10;
+    random_traffic(40, 16, 300, 6);
+    wait_cycles(400);
+
+    fork
+      core_reset(800);
+      begin
+        repeat (6) @(negedge ring_clk);
+        arrivals.delete();
+        for (int i = 0; i < FRAMES; i++) begin
+          frame = {1'(i % 2), 1'b0, 4'(i % 3 == 0 ? STATION : (STATION + 1 + i) % 16), 6'(i % 4), 32'($urandom)};
+          frames.push_back(frame);
+          stamps.push_back(ring_cycle);
+          ring_in_valid = 1'b1;
+          ring_in_data  = frame;
+          @(negedge ring_clk);
+        end
+        ring_in_valid = 1'b0;
+        if (rst_n) fail("core reset ended before the last frame was sent");
+
+        foreach (frames[i]) begin
+          waited = 0;
+          while (arrivals.size() == 0) begin
+            @(negedge ring_clk);
+            waited++;
+            if (waited > RING_LATENCY + 8) abort("ring frame lost during a core reset");
+          end
+          arrival = arrivals.pop_front();
+          if (arrival.stamp - stamps[i] != RING_LATENCY) begin
+            fail($sformatf("frame %0d returned after %0d ring cycles", i, arrival.stamp - stamps[i]));
+          end
+          if (arrival.frame !== frames[i]) begin
+            fail($sformatf("frame %011h returned as %011h during a core reset", frames[i], arrival.frame));
+          end
+        end
+      end
+    join
+
+    ring_read(1, value);
+    if (value !== 32'h1357_9BDF) fail($sformatf("SCRATCH reads %08h after writes during a core reset", value));
+    random_traffic(30, 16, 300, 6);
+    wait_idle("ring pass");
+    check_status("ring pass");
+  endtask
+
+  `include "lane_fetch_tests.svh"
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -1054,6 +1159,9 @@ module lane_tb;
       "grant":      run_grant();
       "ring":       run_ring();
       "resets":     run_resets();
+      "fetch":      run_fetch();
+      "empty_close": run_empty_close();
+      "ring_pass":  run_ring_pass();
       default:      abort($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
