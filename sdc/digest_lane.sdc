@@ -90,18 +90,26 @@ set_timing_derate -late  -cell_delay 1.10 $typical_only
 # of buffered wire and up to 100 ps of skew across the boundary (about 300 ps).
 # The outside therefore gets 60% of the period and the lane 40%, which leaves
 # both sides over 200 ps in func mode.
+#
+# On the early side a spine flop is clocked close to the lane's mean arrival,
+# and its clock-to-output and short wire at FF left the top only 4.4 to 13.8
+# ps over a bound of 0 in the eight placed contexts. The lane's own input
+# paths had at least 15.7 ps of hold at FF. The lane therefore takes inputs
+# that change up to 10 ps before its mean clock arrival and repairs its own
+# hold against that, which gives the top 10 ps more room on every input.
 
 source /opt/signoff/sdc.tcl
 
 set outside_share 0.60
 set core_budget   [expr {$outside_share * $core_period}]
+set core_early    -10.0
 set core_outside  [at_mean_arrival clk]
 
 set core_inputs [get_ports {rst_n in_valid in_slot[*] in_bytes[*] in_start in_end in_close in_data[*] rec_grant scan_en scan_in[0] scan_in[1] scan_in[2]}]
 set core_outputs [get_ports {in_credit rec_req rec_valid rec_data[*] scan_out[0] scan_out[1] scan_out[2]}]
 
 set_input_delay  {*}$core_outside -max $core_budget $core_inputs
-set_input_delay  {*}$core_outside -min 0.0          $core_inputs
+set_input_delay  {*}$core_outside -min $core_early  $core_inputs
 set_output_delay {*}$core_outside -max $core_budget $core_outputs
 set_output_delay {*}$core_outside -min 0.0          $core_outputs
 

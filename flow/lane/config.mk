@@ -84,8 +84,10 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list $(CLOCK_BUFFER_CELL) -root_buf $(CLOCK_BUFFER_CELL) \
                   $(CTS_TOOL_ARGS)
 
+# Hold is repaired to 20 ps, because a lane reads up to 6 ps worse in flat
+# timing than alone and the shortest scan paths end exactly at the margin.
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 20
 export SETUP_SLACK_MARGIN     = 5
 
 export MIN_CLK_ROUTING_LAYER = M4
