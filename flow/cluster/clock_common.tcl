@@ -41,41 +41,28 @@ proc arrival {pin} {
     get_property $pin arrival_max_rise
 }
 
-# Late cell derate of the cluster constraints
-proc late_derate {} {
-    set channel [open $::env(CLUSTER_SDC)]
-    set text [read $channel]
-    close $channel
-    if {![regexp {set_timing_derate\s+-late\s+-cell_delay\s+([0-9.]+)} $text -> derate]} {
-        error "clock_common.tcl: no late cell derate in $::env(CLUSTER_SDC)"
-    }
-    return $derate
-}
-
 # Mean clock arrival at the lanes' registers, from each lane's clk pin and the
-# middle of the tree delays of its slow view. The view's delays carry no
-# derate while the arrivals compared with the target are late ones, so the
-# lane's share is scaled by the late derate. Unscaled, the top's registers
-# ended about 10 ps ahead of the lanes' at SS.
+# mean register arrival that the lane's slow views step measured behind that
+# pin, late derates included
 proc lane_target {} {
-    set view [lsearch -inline -glob $::env(SLOW_LIB_FILES) *digest_lane*]
-    set derate [late_derate]
-    set pins   {}
-    set delays {}
+    set view  [lsearch -inline -glob $::env(SLOW_LIB_FILES) *digest_lane*]
+    set file  [file rootname $view].clock
+    if {![file exists $file]} {
+        error "clock_common.tcl: $file is missing, so the lane's register arrival is unknown"
+    }
+    set channel [open $file]
+    lassign [read $channel] tree count
+    close $channel
+    set pins {}
     foreach lane [get_cells -filter "ref_name == digest_lane"] {
-        set pin   [get_pins [get_full_name $lane]/clk]
-        set slew  [get_property $pin slew_max_rise]
-        lappend pins   [arrival $pin]
-        lappend delays [expr {$derate * ([view_latency $view clk min_clock_tree_path $slew] +
-                                         [view_latency $view clk max_clock_tree_path $slew]) / 2}]
+        lappend pins [arrival [get_pins [get_full_name $lane]/clk]]
     }
     if {[llength $pins] != 8} {
         error "clock_common.tcl: [llength $pins] lanes, not 8"
     }
-    set target [expr {[mean $pins] + [mean $delays]}]
-    puts [format "lane registers at %.1f ps: clk pins %.1f to %.1f ps, mid tree delay %.1f to %.1f ps" $target \
-        [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] \
-        [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+    set target [expr {[mean $pins] + $tree}]
+    puts [format "lane registers at %.1f ps: clk pins %.1f to %.1f ps, mean tree arrival %.1f ps over %d pins" \
+        $target [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $tree $count]
     return $target
 }
 

@@ -14,7 +14,7 @@ CLUSTER_LANE_VIEWS ?= $(LANE_DIR)/abstract
 # them. The floorplan's outline and clock taps are restored into the flow's
 # work folder before each later stage, whose hooks and settings read them.
 CLUSTER_LANE_FILES := $(CLUSTER_LANE_VIEWS)/digest_lane.lef $(CLUSTER_LANE_VIEWS)/digest_lane_SS.lib \
-                      $(CLUSTER_LANE_VIEWS)/digest_lane_FF.lib
+                      $(CLUSTER_LANE_VIEWS)/digest_lane_FF.lib $(CLUSTER_LANE_VIEWS)/digest_lane_SS.clock
 CLUSTER_RESTORE_FLOORPLAN = cp $(CLUSTER_DIR)/floorplan/floorplan.mk $(CLUSTER_DIR)/floorplan/floorplan.tcl $(CLUSTER_OBJECTS)/
 
 CLUSTER_FLOORPLAN_SCRIPTS := $(CLUSTER_CONFIG) flow/cluster/floorplan.py flow/cluster/layer_rc.tcl \

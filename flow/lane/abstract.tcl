@@ -24,6 +24,25 @@ if {$routed} {
 
 write_timing_model -library_name digest_lane_$env(ABSTRACT_CORNER) -cell_name digest_lane $env(ABSTRACT_LIB)
 
+# Mean clock arrival of the core registers
+# The top balances its own registers against this mean. The timing model
+# gives only the shortest and longest tree paths, whose middle moved by up to
+# 13 ps against the mean between two builds of the lane.
+if {$routed} {
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "abstract.tcl: no register clock pin on clk"
+  }
+  set channel [open $env(ABSTRACT_CLOCK) w]
+  puts $channel [format "%.3f %d" [expr {$total / $count}] $count]
+  close $channel
+}
+
 if {[info exists env(ABSTRACT_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $env(ABSTRACT_LEF)
 }

@@ -302,6 +302,7 @@ $(LANE_ABSTRACT)/digest_lane.lef: $(LANE_ABSTRACT)/inputs.sha256 $(LANE_DIR)/$(L
 	  LANE_PARASITICS=$(if $(filter place,$(LANE_VIEW_STAGE)),placement,extracted) \
 	  LANE_SPEF=$(LANE_DIR)/$(LANE_VIEW_STAGE)/digest_lane.spef \
 	  ABSTRACT_CORNER=$(corner) ABSTRACT_LIB=$(@D)/digest_lane_$(corner).lib \
+	  ABSTRACT_CLOCK=$(@D)/digest_lane_$(corner).clock \
 	  $(if $(filter SS,$(corner)),ABSTRACT_LEF=$@) \
 	  $(PNR_RUN) flow/lane/abstract.tcl > $(@D)/abstract_$(corner).log 2>&1 \
 	  || { tail -20 $(@D)/abstract_$(corner).log; exit 1; };)
