@@ -8,11 +8,13 @@ Digest Cluster: Integration Notes
 A chip places two instances of ``digest_cluster``, one for each link direction. Each is
 a hard block that contains eight instances of the lane ``digest_lane``, which is laid out
 once as a hard block of its own. The figures in this document are measured on the
-build of commit 3b02472, which passed sign-off at both levels (the lane's layout is
-unchanged since commit 02622b8). They will be measured again on the release build.
+release build, commit 31bc55a (run R11), which was built from a fresh clone with an
+empty build folder by one ``make signoff`` run. Sign-off passed at both levels in that
+run, but the flat timing check failed by 1.7 ps of setup at SS (section 3.1), so the
+block is not yet signed off.
 
 The outlines and layers of both levels are given in the following table. The outlines
-are read from the final DEF of each level.
+are read from the final DEF of each level in the release build.
 
 ========= ===================== =============== ================= ============================
 Level     Outline (um)          Signal routing  Supply            Pins
@@ -46,7 +48,7 @@ foot below row 1 is 25.92 um tall and the north end above row 4 is 20.25 um tall
 
 The cluster's signal pins are on M5, at the foot of the spine on the south edge and at
 its north end. Their positions are given in the following table as the range of pin
-centres along the edge.
+centres along the edge, read from the final DEF of the release build.
 
 =============== ======================================================= ====== =============== =====
 Group           Ports                                                   Edge   x (um)          Pins
@@ -72,8 +74,9 @@ straps themselves, on which the bumps of section 8 land.
 -------------
 
 Every lane pin is on the lane's west edge, on M4 or M6. Their positions are given in the
-following table as the range of pin centres up that edge, from the lane's own origin.
-In a mirrored lane the same positions lie on its east edge.
+following table as the range of pin centres up that edge, from the lane's own origin,
+read from the lane's final DEF of the release build. In a mirrored lane the same
+positions lie on its east edge.
 
 =============== ======================================================= =============== ===== ======
 Group           Ports                                                   y (um)          Pins  Layers
@@ -117,9 +120,17 @@ scan ports (section 7)                                     both         hold onl
 ========================================================== ============ ========== ===========
 
 The ingress and credit budgets leave the chip 65% of the core period, because the
-reassembler is across the die. Flat timing of the block leaves 5.0 ps of setup slack at
-SS from ``in_data[66]`` to its ingress flop (flat-timing check of commit 3b02472), so the
-chip must meet the ingress budget in full.
+reassembler is across the die. In flat timing of the block, with the parasitics
+extracted by sign-off, the path from ``in_data[44]`` to its ingress flop misses setup at
+SS by 1.7 ps, and ``in_data[39]`` by 0.6 ps (flat-timing check of run R11, which failed).
+Until this is closed the chip must deliver these two inputs 1.7 ps inside their budget.
+The worst flat hold slack is 6.5 ps at FF, at ``out_data[12]``.
+
+The flow times the top with the lanes as views, so its port delays count from the top's
+own registers. Flat timing counts them from the lanes' registers, whose tree arrives
+about 25 ps later at FF relative to the top's than at SS. The flow therefore repairs hold
+at ``in_credit`` against a minimum output delay of -25 ps. The signed-off constraints
+keep the minimum of 0 given above.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each is bounded by one period of its own
 clock to the first flop of its synchronizer at the foot, and has no hold check.
@@ -127,22 +138,23 @@ clock to the first flop of its synchronizer at the foot, and has no hold check.
 3.2 Lane budgets
 ----------------
 
-The lane's port budgets of commit 3b02472 are given in the following table. They count
-from the mean clock arrival at the lane's flops, and every minimum delay is 0.
+The lane's port budgets in the release build are given in the following table. They
+count from the mean clock arrival at the lane's flops. The maximum delays are given for
+each mode, and the minimum delay holds in both.
 
-============ ======================================================= ============ ========= ========= =======
-Group        Ports                                                   Clock        ``func``  ``shift`` Share
-============ ======================================================= ============ ========= ========= =======
-core inputs  ``rst_n``, ``in_*``, ``rec_grant``, ``scan_en``,        ``clk``      533.28 ps 6 ns      60%
+============ ======================================================= ============ ========= ========= ======= =======
+Group        Ports                                                   Clock        ``func``  ``shift`` Minimum Share
+============ ======================================================= ============ ========= ========= ======= =======
+core inputs  ``rst_n``, ``in_*``, ``rec_grant``, ``scan_en``,        ``clk``      533.28 ps 6 ns      -10 ps  60%
              ``scan_in[2:0]`` (input delay)
-core outputs ``in_credit``, ``rec_req``, ``rec_valid``,                 ``clk``      533.28 ps 6 ns      60%
+core outputs ``in_credit``, ``rec_req``, ``rec_valid``,              ``clk``      533.28 ps 6 ns      0       60%
              ``rec_data``, ``scan_out[2:0]`` (output delay)
-ring inputs  ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``     ``ring_clk`` 5 ns      5 ns      50%
+ring inputs  ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``     ``ring_clk`` 5 ns      5 ns      0       50%
              (input delay)
-ring outputs ``ring_out_valid``, ``ring_out_data`` (output delay)    ``ring_clk`` 5 ns      5 ns      50%
-ring chain   ``scan_in[3]``, ``scan_out[3]`` (input and output)      ``ring_clk`` 6 ns      6 ns      60%
-identity     ``lane_id`` (maximum delay, no hold check)              none         888.8 ps  10 ns     static
-============ ======================================================= ============ ========= ========= =======
+ring outputs ``ring_out_valid``, ``ring_out_data`` (output delay)    ``ring_clk`` 5 ns      5 ns      0       50%
+ring chain   ``scan_in[3]``, ``scan_out[3]`` (input and output)      ``ring_clk`` 6 ns      6 ns      0       60%
+identity     ``lane_id`` (maximum delay, no hold check)              none         888.8 ps  10 ns     none    static
+============ ======================================================= ============ ========= ========= ======= =======
 
 Every lane input is captured by a flop next to its pin and every lane output is driven
 by one, so the lane's side of a port path is a clock-to-output or a setup, one port
@@ -152,23 +164,29 @@ boundary (about 300 ps). The top therefore gets 60% of the period and the lane 4
 ring ports take half the ring period, as at the cluster pins. The ring chain's scan
 ports pass straight through the top and take the same 60% as the core ports.
 ``lane_id`` is tied at the top and bounded by one core period without clock latency.
-The values are read back from the lane constraints by ``scripts/checks/lane_budgets.tcl``.
+
+On the early side a spine-station flop is clocked close to the lane's mean arrival, and
+at FF its clock-to-output and short wire left the top only 4.4 to 13.8 ps over a minimum
+of 0 (run R7). The lane therefore accepts core inputs that change up to 10 ps before its
+mean clock arrival and repairs its own hold against that, which gives the top 10 ps more
+on every core input. The values are read back from the lane constraints by
+``scripts/checks/lane_budgets.tcl``.
 
 The port-budget check times every lane pin in all eight placed contexts, at SS and FF,
-against these budgets. Its worst margins over the eight lanes at commit 3b02472 are
-given in the following table.
+against these budgets. Its worst margins over the eight lanes in run R11, with the
+parasitics extracted by sign-off, are given in the following table.
 
 ========= ============== ========= =============================== ======
 Mode      Check          Margin    Worst pin                       Corner
 ========= ============== ========= =============================== ======
-``func``  input setup    56.4 ps   ``u_lane_7/rst_n``              SS
-``func``  input hold     4.4 ps    ``u_lane_1/in_slot[5]``         FF
-``func``  output setup   110.5 ps  ``u_lane_7/rec_valid``          SS
-``func``  output hold    35.9 ps   ``u_lane_7/rec_data[61]``       SS
-``shift`` input setup    533.2 ps  ``u_lane_7/scan_in[2]``         SS
-``shift`` input hold     4.4 ps    ``u_lane_1/in_slot[5]``         FF
-``shift`` output setup   572.5 ps  ``u_lane_6/scan_out[2]``        SS
-``shift`` output hold    22.6 ps   ``u_lane_0/scan_out[0]``        FF
+``func``  input setup    193.1 ps  ``u_lane_7/rst_n``              SS
+``func``  input hold     13.0 ps   ``u_lane_6/in_valid``           FF
+``func``  output setup   112.0 ps  ``u_lane_7/rec_valid``          SS
+``func``  output hold    29.4 ps   ``u_lane_1/rec_data[35]``       SS
+``shift`` input setup    566.3 ps  ``u_lane_6/scan_in[2]``         SS
+``shift`` input hold     1.9 ps    ``u_lane_1/scan_in[3]``         FF
+``shift`` output setup   590.9 ps  ``u_lane_7/scan_out[2]``        SS
+``shift`` output hold    25.0 ps   ``u_lane_0/scan_out[0]``        FF
 ========= ============== ========= =============================== ======
 
 4 Sender, Receiver and Ring Master
@@ -201,15 +219,15 @@ asynchronous. In ``shift`` mode the scan shift clock of 100 MHz is applied on ``
 with ``scan_en`` high, and ``ring_clk`` must run as well to shift the ring-domain chains.
 
 The port budgets of section 3.1 count from the mean clock arrival at the port registers,
-as measured by the sign-off of commit 3b02472 and given in the following table. The
-clock of every port register stays within 25.8 ps of that mean.
+as measured by the cluster's sign-off in run R11 and given in the following table. The
+clock of every port register stays within 12.5 ps of that mean.
 
 ========= ======================== =========================
 Corner    ``clk`` mean arrival     ``ring_clk`` mean arrival
 ========= ======================== =========================
-SS        425.5 ps                 340.3 ps
-TT        316.7 ps                 248.8 ps
-FF        252.9 ps                 196.5 ps
+SS        437.4 ps                 355.1 ps
+TT        323.9 ps                 256.6 ps
+FF        257.2 ps                 200.1 ps
 ========= ======================== =========================
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each must stay low for at least two
@@ -225,10 +243,10 @@ the last ``out_last`` that it saw.
 
 The insertion delay from the cluster ``clk`` pin to any flop or SRAM clock pin must be at
 most 595 ps, and the skew across both levels at most 100 ps. The top's trunk reaches the
-lane pins in 227 to 233 ps at SS, and each lane's own tree adds 257 to 259 ps. The
-table of this section is generated by ``make insertion-table`` from the clock-tree
-check. The run below read the flat timing sessions of the build of commit 3b02472, the
-same data that the check of that commit read.
+lane pins in 237 to 246 ps at SS, and each lane's own tree adds 275 to 277 ps. The
+top's branches are delayed to the lanes' mean register arrival, which the lane's views
+step measures at SS. The table of this section is generated by
+``make insertion-table`` from the clock-tree check of run R11.
 
 .. include:: insertion_delay.rst
 
@@ -240,7 +258,7 @@ lane ``k`` is on port ``4k + j``, and ports 32 to 35 carry the top's chains. Eve
 shifts at 100 MHz, either on the scan shift clock applied on ``clk`` or on ``ring_clk``,
 with ``scan_en`` high, and its ports take half of that period as input and output delay.
 The chains are given in the following table, with their lengths from the scan check of
-commit 3b02472.
+run R11.
 
 ===== ============ ===== ====== =============== =====
 Port  Level        Chain Domain Shift clock     Flops
@@ -304,31 +322,33 @@ VSS   88      11 x 8           x 33.05, y 33.2
 Sign-off takes each bump as three ideal supply points 6 um apart along its strap, so the
 chip's grid and package up to the bumps are budgeted separately. Static IR drop is
 limited to 3% of the 0.63 V supply, of which the lane takes 1% and the top 2% because
-their drops add. The measured drops are given in the following table.
+their drops add. The drops measured by sign-off in run R11 are given in the following
+table.
 
 ========= ======== ================= =================
 Level     Limit    VDD               VSS
 ========= ======== ================= =================
-lane      1%       0.99% (6.21 mV)   0.99% (6.21 mV)
-top       2%       0.83% (5.24 mV)   0.75% (4.72 mV)
+lane      1%       0.52% (3.30 mV)   0.56% (3.53 mV)
+top       2%       1.01% (6.36 mV)   0.85% (5.33 mV)
 ========= ======== ================= =================
 
-The power measured by sign-off at SS in ``func`` mode is given in the following table.
-The lane's figure comes from its own testbench's credit run, and the cluster counts each
-of its eight lanes at that figure beside its own logic from the sustained workload
-(15.85 bytes a cycle at ingress). The SRAM power is only what their typical-only
-Liberty views and the specification's estimates (4 mW for each 256x128 and 2.5 mW for
-each 128x64 macro) give, so these figures and the IR drops above are estimates. Activity
-comes from simulation without cell delays, so glitch power is not included.
+The power measured by sign-off in run R11, at SS in ``func`` mode, is given in the
+following table. The lane's figure comes from its own testbench's credit run, and the
+cluster counts each of its eight lanes at that figure beside its own logic from the
+sustained workload (15.85 bytes a cycle at ingress). The SRAM power is only what their
+typical-only Liberty views and the specification's estimates (4 mW for each 256x128 and
+2.5 mW for each 128x64 macro) give, so these figures and the IR drops above are
+estimates. Activity comes from simulation without cell delays, so glitch power is not
+included.
 
 ===================== ============ ===============
 Group                 Lane (mW)    Cluster (mW)
 ===================== ============ ===============
-clock tree            2.48         1.25
+clock tree            2.47         1.28
 sequential            4.94         1.75
-combinational         2.23         1.71
-SRAMs and lanes       53.22        502.98
-total                 62.87        507.68
+combinational         2.23         1.69
+SRAMs and lanes       53.22        502.88
+total                 62.86        507.59
 ===================== ============ ===============
 
 At this power the cluster draws about 0.81 A from the 0.63 V supply.
@@ -337,16 +357,26 @@ At this power the cluster draws about 0.81 A from the 0.63 V supply.
 ================
 
 The Makefile's ``views`` target writes the views of each level that chip integration
-receives. They are listed in the following table. They have not yet been written from
-the build of commit 3b02472.
+receives into ``build/<level>/views``. In run R11 ``make views`` built every view of both
+levels from the final databases. They are listed in the following table, where
+``<level>`` is ``digest_lane`` or ``digest_cluster``.
 
-============ ==========================================================
-View         Content
-============ ==========================================================
-GDS          merged layout with the lanes and macros
-LEF          abstract with pins, blockages and supply pins
-Liberty      timing views at SS, TT and FF
-netlist      routed Verilog netlist
-SPEF         extracted parasitics of the routed level
-SDC          constraints of ``func`` and ``shift`` modes at the ports
-============ ==========================================================
+======== ============================================ =============================================
+View     Files                                        Content
+======== ============================================ =============================================
+database ``<level>.odb``, ``<level>.def``             final layout database and DEF
+GDS      ``<level>.gds``                              layout, the cluster's with the lanes merged
+LEF      ``<level>.lef``                              abstract with pins, blockages and supply pins
+Liberty  ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib`` timing views at SS, TT and FF
+netlist  ``<level>.v``                                routed Verilog netlist
+SPEF     ``<level>.spef``                             extracted parasitics of the routed level
+SDC      ``<level>_func.sdc``, ``<level>_shift.sdc``  constraints of ``func`` and ``shift`` modes
+======== ============================================ =============================================
+
+Every view except the database and DEF was read back once in the same run. The timer
+read each LEF (319 signal pins for the lane, 391 for the cluster), the Liberty views of
+the three corners, and the netlist with its SPEF and the SDC of each mode. KLayout read
+each GDS. The GDS of both levels contains no layout for ``fakeram_256x128`` and
+``fakeregfile_128x64``, because the kit's SRAM macros are abstract only, so the chip must
+supply those layouts. The flow extracts one SPEF, because ASAP7 has one set of extraction
+rules, so the same file serves every corner.

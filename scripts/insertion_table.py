@@ -174,7 +174,7 @@ def text(report, source):
         "The figures of this section were written by ``scripts/insertion_table.py`` from the clock-tree "
         f"check run on {report['date']} UTC at commit {report['commit']}, whose verdict was {report['verdict']}. "
         f"Parasitics: {report['parasitics']}. Every figure is a late rising arrival of ``clk`` in ``func`` "
-        "mode, in ps from the cluster ``clk`` pin, with 5% OCV.", 88)
+        "mode, in ps from the cluster ``clk`` pin, with 5% OCV.", 88, break_on_hyphens=False)
     lines += [
         "",
         "The insertion delay and skew of the cluster are given in the following table. Skew is",
