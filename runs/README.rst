@@ -21,11 +21,19 @@ R4   2026-12-22 800147d lane           placement           +12.5   0        +16.
 R4   2026-12-22 800147d cluster        placement           +53.8   0        +1.6   n/a      n/a   1,930
 R5   2026-12-22 02622b8 lane           routed, GDS         +37.2   0        +9.5   0        0     5,286
 R6   2026-12-22 56d849b cluster        routed, merged GDS  +28.8   0        +6.4   0        0     2,297
+R7   2026-12-22 58f5360 lane           routed, GDS         +31.8   0        +17.0  0        0     5,280
+R8   2026-12-22 28fa96a cluster        ECO on routed top   +13.6   0        +12.8  n/a      0     n/a
+R9   2026-12-22 28fa96a cluster        routed, merged GDS  +22.7   0        +10.8  0        0     n/a
+R11  2026-12-22 31bc55a lane           routed, GDS         +31.8   0        +17.0  0        0     5,280
+R11  2026-12-22 31bc55a cluster        routed, merged GDS  +14.7   0        -0.8   0        0     2,285
 ==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
 
 From R5 on, clocks are propagated through the built tree, parasitics are extracted from
 the routed wires, and hold is at FF. Overflow counts global-route edges with more wires
-than tracks.
+than tracks. R7 was made on a working tree whose changes were committed in 58f5360, and
+its layout equals that of R11. R8 and R9 took the lane of R5, on a working tree whose
+changes were committed in 28fa96a. The top's hold of R11 is read against the flow's own
+credit requirement, 25 ps tighter than the signed constraints (R11, section 2).
 
 R2 and R3 ran on a working tree whose flow scripts were committed later, in dc2557b,
 with ``BYTES_PER_CYCLE`` at 4. R4 is the first run wholly from committed files.
@@ -45,6 +53,13 @@ R6, grid 1            cluster    56d849b FAIL           ir (14.5% VDD, 10.5% VSS
 R6, grid 2            cluster    56d849b FAIL           ir (7.09% VDD, 5.32% VSS), record
 R6, cut lane straps   cluster    3b02472 PASS           none (29 passed, record written)
 R5, check of record   lane       7ef4434 PASS           none (28 passed, record compared)
+R11, record           lane       5478be5 PASS           none (29 passed, record compared against
+                                                        the figures of the lane's --record run)
+R11, release          lane       31bc55a PASS           none (29 passed, release bars, record
+                                                        compared)
+R11, release          cluster    31bc55a PASS           none (30 passed, release bars, record
+                                                        compared); the project's flat timing
+                                                        check failed in the same run (-1.7 ps)
 ===================== ========== ======= ============== ============================================
 
 2 Records
@@ -55,6 +70,11 @@ R5, check of record   lane       7ef4434 PASS           none (28 passed, record 
 * ``r3_cluster_placement.rst``: station regions and the foot of the top (R3, R4).
 * ``r5_lane_route.rst``: lane clock tree, routing and sign-off (R5).
 * ``r6_cluster_route.rst``: cluster trunk, routing, supply drop and sign-off (R6).
+* ``r7_lane_margins.rst``: lane supply drop, hold and input budget margins (R7).
+* ``r8_cluster_eco.rst``: timing ECO stage of the top, run once (R8).
+* ``r9_cluster_repeatable.rst``: repeatable top builds and the ingress margins (R9).
+* ``r10_views.rst``: hand-off views and the lane's functional-ECO path (R10).
+* ``r11_release.rst``: release build, one end-to-end run from a fresh clone (R11).
 
 Excerpts of the latest full sign-off run of each level are in ``signoff/``, and
 ``signoff.csv`` holds the figures that sign-off's record check compares, written by

@@ -102,6 +102,11 @@ the flow's own extraction), and its pair passed flat timing (+22.7 ps) and read 
 lane's insertion thus moves by about 10 ps from one build to the next, and the top's
 ingress margin moves with it.
 
+The top took its balance target from the middle of the lane view's shortest and longest
+tree paths, not from the mean of the lane's registers, which sets the reference of flat
+timing. The lane's views step now writes that mean, and the top is balanced against it
+(f60607f). The rebuild of both levels that followed is R11.
+
 On the R7 lane, sign-off's ``power``, ``ir``, ``slack``, ``sdc``, ``constrained``,
 ``exceptions``, ``clocks`` and ``electrical`` checks passed. The full sign-off run, its
 routing, DRC and LVS checks, and the project's checks other than port budgets and flat

@@ -9,75 +9,108 @@ hash 3 bytes a cycle into 64 bucket counts and emit a 192-bit record at file clo
 the top and of every lane. The design is implemented in ASAP7 at 1.125 GHz as two levels:
 the lane, laid out once and placed eight times, and the cluster top `digest_cluster`.
 
-![Routed cluster: eight lanes in mirrored pairs around the spine](runs/pictures/digest_cluster_final.png)
+<img src="runs/pictures/digest_cluster_final.png" alt="Routed cluster: eight lanes in mirrored pairs around the spine" width="480">
 
 The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
-(`doc/interface.rst`), the design review record and integration notes.
+(`doc/interface.rst`), the design review record and the integration notes with their
+insertion-delay table.
 
 ## Status
 
-Both levels are routed to GDS and have had a full sign-off run. The lane is signed off:
-`signoff run signoff/digest_lane.toml` gave SIGNOFF PASS (27 checks passed) on the routed
-lane of commit 02622b8 (run R5). The cluster is signed off too:
-`signoff run signoff/digest_cluster.toml` gave SIGNOFF PASS (29 checks passed) on the
-routed top of commit 3b02472, which merges the eight routed lanes and takes the lane's
-views, GDS and sign-off report as its hardened block (run R6). Nothing is pending in
-`signoff/pending`. A rebuild of both levels in a fresh clone of commit f0b8b7f gave the
-same DEF, netlists and views byte for byte, and GDS files that differ only in their date
-records. `make signoff` as one command has not been run end to end. Its build part ran in
-that clone, and its sign-off runs were made one by one on the same layouts.
+The design is not signed off. Release 1.0 has not been declared.
 
-The RTL is frozen at commit e0d1de3, the last commit that changed `rtl/`, `design.json`
-or `designs/`. The routed runs of both levels called for no RTL change. From here on, an
-RTL change needs a reason from a report, a review or a failing test, named in its commit
-message.
+Commit 31bc55a was built and judged by one command from a fresh clone with an empty
+build folder (run R11, `runs/r11_release.rst`, 73 minutes on 4 threads):
 
-The table below gives each target of the specification against what has been measured,
-with the run (see `runs/README.rst`) and commit that each figure comes from. Sign-off
-figures are from the full runs, whose excerpts are in `runs/signoff/`. The project's own
-checks (`make checks`) ran on the routed layouts of commit 3b02472, with the lane's
-parasitics extracted by sign-off and the top's extracted at its final stage.
+```
+make signoff NUM_CORES=4 SIGNOFF_FLAGS=--release
+```
 
-| Target | Limit | Measured | Run, commit |
+In that run, sign-off gave SIGNOFF PASS at both levels with the release bars, the recorded
+figures compared and the outline goals: `digest_lane` with 29 checks passed and
+`digest_cluster` with 30. `make views` wrote every hand-off view of both levels and read
+each back, except the database and DEF. Ten of the project's eleven own checks passed.
+The flat timing check failed: with the parasitics extracted by sign-off, the path from
+`in_data[44]` to its ingress flop misses setup at SS by 1.7 ps (and `in_data[39]` by
+0.6 ps). That miss stands in `signoff/pending` with its cause, and the command therefore
+ended with an error. The layouts of that run were byte-identical to those of a build made
+at another path, and the figures below all come from it.
+
+The RTL is frozen at commit e0d1de3, and no RTL changed after it. CI (`.ci/run`) passed in
+a fresh clone of commit 5478be5 in 18 minutes. The commits after it change the recorded
+figures, the run records and the documents, none of which CI reads.
+
+The table below gives each target of the specification against what was measured in run
+R11. Sign-off figures come from its full runs, whose excerpts are in `runs/signoff/`, and
+the project's checks from `runs/checks.txt`.
+
+| Target | Limit | Measured in R11 (commit 31bc55a) | Check |
 |---|---|---|---|
-| Setup at SS with OCV and uncertainty, `func` | 888.8 ps, slack >= 0 | lane +46.0 ps, cluster +13.5 ps | sign-off; lane R5, 02622b8; cluster R6, 3b02472 |
-| Hold at SS and FF, both modes | slack >= 0 | lane +9.9 ps (FF), cluster +11.2 ps (FF) | as above |
-| Flat timing, cluster and eight lanes, extracted | slack >= 0 | setup +5.0 ps (SS), hold +1.2 ps (FF) | check-flat-timing, 3b02472 |
-| Insertion delay, cluster `clk` pin to any flop or SRAM clock pin | <= 595 ps | 491.9 ps (SS), 300.9 ps (FF) | check-clock-tree, 3b02472 |
-| Skew across both levels | <= 100 ps | 79.0 ps (SS), 67.9 ps (FF) | check-clock-tree, 3b02472 |
-| Lane port budgets in all eight contexts, both modes | margin >= 0 | worst input hold +4.4 ps, input setup +56.4 ps | check-port-budgets, 3b02472 |
-| Static IR drop at SS | lane 1%, top 2% | lane 0.99%, cluster 0.83% (VDD), 0.75% (VSS) | sign-off; lane R5, 02622b8; cluster R6, 3b02472 |
-| Ingress throughput (workload run) | >= 15.0 B/cycle | 15.85 B/cycle | cluster bench, CI run of eea11dc |
-| Ingress to farthest lane buffer | <= 6 cycles | 5 | check-latency, 3b02472 |
-| Buffer release to `in_credit` | <= 6 cycles | 4 | check-latency, 3b02472 |
-| Lane utilization at the floorplan | 52% | 51.9% (53.9% routed) | check-utilization, 3b02472 |
-| SLVT share of cells | <= 25% | lane 7.7%, cluster 0% | check-slvt-share, 3b02472 |
-| Hold buffers | < 10% of cell area per level | lane 3.5%, cluster 5.3% | check-hold-buffers, 3b02472 |
-| Router DRC | 0 | lane 0, cluster 0; sign-off drc passed at both levels | R5, R6 |
-| Lane cells (estimate 25,000) | ceiling 50,000 | 30,667 synthesized, 36,219 routed | R5, 02622b8 |
-| Top cells of its own (estimate 16,000) | ceiling 32,000 | 8,683 synthesized, 13,234 routed | R6, 56d849b |
-| Die area | | lane 272.4 x 90.5 um, cluster 579.0 x 421.7 um | R5, R6 |
-| Coverage, lines and branches | >= 90% | lane 100 / 99.2, cluster 100 / 99.4 | sign-off coverage, CI run of eea11dc |
-| Mutants caught | 85% of 30, 70% of 20 control | lane 93.3 / 90, cluster 90 / 100 | sign-off mutants, CI run of eea11dc |
-| Scan shift through every chain, routed netlists | every chain | lane 4 chains, cluster 36 | check-scan, 3b02472 |
-| Four-state reset, no control output unknown | RTL and routed netlists | passed | check-xprop, check-xprop-netlist, 3b02472 |
+| Setup at SS with OCV and uncertainty, `func` | slack >= 0 | lane +41.9 ps, cluster +10.0 ps | sign-off slack |
+| Hold at SS and FF, both modes | slack >= 0 | lane +17.9 ps (FF), cluster +13.3 ps (FF) | sign-off slack |
+| Flat timing, cluster and eight lanes, extracted | slack >= 0 | **setup -1.7 ps (SS, `in_data[44]`)**, hold +6.5 ps (FF) | check-flat-timing, **failed** |
+| Insertion delay, cluster `clk` pin to any flop or SRAM clock pin | <= 595 ps | 523.2 ps (SS), 329.4 ps (FF) | check-clock-tree |
+| Skew across both levels | <= 100 ps | 77.1 ps (SS), 63.3 ps (FF) | check-clock-tree |
+| Lane port budgets in all eight contexts, both modes | margin >= 0 | worst `func` input hold +13.0 ps, `shift` input hold +1.9 ps | check-port-budgets |
+| Static IR drop at SS | lane 1%, top 2% | lane 0.52% (VDD), 0.56% (VSS); cluster 1.01%, 0.85% | sign-off ir |
+| Die area (outline at RTL freeze) | lane 24,650 um2, cluster 244,200 um2 | 24,641 um2, 244,182 um2 | sign-off goals |
+| Ingress throughput (workload run) | >= 15.0 B/cycle | 15.85 B/cycle | cluster bench, sign-off goals |
+| Ingress to farthest lane buffer | <= 6 cycles | 5 | check-latency |
+| Buffer release to `in_credit` | <= 6 cycles | 4 | check-latency |
+| Lane utilization at the floorplan | 52% | 51.9% (53.9% routed) | check-utilization |
+| SLVT share of cells | <= 25% | lane 6.0%, cluster 0% | check-slvt-share |
+| Hold buffers | < 10% of cell area per level | lane 3.7%, cluster 5.0% | check-hold-buffers |
+| DRC, LVS, equivalence with the RTL | clean | clean at both levels | sign-off drc, lvs, equiv, rtl |
+| Lane cells (estimate 25,000) | ceiling 75,000 | 30,667 synthesized, 36,254 placed | sign-off size |
+| Top cells of its own (estimate 16,000) | ceiling 48,000 | 8,683 synthesized, 13,066 placed | sign-off size |
+| Coverage, lines and branches | >= 90% | lane 100 / 99.2, cluster 100 / 99.4 | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 control | lane 93.3 / 95, cluster 90 / 100 | sign-off mutants |
+| Scan shift through every chain, routed netlists | every chain | lane 4 chains, cluster 36, ring chains on `ring_clk` alone | check-scan |
+| Four-state reset, no control output unknown | RTL and routed netlists | passed | check-xprop, check-xprop-netlist |
 
-Known weaknesses:
+## What was run and what was not
 
-- Seven of the drawn mutants survive the benches. The reasons below come from reading
-  the mutated logic, not from a proof: lane 10 (`header_error` inverted, not observable at the ports), 16 (the
-  close flag in the look-ahead, not observable at 3 bytes a cycle), 91 (the ring fetch
-  flag, whose sample time the specification leaves open within the fetch window) and 94
-  (a record count bit that needs 2^17 records); cluster 0 (a halving count bit that
-  needs 2^20 halvings), 15 (an SRAM write clock inverted, which the model cannot show)
-  and 19 (a reset value of `level_seen` that the cluster bench cannot reach).
+- Run R11 ran every sign-off check of both levels, every project check and `make views`,
+  from one command in a fresh clone. The check self-test (`make check-selftest`) ran on
+  the same commit in the main build folder, and every check failed on its corrupted input.
+- The timing ECO stages (`make lane-eco`, `make cluster-eco`) are not in the chain. Each
+  was run once on a routed database (R5, R8) and left out, as nothing was under its
+  margins.
+- The functional-ECO path (`eco/`, `signoff/digest_lane_eco.toml`) was exercised once on a
+  trivial patch, since removed, and once on a one-bit change kept outside the project
+  (R10). No ECO is in the release build.
+- Nothing was run after a fix of the flat timing miss, because no fix was made.
+
+## Known weaknesses and open items
+
+- Flat timing misses setup by 1.7 ps at the ingress inputs (`signoff/pending`). The ingress
+  inputs carry up to 145 ps of hold delay cells at SS. The flow and the top's own sign-off
+  count the port delays from a register of the top, and flat timing from a register of a
+  lane. Against the lanes, the foot flops are clocked early at SS, and the lanes' tree,
+  built of low-threshold buffers, does not scale like the top's from SS to FF. The top's
+  sign-off reads +10.0 ps on the same path. The fix lies in the top's tree or in sizing the
+  ingress hold cells against the flat reference (R11).
+- The top's credit outputs are repaired in the flow against a minimum output delay of
+  -25 ps that the signed constraints do not carry, for the same reason.
+- Thin margins: `shift` input hold at the lanes' ring-clock scan input `scan_in[3]`
+  +1.9 ps in the eight contexts; flat hold +6.5 ps at FF; the top's sign-off setup
+  +10.0 ps.
+- Mutants that survive the benches: lane 10 (`header_error` inverted; the inverted
+  register toggles and reads right at every use, so it is an equivalent mutant by
+  argument and simulation, not by a finished proof), lane 16 and cluster 19 (logic that no
+  run can observe, kept on design grounds, DR-23 and DR-24), lane 94 and cluster 0 (a
+  record count bit and a halving count bit that need 2^17 records and 2^20 halvings, which
+  no bench run reaches, and the bench may not reach into the design), and cluster 15 (an
+  inverted regfile write clock, which the buffer never reads in the same cycle; the macro
+  test `make check-macros` catches it).
 - The equivalence proof of the lane treats an X in the reference as any value, which
   covers the out-of-range array reads in `lane_state.sv` and `lane_record.sv`.
-- The margins are small: flat hold at FF +1.2 ps at `in_credit`, the top's setup at its
-  ingress inputs and the lane's input hold at `in_slot`.
-- Global routing of the lane leaves 13 tracks over the adjusted capacity, one track on
-  each of 12 to 13 edges near B1 and B2; no edge lacks tracks and detailed routing is
-  clean.
+- The views step reads back the LEF, Liberty, SPEF, SDC and GDS, not the database and
+  DEF. The merged cluster GDS reads 578.988 x 422.124 um in KLayout against the
+  421.74 um outline, for a cause not found; DRC and LVS passed on it.
+- The functional-ECO path finds changed cones by random simulation, so a change that
+  random values never reach is missed (sign-off's `equiv` then fails), and it stops on a
+  change of registers, clock gates, macros or ports.
 
 ## Tools
 
@@ -87,7 +120,7 @@ The project needs these installed tools:
 - the team's synthesis, place-and-route, simulation and equivalence tools, whose command
   lines, versions and steps are in [`tools/README.rst`](tools/README.rst);
 - OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD (pictures),
-  Verilator 5, KLayout;
+  Verilator 5, KLayout and its Python module;
 - Python 3.11 with pytest (the reference model's tests).
 
 ## Test command
@@ -99,11 +132,12 @@ make ci
 It runs the reference model's tests, the sign-off checks of the testbenches (lock, design,
 bench, coverage, mutants) at both levels, the lane through placement with its floorplan and
 scan check and its equivalence proof, the early sign-off of both levels, and the macro,
-latency and four-state reset checks. CI runs it through `.ci/run` in about 22 minutes.
+latency and four-state reset checks. CI runs it through `.ci/run` in about 18 minutes.
 
-`make signoff` builds both levels from the committed files to GDS, runs the full sign-off
-of the lane and then of the cluster, and the project's own checks. It takes about an hour
-and a half on 4 threads, most of it in the cluster's sign-off.
+`make signoff` builds both levels from the committed files to GDS, writes the hand-off
+views, runs the full sign-off of the lane and then of the cluster, and the project's own
+checks. It took 73 minutes on 4 threads in R11, most of it in the cluster's sign-off.
+`SIGNOFF_FLAGS=--release` adds the release bars.
 
 ## Build
 
@@ -113,14 +147,18 @@ and a half on 4 threads, most of it in the cluster's sign-off.
 | `make lane-floorplan`, `make lane-place` | lane databases in `build/digest_lane/<stage>/` |
 | `make lane-cts`, `lane-grt`, `lane-route`, `lane-final` | routed lane, GDS and picture in `build/digest_lane/final/` |
 | `make lane-eco` | timing ECO on the routed lane, then a new final stage |
-| `make lane-views` | lane LEF and one Liberty view per corner for the top |
+| `make lane-views` | lane LEF, one Liberty view per corner and the mean register arrival, for the top |
 | `make lane-equiv` | equivalence of the placed lane with its RTL |
 | `make cluster-floorplan`, `cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-route` | cluster databases in `build/digest_cluster/<stage>/` |
+| `make cluster-eco` | timing ECO on the routed cluster, then a new final stage |
 | `make cluster-final` | cluster GDS merged with the lanes, in `build/digest_cluster/final/` |
 | `make cluster-bumps` | the bump list of the cluster's sign-off configuration |
+| `make views` | hand-off views of both levels in `build/<level>/views/`, each read back |
+| `make eco`, `make eco-signoff` | functional ECO of the lane from the patches in `eco/` (see `eco/README.rst`) |
 | `make checks` | the project's own checks, reports in `build/checks/` |
 | `make check-selftest` | each own check fed a corrupted input, each expected to fail |
-| `make signoff` | every level to GDS, full sign-off of both, own checks |
+| `make insertion-table` | `doc/insertion_delay.rst` from the clock-tree check |
+| `make signoff` | every level to GDS, views, full sign-off of both, own checks |
 
 `build/` may be a link to a cache folder. Each stage reruns when the content of its inputs
 changes.
@@ -138,6 +176,7 @@ changes.
 | `flow/` | flow settings, floorplan, grid and hook scripts by level |
 | `scripts/` | testbench runner, floorplan check, the project's own checks |
 | `signoff/` | sign-off configuration, locked limits, pending items |
+| `eco/` | functional-ECO method and its scripts, patches when an ECO is taken |
 | `tools/` | the team tools' make include, synthesis script and notes |
 | `runs/` | run table, run records and layout pictures |
 | `doc/` | specification, design review record, integration notes |
