@@ -77,8 +77,11 @@ export CLUSTER_SDC            = $(PROJECT_DIR)/sdc/digest_cluster.sdc
 # setup slack at the slow one, since both are timed from the mean arrival
 # with 5% derates on about 420 ps of tree. Hold ended about 10 ps under its
 # repair margin once routed and extracted, and the setup margin keeps hold
-# repair from taking the last of the inputs' setup slack.
-export SETUP_SLACK_MARGIN = 15
+# repair from taking the last of the inputs' setup slack. Flat timing with
+# sign-off's extraction read the ingress setup 16 ps below the flow's own
+# routed figure, because it counts from the lanes' registers, so the margin
+# is 30 ps.
+export SETUP_SLACK_MARGIN = 30
 export HOLD_SLACK_MARGIN  = 20
 
 # =============================================================================
