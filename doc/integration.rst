@@ -8,10 +8,9 @@ Digest Cluster: Integration Notes
 A chip places two instances of ``digest_cluster``, one for each link direction. Each is
 a hard block that contains eight instances of the lane ``digest_lane``, which is laid out
 once as a hard block of its own. The figures in this document are measured on the
-release build, commit 31bc55a (run R11), which was built from a fresh clone with an
+release build, commit e79ebf1 (run R12), which was built from a fresh clone with an
 empty build folder by one ``make signoff`` run. Sign-off passed at both levels in that
-run, but the flat timing check failed by 1.7 ps of setup at SS (section 3.1), so the
-block is not yet signed off.
+run, and so did every check of the project, so the block is signed off.
 
 The outlines and layers of both levels are given in the following table. The outlines
 are read from the final DEF of each level in the release build.
@@ -121,10 +120,9 @@ scan ports (section 7)                                     both         hold onl
 
 The ingress and credit budgets leave the chip 65% of the core period, because the
 reassembler is across the die. In flat timing of the block, with the parasitics
-extracted by sign-off, the path from ``in_data[44]`` to its ingress flop misses setup at
-SS by 1.7 ps, and ``in_data[39]`` by 0.6 ps (flat-timing check of run R11, which failed).
-Until this is closed the chip must deliver these two inputs 1.7 ps inside their budget.
-The worst flat hold slack is 6.5 ps at FF, at ``out_data[12]``.
+extracted by sign-off, the ingress inputs keep the least setup slack, 12.6 ps at SS from
+``in_ctx[9]`` to its ingress flop, and the worst hold slack is 3.1 ps at FF, at
+``out_data[12]`` (flat-timing check of run R12).
 
 The flow times the top with the lanes as views, so its port delays count from the top's
 own registers. Flat timing counts them from the lanes' registers, whose tree arrives
@@ -173,20 +171,20 @@ on every core input. The values are read back from the lane constraints by
 ``scripts/checks/lane_budgets.tcl``.
 
 The port-budget check times every lane pin in all eight placed contexts, at SS and FF,
-against these budgets. Its worst margins over the eight lanes in run R11, with the
+against these budgets. Its worst margins over the eight lanes in run R12, with the
 parasitics extracted by sign-off, are given in the following table.
 
 ========= ============== ========= =============================== ======
 Mode      Check          Margin    Worst pin                       Corner
 ========= ============== ========= =============================== ======
-``func``  input setup    193.1 ps  ``u_lane_7/rst_n``              SS
-``func``  input hold     13.0 ps   ``u_lane_6/in_valid``           FF
-``func``  output setup   112.0 ps  ``u_lane_7/rec_valid``          SS
-``func``  output hold    29.4 ps   ``u_lane_1/rec_data[35]``       SS
-``shift`` input setup    566.3 ps  ``u_lane_6/scan_in[2]``         SS
-``shift`` input hold     1.9 ps    ``u_lane_1/scan_in[3]``         FF
-``shift`` output setup   590.9 ps  ``u_lane_7/scan_out[2]``        SS
-``shift`` output hold    25.0 ps   ``u_lane_0/scan_out[0]``        FF
+``func``  input setup    167.8 ps  ``u_lane_2/rst_n``              SS
+``func``  input hold     14.2 ps   ``u_lane_6/in_valid``           FF
+``func``  output setup   111.0 ps  ``u_lane_7/rec_valid``          SS
+``func``  output hold    29.8 ps   ``u_lane_0/rec_data[18]``       SS
+``shift`` input setup    546.8 ps  ``u_lane_7/scan_in[1]``         SS
+``shift`` input hold     0.8 ps    ``u_lane_1/scan_in[3]``         FF
+``shift`` output setup   591.1 ps  ``u_lane_7/scan_out[1]``        SS
+``shift`` output hold    25.7 ps   ``u_lane_0/scan_out[0]``        FF
 ========= ============== ========= =============================== ======
 
 4 Sender, Receiver and Ring Master
@@ -219,15 +217,15 @@ asynchronous. In ``shift`` mode the scan shift clock of 100 MHz is applied on ``
 with ``scan_en`` high, and ``ring_clk`` must run as well to shift the ring-domain chains.
 
 The port budgets of section 3.1 count from the mean clock arrival at the port registers,
-as measured by the cluster's sign-off in run R11 and given in the following table. The
-clock of every port register stays within 12.5 ps of that mean.
+as measured by the cluster's sign-off in run R12 and given in the following table. The
+clock of every port register stays within 15.3 ps of that mean.
 
 ========= ======================== =========================
 Corner    ``clk`` mean arrival     ``ring_clk`` mean arrival
 ========= ======================== =========================
-SS        437.4 ps                 355.1 ps
-TT        323.9 ps                 256.6 ps
-FF        257.2 ps                 200.1 ps
+SS        434.8 ps                 358.3 ps
+TT        321.8 ps                 259.4 ps
+FF        255.3 ps                 202.7 ps
 ========= ======================== =========================
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each must stay low for at least two
@@ -243,10 +241,10 @@ the last ``out_last`` that it saw.
 
 The insertion delay from the cluster ``clk`` pin to any flop or SRAM clock pin must be at
 most 595 ps, and the skew across both levels at most 100 ps. The top's trunk reaches the
-lane pins in 237 to 246 ps at SS, and each lane's own tree adds 275 to 277 ps. The
+lane pins in 236 to 244 ps at SS, and each lane's own tree adds 275 to 278 ps. The
 top's branches are delayed to the lanes' mean register arrival, which the lane's views
 step measures at SS. The table of this section is generated by
-``make insertion-table`` from the clock-tree check of run R11.
+``make insertion-table`` from the clock-tree check of run R12.
 
 .. include:: insertion_delay.rst
 
@@ -258,7 +256,7 @@ lane ``k`` is on port ``4k + j``, and ports 32 to 35 carry the top's chains. Eve
 shifts at 100 MHz, either on the scan shift clock applied on ``clk`` or on ``ring_clk``,
 with ``scan_en`` high, and its ports take half of that period as input and output delay.
 The chains are given in the following table, with their lengths from the scan check of
-run R11.
+run R12.
 
 ===== ============ ===== ====== =============== =====
 Port  Level        Chain Domain Shift clock     Flops
@@ -322,17 +320,17 @@ VSS   88      11 x 8           x 33.05, y 33.2
 Sign-off takes each bump as three ideal supply points 6 um apart along its strap, so the
 chip's grid and package up to the bumps are budgeted separately. Static IR drop is
 limited to 3% of the 0.63 V supply, of which the lane takes 1% and the top 2% because
-their drops add. The drops measured by sign-off in run R11 are given in the following
+their drops add. The drops measured by sign-off in run R12 are given in the following
 table.
 
 ========= ======== ================= =================
 Level     Limit    VDD               VSS
 ========= ======== ================= =================
 lane      1%       0.52% (3.30 mV)   0.56% (3.53 mV)
-top       2%       1.01% (6.36 mV)   0.85% (5.33 mV)
+top       2%       0.95% (5.99 mV)   0.82% (5.16 mV)
 ========= ======== ================= =================
 
-The power measured by sign-off in run R11, at SS in ``func`` mode, is given in the
+The power measured by sign-off in run R12, at SS in ``func`` mode, is given in the
 following table. The lane's figure comes from its own testbench's credit run, and the
 cluster counts each of its eight lanes at that figure beside its own logic from the
 sustained workload (15.85 bytes a cycle at ingress). The SRAM power is only what their
@@ -346,9 +344,9 @@ Group                 Lane (mW)    Cluster (mW)
 ===================== ============ ===============
 clock tree            2.47         1.28
 sequential            4.94         1.75
-combinational         2.23         1.69
+combinational         2.23         1.67
 SRAMs and lanes       53.22        502.88
-total                 62.86        507.59
+total                 62.86        507.57
 ===================== ============ ===============
 
 At this power the cluster draws about 0.81 A from the 0.63 V supply.
@@ -357,7 +355,7 @@ At this power the cluster draws about 0.81 A from the 0.63 V supply.
 ================
 
 The Makefile's ``views`` target writes the views of each level that chip integration
-receives into ``build/<level>/views``. In run R11 ``make views`` built every view of both
+receives into ``build/<level>/views``. In run R12 ``make views`` built every view of both
 levels from the final databases. They are listed in the following table, where
 ``<level>`` is ``digest_lane`` or ``digest_cluster``.
 
