@@ -26,6 +26,8 @@ R8   2026-12-22 28fa96a cluster        ECO on routed top   +13.6   0        +12.
 R9   2026-12-22 28fa96a cluster        routed, merged GDS  +22.7   0        +10.8  0        0     n/a
 R11  2026-12-22 31bc55a lane           routed, GDS         +31.8   0        +17.0  0        0     5,280
 R11  2026-12-22 31bc55a cluster        routed, merged GDS  +14.7   0        -0.8   0        0     2,285
+R12  2026-12-23 e79ebf1 lane           routed, GDS         +31.8   0        +17.0  0        0     5,280
+R12  2026-12-23 e79ebf1 cluster        routed, merged GDS  +29.6   0        +0.8   0        0     2,277
 ==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
 
 From R5 on, clocks are propagated through the built tree, parasitics are extracted from
@@ -60,6 +62,10 @@ R11, release          lane       31bc55a PASS           none (29 passed, release
 R11, release          cluster    31bc55a PASS           none (30 passed, release bars, record
                                                         compared); the project's flat timing
                                                         check failed in the same run (-1.7 ps)
+R12, release          lane       e79ebf1 PASS           none (29 passed, release bars, record
+                                                        compared)
+R12, release          cluster    e79ebf1 PASS           none (30 passed, release bars, record
+                                                        compared); every project check passed
 ===================== ========== ======= ============== ============================================
 
 2 Records
@@ -74,7 +80,9 @@ R11, release          cluster    31bc55a PASS           none (30 passed, release
 * ``r8_cluster_eco.rst``: timing ECO stage of the top, run once (R8).
 * ``r9_cluster_repeatable.rst``: repeatable top builds and the ingress margins (R9).
 * ``r10_views.rst``: hand-off views and the lane's functional-ECO path (R10).
-* ``r11_release.rst``: release build, one end-to-end run from a fresh clone (R11).
+* ``r11_release.rst``: first end-to-end run from a fresh clone, flat timing missed (R11).
+* ``r12_second_run.rst``: ingress setup margin and the second end-to-end run, release 1.0
+  (R12).
 
 Excerpts of the latest full sign-off run of each level are in ``signoff/``, and
 ``signoff.csv`` holds the figures that sign-off's record check compares, written by

@@ -15,86 +15,91 @@ The specification is in `doc/`: the plan (`doc/plan.rst`), the interface
 (`doc/interface.rst`), the design review record and the integration notes with their
 insertion-delay table.
 
-## Status
+## Release 1.0
 
-The design is not signed off. Release 1.0 has not been declared.
+Release 1.0 is commit e79ebf1. Both levels are signed off.
 
-Commit 31bc55a was built and judged by one command from a fresh clone with an empty
-build folder (run R11, `runs/r11_release.rst`, 73 minutes on 4 threads):
+From a fresh clone of that commit with an empty build folder, one command built both
+levels to GDS, wrote and read back the hand-off views, judged both levels with the
+release bars and ran the project's own checks (run R12, `runs/r12_second_run.rst`,
+64 minutes on 4 threads, exit status 0):
 
 ```
 make signoff NUM_CORES=4 SIGNOFF_FLAGS=--release
 ```
 
-In that run, sign-off gave SIGNOFF PASS at both levels with the release bars, the recorded
-figures compared and the outline goals: `digest_lane` with 29 checks passed and
-`digest_cluster` with 30. `make views` wrote every hand-off view of both levels and read
-each back, except the database and DEF. Ten of the project's eleven own checks passed.
-The flat timing check failed: with the parasitics extracted by sign-off, the path from
-`in_data[44]` to its ingress flop misses setup at SS by 1.7 ps (and `in_data[39]` by
-0.6 ps). That miss stands in `signoff/pending` with its cause, and the command therefore
-ended with an error. The layouts of that run were byte-identical to those of a build made
-at another path, and the figures below all come from it.
+Sign-off gave SIGNOFF PASS for `digest_lane` (29 checks passed) and for `digest_cluster`
+(30 passed), each with the release bars, the recorded figures of `runs/signoff.csv`
+compared and the outline goals met. All eleven project checks passed. `signoff/pending`
+is empty. The lane's layout of that run was byte-identical to that of the run before it,
+and the top's to a build made at another path.
+
+The run before it, R11 on commit 31bc55a (`runs/r11_release.rst`), passed sign-off at both
+levels but missed flat setup at the ingress by 1.7 ps. R12 differs from it only in the
+top's setup margin for hold repair.
 
 The RTL is frozen at commit e0d1de3, and no RTL changed after it. CI (`.ci/run`) passed in
-a fresh clone of commit 5478be5 in 18 minutes. The commits after it change the recorded
-figures, the run records and the documents, none of which CI reads.
+fresh clones of commits 5478be5 and ca9c012 (18 minutes each). The commits after them
+change the top's flow settings, which CI does not run, and the records and documents.
 
 The table below gives each target of the specification against what was measured in run
-R11. Sign-off figures come from its full runs, whose excerpts are in `runs/signoff/`, and
-the project's checks from `runs/checks.txt`.
+R12 (commit e79ebf1). Sign-off figures come from its full runs, whose excerpts are in
+`runs/signoff/`, and the project's checks from `runs/checks.txt`.
 
-| Target | Limit | Measured in R11 (commit 31bc55a) | Check |
+| Target | Limit | Measured in R12 | Check |
 |---|---|---|---|
-| Setup at SS with OCV and uncertainty, `func` | slack >= 0 | lane +41.9 ps, cluster +10.0 ps | sign-off slack |
-| Hold at SS and FF, both modes | slack >= 0 | lane +17.9 ps (FF), cluster +13.3 ps (FF) | sign-off slack |
-| Flat timing, cluster and eight lanes, extracted | slack >= 0 | **setup -1.7 ps (SS, `in_data[44]`)**, hold +6.5 ps (FF) | check-flat-timing, **failed** |
-| Insertion delay, cluster `clk` pin to any flop or SRAM clock pin | <= 595 ps | 523.2 ps (SS), 329.4 ps (FF) | check-clock-tree |
-| Skew across both levels | <= 100 ps | 77.1 ps (SS), 63.3 ps (FF) | check-clock-tree |
-| Lane port budgets in all eight contexts, both modes | margin >= 0 | worst `func` input hold +13.0 ps, `shift` input hold +1.9 ps | check-port-budgets |
-| Static IR drop at SS | lane 1%, top 2% | lane 0.52% (VDD), 0.56% (VSS); cluster 1.01%, 0.85% | sign-off ir |
+| Setup at SS with OCV and uncertainty, `func` | slack >= 0 | lane +41.9 ps, cluster +25.0 ps | sign-off slack |
+| Hold at SS and FF, both modes | slack >= 0 | lane +17.9 ps (FF), cluster +8.7 ps (FF) | sign-off slack |
+| Flat timing, cluster and eight lanes, extracted by sign-off | slack >= 0 | setup +12.6 ps (SS), hold +3.1 ps (FF) | check-flat-timing |
+| Insertion delay, cluster `clk` pin to any flop or SRAM clock pin | <= 595 ps | 520.5 ps (SS), 327.5 ps (FF) | check-clock-tree |
+| Skew across both levels | <= 100 ps | 78.0 ps (SS), 63.4 ps (FF) | check-clock-tree |
+| Lane port budgets in all eight contexts, both modes | margin >= 0 | worst `func` input hold +14.2 ps, `shift` input hold +0.8 ps | check-port-budgets |
+| Static IR drop at SS | lane 1%, top 2% | lane 0.52% (VDD), 0.56% (VSS); cluster 0.95%, 0.82% | sign-off ir |
 | Die area (outline at RTL freeze) | lane 24,650 um2, cluster 244,200 um2 | 24,641 um2, 244,182 um2 | sign-off goals |
 | Ingress throughput (workload run) | >= 15.0 B/cycle | 15.85 B/cycle | cluster bench, sign-off goals |
 | Ingress to farthest lane buffer | <= 6 cycles | 5 | check-latency |
 | Buffer release to `in_credit` | <= 6 cycles | 4 | check-latency |
 | Lane utilization at the floorplan | 52% | 51.9% (53.9% routed) | check-utilization |
 | SLVT share of cells | <= 25% | lane 6.0%, cluster 0% | check-slvt-share |
-| Hold buffers | < 10% of cell area per level | lane 3.7%, cluster 5.0% | check-hold-buffers |
+| Hold buffers | < 10% of cell area per level | lane 3.7%, cluster 4.9% | check-hold-buffers |
 | DRC, LVS, equivalence with the RTL | clean | clean at both levels | sign-off drc, lvs, equiv, rtl |
 | Lane cells (estimate 25,000) | ceiling 75,000 | 30,667 synthesized, 36,254 placed | sign-off size |
-| Top cells of its own (estimate 16,000) | ceiling 48,000 | 8,683 synthesized, 13,066 placed | sign-off size |
+| Top cells of its own (estimate 16,000) | ceiling 48,000 | 8,683 synthesized, 13,024 placed | sign-off size |
 | Coverage, lines and branches | >= 90% | lane 100 / 99.2, cluster 100 / 99.4 | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 93.3 / 95, cluster 90 / 100 | sign-off mutants |
 | Scan shift through every chain, routed netlists | every chain | lane 4 chains, cluster 36, ring chains on `ring_clk` alone | check-scan |
 | Four-state reset, no control output unknown | RTL and routed netlists | passed | check-xprop, check-xprop-netlist |
 
+Power at SS on the workload run is 507.6 mW for the whole cluster, of which each lane
+takes 62.9 mW. It is an estimate, since the SRAM models give no power of their own.
+
 ## What was run and what was not
 
-- Run R11 ran every sign-off check of both levels, every project check and `make views`,
+- Run R12 ran every sign-off check of both levels, every project check and `make views`,
   from one command in a fresh clone. The check self-test (`make check-selftest`) ran on
-  the same commit in the main build folder, and every check failed on its corrupted input.
+  commit 31bc55a, whose check scripts are those of e79ebf1, and every check failed on its
+  corrupted input.
 - The timing ECO stages (`make lane-eco`, `make cluster-eco`) are not in the chain. Each
   was run once on a routed database (R5, R8) and left out, as nothing was under its
   margins.
 - The functional-ECO path (`eco/`, `signoff/digest_lane_eco.toml`) was exercised once on a
   trivial patch, since removed, and once on a one-bit change kept outside the project
-  (R10). No ECO is in the release build.
-- Nothing was run after a fix of the flat timing miss, because no fix was made.
+  (R10). No ECO is in the release.
+- The views step reads back the LEF, Liberty, SPEF, SDC and GDS of each level, not its
+  database and DEF.
 
 ## Known weaknesses and open items
 
-- Flat timing misses setup by 1.7 ps at the ingress inputs (`signoff/pending`). The ingress
-  inputs carry up to 145 ps of hold delay cells at SS. The flow and the top's own sign-off
-  count the port delays from a register of the top, and flat timing from a register of a
-  lane. Against the lanes, the foot flops are clocked early at SS, and the lanes' tree,
-  built of low-threshold buffers, does not scale like the top's from SS to FF. The top's
-  sign-off reads +10.0 ps on the same path. The fix lies in the top's tree or in sizing the
-  ingress hold cells against the flat reference (R11).
-- The top's credit outputs are repaired in the flow against a minimum output delay of
-  -25 ps that the signed constraints do not carry, for the same reason.
-- Thin margins: `shift` input hold at the lanes' ring-clock scan input `scan_in[3]`
-  +1.9 ps in the eight contexts; flat hold +6.5 ps at FF; the top's sign-off setup
-  +10.0 ps.
+- Thin margins: the lanes' ring-clock scan input `scan_in[3]` has +0.8 ps of hold in
+  `shift` mode at `u_lane_1`, flat hold at FF is +3.1 ps at `out_data[12]`, and the top's
+  sign-off hold at FF is +8.7 ps at `ring_in_data[23]`. The lane's ring-clock inputs keep a
+  minimum delay of 0; giving them the -10 ps of its core inputs was not tried.
+- The flow and the top's own sign-off count the top's port delays from a register of the
+  top, and flat timing from a register of a lane. The lanes' tree, built of low-threshold
+  buffers, does not scale like the top's from SS to FF. The flow absorbs the difference
+  with margins (a -25 ps hold requirement on the credit outputs, kept in the flow's own
+  constraints, and a 30 ps setup margin for hold repair, R11 and R12) rather than removing
+  it.
 - Mutants that survive the benches: lane 10 (`header_error` inverted; the inverted
   register toggles and reads right at every use, so it is an equivalent mutant by
   argument and simulation, not by a finished proof), lane 16 and cluster 19 (logic that no
@@ -105,12 +110,11 @@ the project's checks from `runs/checks.txt`.
   test `make check-macros` catches it).
 - The equivalence proof of the lane treats an X in the reference as any value, which
   covers the out-of-range array reads in `lane_state.sv` and `lane_record.sv`.
-- The views step reads back the LEF, Liberty, SPEF, SDC and GDS, not the database and
-  DEF. The merged cluster GDS reads 578.988 x 422.124 um in KLayout against the
-  421.74 um outline, for a cause not found; DRC and LVS passed on it.
+- The merged cluster GDS reads 578.988 x 422.124 um in KLayout against the 421.74 um
+  outline, for a cause not found; DRC and LVS passed on it.
 - The functional-ECO path finds changed cones by random simulation, so a change that
   random values never reach is missed (sign-off's `equiv` then fails), and it stops on a
-  change of registers, clock gates, macros or ports.
+  change of registers, clock gates, macros or ports. New cells get no timing repair.
 
 ## Tools
 
@@ -136,7 +140,7 @@ latency and four-state reset checks. CI runs it through `.ci/run` in about 18 mi
 
 `make signoff` builds both levels from the committed files to GDS, writes the hand-off
 views, runs the full sign-off of the lane and then of the cluster, and the project's own
-checks. It took 73 minutes on 4 threads in R11, most of it in the cluster's sign-off.
+checks. It took 64 minutes on 4 threads in R12, most of it in the cluster's sign-off.
 `SIGNOFF_FLAGS=--release` adds the release bars.
 
 ## Build
