@@ -34,8 +34,9 @@ From R5 on, clocks are propagated through the built tree, parasitics are extract
 the routed wires, and hold is at FF. Overflow counts global-route edges with more wires
 than tracks. R7 was made on a working tree whose changes were committed in 58f5360, and
 its layout equals that of R11. R8 and R9 took the lane of R5, on a working tree whose
-changes were committed in 28fa96a. The top's hold of R11 is read against the flow's own
-credit requirement, 25 ps tighter than the signed constraints (R11, section 2).
+changes were committed in 28fa96a. The top's hold of R11 and R12 is read against the
+flow's own credit requirement, 25 ps tighter than the signed constraints (R11, section 2);
+sign-off reads +13.3 ps and +8.7 ps.
 
 R2 and R3 ran on a working tree whose flow scripts were committed later, in dc2557b,
 with ``BYTES_PER_CYCLE`` at 4. R4 is the first run wholly from committed files.

@@ -39,8 +39,7 @@ levels but missed flat setup at the ingress by 1.7 ps. R12 differs from it only 
 top's setup margin for hold repair.
 
 The RTL is frozen at commit e0d1de3, and no RTL changed after it. CI (`.ci/run`) passed in
-fresh clones of commits 5478be5 and ca9c012 (18 minutes each). The commits after them
-change the top's flow settings, which CI does not run, and the records and documents.
+fresh clones of commits 5478be5, ca9c012 and f3f549a (18 to 21 minutes each).
 
 The table below gives each target of the specification against what was measured in run
 R12 (commit e79ebf1). Sign-off figures come from its full runs, whose excerpts are in
