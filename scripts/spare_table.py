@@ -10,6 +10,8 @@ import textwrap
 from collections import Counter
 from pathlib import Path
 
+from insertion_table import simple_table
+
 SPARE     = re.compile(r"^spare_(\w+)_(\d+)$")
 PLACED    = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
 PHYSICAL  = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -80,20 +82,6 @@ def read_level(path, sizes):
 # =============================================================================
 # Text
 # =============================================================================
-
-def simple_table(headers, rows, left):
-    # The first 'left' columns hold names, the rest numbers
-    widths = [max(len(str(cell)) for cell in column) for column in zip(headers, *rows)]
-    rule = "  ".join("=" * width for width in widths)
-
-    def line(cells):
-        texts = []
-        for index, (cell, width) in enumerate(zip(cells, widths)):
-            texts.append(str(cell).ljust(width) if index < left else str(cell).rjust(width))
-        return "  ".join(texts).rstrip()
-
-    return [rule, line(headers), rule] + [line(row) for row in rows] + [rule]
-
 
 def cell_name(master):
     return master.split(CELL_KIND)[0]

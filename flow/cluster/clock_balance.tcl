@@ -4,8 +4,6 @@
 
 source [file join [file dirname [info script]] clock_common.tcl]
 
-set delay_cell BUFx4_ASAP7_75t_L
-
 # =============================================================================
 # Branch delay
 # =============================================================================

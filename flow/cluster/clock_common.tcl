@@ -33,6 +33,12 @@ proc view_latency {liberty pin kind slew} {
     expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}
 }
 
+# Delay cells of the branch balance and trims, and the larger one's delay on
+# global routes at the slow corner
+set delay_cell BUFx4_ASAP7_75t_L
+set small_cell BUFx2_ASAP7_75t_L
+set delay_step 27.0
+
 proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }

@@ -4,8 +4,7 @@
 
 source [file join [file dirname [info script]] clock_common.tcl]
 
-set delay_cell BUFx4_ASAP7_75t_L
-set step       27.0
+set step $delay_step
 
 # Placement estimates put the lane pins about 20 ps early and some branches
 # as far off the other way, so each branch is set again on global routes, a
@@ -81,7 +80,6 @@ foreach root [get_cells clock_branch_*] {
 # cell as well, where that brings it nearer. The foot and the north end were
 # left 6 and 11 ps early otherwise, and with 870 registers between them they
 # set the top's mean arrival, which the cluster's port budgets count from.
-set small_cell BUFx2_ASAP7_75t_L
 foreach root [branch_roots] {
     set name      [get_full_name $root]
     set registers [root_registers [[ord::get_db_block] findInst $name]]

@@ -250,6 +250,7 @@ $(CLUSTER_DIR)/eco/digest_cluster.odb: $(CLUSTER_DIR)/eco/inputs.sha256 $(CLUSTE
 	rm -f $@ $@.new $(@D)/digest_cluster.spef
 	ECO_SOURCE_DB=$(CLUSTER_DIR)/route/digest_cluster.odb ECO_SDC=$(CLUSTER_SDC) \
 	  SLOW_LIBS='$(CLUSTER_TIMER_LIBS_SLOW)' FAST_LIBS='$(CLUSTER_TIMER_LIBS_FAST)' ECO_DONT_USE='$(DONT_USE)' \
+	  SLOW_LIB_FILES='$(CLUSTER_TIMER_LIBS_SLOW)' \
 	  PLATFORM_DIR=$(ASAP7_DIR) ECO_SETUP_MARGIN=$(CLUSTER_ECO_SETUP) ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD) \
 	  ECO_SPEF=$(@D)/routed.spef ECO_DRC_REPORT=$(@D)/drc.rpt ECO_DB=$@.new \
 	  ECO_DEF=$(@D)/digest_cluster.def ECO_NETLIST=$(@D)/digest_cluster.v \

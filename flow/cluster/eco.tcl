@@ -75,9 +75,8 @@ global_route -start_incremental
 # in front of its root, by the steps of the trim on global routes, and the
 # constraints are read again so that the reference register fits the tree.
 source [file join [file dirname [info script]] clock_common.tcl]
-set ::env(SLOW_LIB_FILES) $::env(SLOW_LIBS)
 set target     [lane_target]
-set step       27.0
+set step       $delay_step
 set small_step 15.0
 foreach root [branch_roots] {
     set name  [get_full_name $root]
@@ -87,11 +86,11 @@ foreach root [branch_roots] {
     }
     set count [expr {int(round($error / $step))}]
     for {set k 0} {$k < $count} {incr k} {
-        add_delay $name BUFx4_ASAP7_75t_L
+        add_delay $name $delay_cell
     }
     set small [expr {$error - $count * $step > $small_step / 2}]
     if {$small} {
-        add_delay $name BUFx2_ASAP7_75t_L
+        add_delay $name $small_cell
     }
     puts [format "eco: branch %-45s %6.1f ps early, %d delay cells, %d small" $name $error $count $small]
 }

@@ -46,13 +46,18 @@ if {$source ne "view"} {
 # Parasitics and constraints
 # =============================================================================
 
-if {$source ne "view"} {
+# The top's SPEF, then each lane's under its instance
+proc read_parasitics {source lanes} {
   read_spef $::env(CLASS_CLUSTER_SPEF)
   if {$source eq "flat"} {
     foreach lane $lanes {
       read_spef -path $lane $::env(CLASS_LANE_SPEF)
     }
   }
+}
+
+if {$source ne "view"} {
+  read_parasitics $source $lanes
   step "parasitics read"
 }
 
@@ -71,12 +76,7 @@ step "constraints read"
 # crosses a lane pin depends on which SPEF comes last: with the top's last,
 # the clock arrivals at the lanes' registers moved by 4 ps.
 if {$source ne "view"} {
-  read_spef $::env(CLASS_CLUSTER_SPEF)
-  if {$source eq "flat"} {
-    foreach lane $lanes {
-      read_spef -path $lane $::env(CLASS_LANE_SPEF)
-    }
-  }
+  read_parasitics $source $lanes
   step "parasitics read again"
 }
 
@@ -159,7 +159,8 @@ proc group_of {name lanes} {
 
 if {$source ne "view"} {
   foreach clock {clk ring_clk} {
-    # The helper names the register it chose, where the timer has a database
+    # Sign-off's SDC procedure names the register that it chose, where the
+    # timer has a database
     set pin ""
     foreach key [array names ::clock_arrival::chosen "$clock,*"] {
       set pin $::clock_arrival::chosen($key)

@@ -41,10 +41,12 @@ Sign-off gave SIGNOFF PASS for `digest_lane` (29 checks passed) and for
 commit in the main build folder.
 
 The RTL is frozen at commit e0d1de3, and no RTL changed after it. CI (`.ci/run`) passed
-in fresh clones of commits 4b054fe and 1ff0038 (23 and 24 minutes). The commits after
-1ff0038 change only documents, run records, pictures and generated tables, and
+in fresh clones of commits 4b054fe, 1ff0038 and 01bc22d (23, 24 and 17 minutes). The
+commits after 1ff0038 change documents, run records, pictures, generated tables and
 `runs/signoff.csv`, which sign-off's record was written to again from R16's build after
-R16 had compared against the record of e26c613 and passed.
+R16 had compared against the record of e26c613 and passed. One later commit moves the
+cluster's delay-cell settings into one place and shares two measurement helpers; the
+cluster rebuilt with it gave final and ECO DEFs byte-identical to R16's.
 
 The table below gives each target of the specification against what was measured in run
 R16 (commit 1ff0038), with release 1.0 (R12) beside it. Flat figures come from the
