@@ -86,9 +86,11 @@ ci:
 # Sign-off
 # =============================================================================
 # Every level is built to GDS and judged, lane first, because the top's
-# levels check reads the lane's verdict. A lane ECO, where eco/ holds a
-# patch, is built on the frozen lane and judged by its own configuration.
-# Every step runs, and the target fails at the end if any of them failed.
+# levels check reads the lane's verdict. The cluster's timing views are
+# written from its sign-off extraction, so they follow its sign-off run. A
+# lane ECO, where eco/ holds a patch, is built on the frozen lane and judged
+# by its own configuration. Every step runs, and the target fails at the end
+# if any of them failed.
 
 # SIGNOFF_FLAGS=--release judges the release bars as well. The judging
 # line calls make through a copy of its name, so that make -n only prints it.
@@ -102,11 +104,12 @@ signoff:
 	$(MAKE) lane-final lane-views lane-equiv
 	$(MAKE) eco
 	$(MAKE) cluster-final
-	$(MAKE) views
+	$(MAKE) handoff-lane
 	@status=0; \
 	  signoff run signoff/digest_lane.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/digest_lane || status=1; \
 	  $(if $(ECO_PATCHES),$(JUDGE_MAKE) eco-signoff || status=1;) \
 	  signoff run signoff/digest_cluster.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/digest_cluster || status=1; \
+	  $(JUDGE_MAKE) handoff-cluster || status=1; \
 	  $(JUDGE_MAKE) checks || status=1; \
 	  exit $$status
 

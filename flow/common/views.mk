@@ -30,20 +30,26 @@ endef
 
 # $(1) level, $(2) final folder, $(3) views folder
 define view_copy
-	@rm -rf $(3)/logs $(3)/work
+	@rm -rf $(3)/logs $(3)/work $(3)/$(1)_*.lib $(3)/$(1)_*.sdc $(3)/$(1)_*.arrivals
 	@mkdir -p $(3)/logs $(3)/work
 	@$(foreach suffix,$(VIEW_SUFFIXES),cp $(2)/$(1).$(suffix) $(3)/$(1).$(suffix);)
 endef
 
-# $(1) level, $(2) views folder, $(3) slow libraries, $(4) fast libraries, $(5) project SDC
+# Each mode and corner in a session of its own, so that the reference register
+# of the port budgets is the one that sign-off picks at that corner.
+# $(1) level, $(2) views folder, $(3) project SDC, $(4) function giving a
+# corner's libraries, $(5) function giving a corner's parasitics, $(6)
+# function giving the arrival table of the lanes inside, if any
 define view_sdc
-	@$(foreach mode,$(VIEW_MODES),\
-	  VIEW_LIBS_SLOW='$(3)' VIEW_LIBS_FAST='$(4)' VIEW_DB=$(2)/$(1).odb VIEW_SPEF=$(2)/$(1).spef \
-	  PLATFORM_DIR=$(ASAP7_DIR) PROJECT_SDC=$(5) VIEW_MODE=$(mode) VIEW_SDC=$(2)/$(1)_$(mode).sdc \
-	  $(PNR_RUN) flow/common/views_sdc.tcl > $(2)/logs/sdc_$(mode).log 2>&1 \
-	  || { tail -20 $(2)/logs/sdc_$(mode).log; exit 1; };)
+	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  VIEW_LIBS='$(call $(4),$(corner))' VIEW_DB=$(2)/$(1).odb VIEW_SPEF=$(call $(5),$(corner)) \
+	  $(if $(6),VIEW_LANE_ARRIVALS=$(call $(6),$(corner))) \
+	  PLATFORM_DIR=$(ASAP7_DIR) PROJECT_SDC=$(3) VIEW_MODE=$(mode) VIEW_CORNER=$(corner) \
+	  VIEW_SDC=$(2)/$(1)_$(mode)_$(corner).sdc \
+	  $(PNR_RUN) flow/common/views_sdc.tcl > $(2)/logs/sdc_$(mode)_$(corner).log 2>&1 \
+	  || { tail -20 $(2)/logs/sdc_$(mode)_$(corner).log; exit 1; };))
 	@grep -h "^views_sdc:" $(2)/logs/sdc_*.log
-	@! grep -n '^\s*source\b' $(foreach mode,$(VIEW_MODES),$(2)/$(1)_$(mode).sdc) \
+	@! grep -n '^\s*source\b' $(2)/$(1)_*_*.sdc \
 	  || { echo "the constraints above source another file, so they don't stand alone"; exit 1; }
 endef
 
@@ -65,7 +71,7 @@ define view_read
 	  VIEW_CLOCKS='$(VIEW_CLOCKS)' $(PNR_RUN) flow/common/views_read.tcl > $(2)/logs/read_abstract.log 2>&1 \
 	  || { tail -20 $(2)/logs/read_abstract.log; exit 1; }
 	@$(foreach mode,$(VIEW_MODES),\
-	  VIEW_PART=mode VIEW_MODE=$(mode) VIEW_LEVEL=$(1) VIEW_DIR=$(2) VIEW_LIBS='$(VIEW_READ_LIBS_$(1))' \
+	  VIEW_PART=mode VIEW_MODE=$(mode) VIEW_CORNER=SS VIEW_LEVEL=$(1) VIEW_DIR=$(2) VIEW_LIBS='$(VIEW_READ_LIBS_$(1))' \
 	  $(PNR_RUN) flow/common/views_read.tcl > $(2)/logs/read_$(mode).log 2>&1 \
 	  || { tail -20 $(2)/logs/read_$(mode).log; exit 1; };)
 	@VIEW_PART=def VIEW_LEVEL=$(1) VIEW_DIR=$(2) VIEW_TECH_LEF=$(VIEW_TECH_LEF) VIEW_LEFS='$(VIEW_READ_LEFS_$(1))' \
@@ -82,7 +88,7 @@ endef
 
 # $(1) level, $(2) views folder
 define view_list
-	@cd $(2) && stat -c '%n %s' $(addprefix $(1).,$(VIEW_SUFFIXES) lef) $(1)_*.lib $(1)_*.sdc \
+	@cd $(2) && stat -c '%n %s' $(addprefix $(1).,$(VIEW_SUFFIXES) lef) $(1)_*.lib $(1)_*.sdc $$(ls $(1)_*.arrivals 2>/dev/null) \
 	  | awk '{ printf "%-30s %12d bytes\n", $$1, $$2 }' > views.txt.new
 	@mv $(2)/views.txt.new $(2)/views.txt
 endef
@@ -95,48 +101,70 @@ endef
 
 LANE_VIEW_INPUTS := $(addprefix $(LANE_DIR)/final/digest_lane.,$(VIEW_SUFFIXES)) \
                     $(LANE_ABSTRACT)/digest_lane.lef $(LANE_ABSTRACT)/inputs.sha256 \
-                    $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/digest_lane_$(corner).lib)
+                    $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/digest_lane_$(corner).lib) \
+                    $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/digest_lane_$(corner).arrivals)
+LANE_VIEW_LIBS    = $(CELL_LIBS_$(1)) $(MACRO_LIBS)
+LANE_VIEW_SPEF    = $(LANE_HANDOFF)/digest_lane.spef
 
 $(LANE_HANDOFF)/inputs.sha256: FORCE
 	$(call view_inputs,$(LANE_VIEW_INPUTS))
-	$(call stamp,$(LANE_VIEW_INPUTS) $(LANE_SDC) $(VIEW_SCRIPTS),$(LANE_LIBS_SLOW) $(LANE_LIBS_FAST))
+	$(call stamp,$(LANE_VIEW_INPUTS) $(LANE_SDC) $(VIEW_SCRIPTS),$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF) $(MACRO_LIBS))
 
 $(LANE_HANDOFF)/views.txt: $(LANE_HANDOFF)/inputs.sha256
 	@echo "hand-off views of digest_lane in $(@D)"
 	@grep -q "^$$(sha256sum < $(LANE_DIR)/final/digest_lane.odb | cut -c1-64) " $(LANE_ABSTRACT)/inputs.sha256 \
 	  || { echo "the lane's LEF and Liberty were not written from its final database: make lane-views"; exit 1; }
 	$(call view_copy,digest_lane,$(LANE_DIR)/final,$(@D))
-	@cp $(LANE_ABSTRACT)/digest_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/digest_lane_$(corner).lib) $(@D)/
-	$(call view_sdc,digest_lane,$(@D),$(LANE_LIBS_SLOW),$(LANE_LIBS_FAST),$(LANE_SDC))
+	@cp $(LANE_ABSTRACT)/digest_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_ABSTRACT)/digest_lane_$(corner).lib \
+	  $(LANE_ABSTRACT)/digest_lane_$(corner).arrivals) $(@D)/
+	$(call view_sdc,digest_lane,$(@D),$(LANE_SDC),LANE_VIEW_LIBS,LANE_VIEW_SPEF)
 	$(call view_read,digest_lane,$(@D))
 	$(call view_list,digest_lane,$(@D))
 
 # =============================================================================
 # Cluster
 # =============================================================================
-# The cluster's timing view is written like the lane's, one corner a session
-# and without port drivers, from the resolved func constraints. The lanes
-# inside it are timed by the lane's views.
+# The cluster's timing views are written from sign-off's extraction of each
+# corner, which sign-off's own timing and flat timing read, so the cluster's
+# views follow its sign-off run. On the flow's final extraction the view read
+# the ingress setup 6 ps apart from flat timing. Each mode and corner has a
+# view of its own, written without port drivers. The lanes inside are timed by
+# the lane's views.
 
+CLUSTER_EXTRACTION  := $(BUILD)/signoff/digest_cluster
 CLUSTER_VIEW_INPUTS := $(addprefix $(CLUSTER_DIR)/final/digest_cluster.,$(VIEW_SUFFIXES)) \
-                       $(foreach corner,$(VIEW_CORNERS),$(LANE_HANDOFF)/digest_lane_$(corner).lib)
+                       $(foreach corner,$(VIEW_CORNERS),$(LANE_HANDOFF)/digest_lane_$(corner).lib) \
+                       $(foreach corner,$(VIEW_CORNERS),$(CLUSTER_EXTRACTION)/parasitics/$(corner).spef) \
+                       $(CLUSTER_EXTRACTION)/layout/final.def
 CLUSTER_VIEW_LIBS    = $(CELL_LIBS_$(1)) $(LANE_HANDOFF)/digest_lane_$(1).lib
+CLUSTER_VIEW_SPEF    = $(CLUSTER_EXTRACTION)/parasitics/$(1).spef
+CLUSTER_VIEW_LANES   = $(LANE_HANDOFF)/digest_lane_$(1).arrivals
+CLUSTER_VIEW_NAME    = digest_cluster_$(if $(filter shift,$(1)),shift_)$(2).lib
+
+.PHONY: handoff-lane handoff-cluster
+handoff-lane: $(LANE_HANDOFF)/views.txt
+handoff-cluster: $(CLUSTER_HANDOFF)/views.txt
 
 $(CLUSTER_HANDOFF)/inputs.sha256: $(LANE_HANDOFF)/views.txt FORCE
-	$(call view_inputs,$(CLUSTER_VIEW_INPUTS))
-	$(call stamp,$(CLUSTER_VIEW_INPUTS) $(CLUSTER_SDC) $(VIEW_SCRIPTS) flow/cluster/views_model.tcl flow/cluster/layer_rc.tcl,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF))
+	@for file in $(CLUSTER_VIEW_INPUTS); do \
+	  test -s $$file || { echo "$$file is missing: build the cluster and run its sign-off before its views"; exit 1; }; done
+	@$(PYTHON_EXE) flow/common/layout_match.py $(CLUSTER_DIR)/final/digest_cluster.def $(CLUSTER_EXTRACTION)/layout/final.def \
+	  || { echo "sign-off's extraction is not of the cluster's final layout: run the cluster's sign-off again"; exit 1; }
+	$(call stamp,$(CLUSTER_VIEW_INPUTS) $(CLUSTER_SDC) $(VIEW_SCRIPTS) flow/common/layout_match.py flow/cluster/views_model.tcl flow/cluster/layer_rc.tcl,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF))
 
 $(CLUSTER_HANDOFF)/views.txt: $(CLUSTER_HANDOFF)/inputs.sha256
 	@echo "hand-off views of digest_cluster in $(@D)"
 	$(call view_copy,digest_cluster,$(CLUSTER_DIR)/final,$(@D))
-	$(call view_sdc,digest_cluster,$(@D),$(call CLUSTER_VIEW_LIBS,SS),$(call CLUSTER_VIEW_LIBS,FF),$(CLUSTER_SDC))
-	@grep -v '^set_driving_cell' $(@D)/digest_cluster_func.sdc > $(@D)/work/digest_cluster_model.sdc
-	@$(foreach corner,$(VIEW_CORNERS),\
+	$(call view_sdc,digest_cluster,$(@D),$(CLUSTER_SDC),CLUSTER_VIEW_LIBS,CLUSTER_VIEW_SPEF,CLUSTER_VIEW_LANES)
+	@$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  grep -v '^set_driving_cell' $(@D)/digest_cluster_$(mode)_$(corner).sdc > $(@D)/work/model_$(mode)_$(corner).sdc && \
 	  VIEW_LIBS='$(call CLUSTER_VIEW_LIBS,$(corner))' VIEW_DB=$(@D)/digest_cluster.odb \
-	  VIEW_SPEF=$(@D)/digest_cluster.spef VIEW_MODEL_SDC=$(@D)/work/digest_cluster_model.sdc PLATFORM_DIR=$(ASAP7_DIR) \
-	  VIEW_CORNER=$(corner) VIEW_LIB=$(@D)/digest_cluster_$(corner).lib $(if $(filter SS,$(corner)),VIEW_LEF=$(@D)/digest_cluster.lef) \
-	  $(PNR_RUN) flow/cluster/views_model.tcl > $(@D)/logs/model_$(corner).log 2>&1 \
-	  || { tail -20 $(@D)/logs/model_$(corner).log; exit 1; };)
+	  VIEW_SPEF=$(call CLUSTER_VIEW_SPEF,$(corner)) VIEW_MODEL_SDC=$(@D)/work/model_$(mode)_$(corner).sdc \
+	  PLATFORM_DIR=$(ASAP7_DIR) VIEW_CORNER=$(corner) VIEW_LIBRARY=$(basename $(call CLUSTER_VIEW_NAME,$(mode),$(corner))) \
+	  VIEW_LIB=$(@D)/$(call CLUSTER_VIEW_NAME,$(mode),$(corner)) \
+	  $(if $(filter func_SS,$(mode)_$(corner)),VIEW_LEF=$(@D)/digest_cluster.lef) \
+	  $(PNR_RUN) flow/cluster/views_model.tcl > $(@D)/logs/model_$(mode)_$(corner).log 2>&1 \
+	  || { tail -20 $(@D)/logs/model_$(mode)_$(corner).log; exit 1; };))
 	$(call view_read,digest_cluster,$(@D))
 	$(call view_list,digest_cluster,$(@D))
 
@@ -160,7 +188,7 @@ views-read:
 
 VIEW_TEST_FILES := $(addprefix digest_lane.,$(VIEW_SUFFIXES) lef) \
                    $(foreach corner,$(VIEW_CORNERS),digest_lane_$(corner).lib) \
-                   $(foreach mode,$(VIEW_MODES),digest_lane_$(mode).sdc)
+                   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),digest_lane_$(mode)_$(corner).sdc))
 
 views-selftest: $(LANE_HANDOFF)/views.txt
 	@rm -rf $(VIEW_TEST_DIR)

@@ -179,7 +179,7 @@ switch $env(VIEW_PART) {
     read_verilog $views/$level.v
     link_design $level
     read_spef $views/$level.spef
-    read_sdc $views/${level}_$env(VIEW_MODE).sdc
+    read_sdc $views/${level}_$env(VIEW_MODE)_$env(VIEW_CORNER).sdc
 
     puts "views_read: $env(VIEW_MODE) [llength [get_cells *]] cells, [llength [get_ports *]] ports, [llength [all_clocks]] clocks"
     write_figures $work/${level}_netlist.txt [dict create cells [llength [get_cells *]] ports [llength [get_ports *]]]

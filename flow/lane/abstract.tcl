@@ -44,6 +44,29 @@ if {$routed} {
     puts $channel [format "%g %.3f %d" $slew [expr {$total / [llength $registers]}] [llength $registers]]
   }
   close $channel
+
+  # Mean register arrival behind each clock pin, early and late, for the
+  # ring clock's balance at the top and for the views' stated reference
+  set channel [open $env(ABSTRACT_ARRIVALS) w]
+  foreach clock {clk ring_clk} {
+    set registers [all_registers -clock [get_clocks $clock] -clock_pins]
+    if {[llength $registers] == 0} {
+      error "abstract.tcl: no register clock pin on $clock"
+    }
+    foreach slew {0 10 20 30 40 60 80} {
+      set_input_transition $slew [get_ports $clock]
+      set early 0.0
+      set late  0.0
+      foreach pin $registers {
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+        set late  [expr {$late + [get_property $pin arrival_max_rise]}]
+      }
+      set count [llength $registers]
+      puts $channel [format "%s %g %.3f %.3f %d" $clock $slew [expr {$early / $count}] [expr {$late / $count}] $count]
+    }
+    set_input_transition 0 [get_ports $clock]
+  }
+  close $channel
 }
 
 if {[info exists env(ABSTRACT_LEF)]} {

@@ -303,6 +303,7 @@ $(LANE_ABSTRACT)/digest_lane.lef: $(LANE_ABSTRACT)/inputs.sha256 $(LANE_DIR)/$(L
 	  LANE_SPEF=$(LANE_DIR)/$(LANE_VIEW_STAGE)/digest_lane.spef \
 	  ABSTRACT_CORNER=$(corner) ABSTRACT_LIB=$(@D)/digest_lane_$(corner).lib \
 	  ABSTRACT_CLOCK=$(@D)/digest_lane_$(corner).clock \
+	  ABSTRACT_ARRIVALS=$(@D)/digest_lane_$(corner).arrivals \
 	  $(if $(filter SS,$(corner)),ABSTRACT_LEF=$@) \
 	  $(PNR_RUN) flow/lane/abstract.tcl > $(@D)/abstract_$(corner).log 2>&1 \
 	  || { tail -20 $(@D)/abstract_$(corner).log; exit 1; };)
