@@ -188,6 +188,22 @@ set root [add_buffer $trunk_cell [list "[$middle getName]/A"] $centre [expr {($f
 lappend trunk_cells $root
 
 # =============================================================================
+# Ring clock port
+# =============================================================================
+
+# The ring clock's tree stands near its sinks, about 2 kohm of wire from the
+# pin. A Liberty view gives that wire only as a lumped pin load, on which the
+# driver outside read the ring clock 9 ps later than on the routed wire, so
+# the port drives one buffer at the pin and the tree starts behind it.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_loads [lmap iterm [$ring_net getITerms] { expr {[$iterm isInputSignal] ? [pin_name $iterm] : [continue]} }]
+set ring_box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+set ring_x [expr {double([$ring_box xMin] + [$ring_box xMax]) / 2 / $dbu}]
+set ring_y [expr {double([$ring_box yMax]) / $dbu + 2.0}]
+set ring_buffer [add_buffer $trunk_cell $ring_loads $ring_x $ring_y clock_ring_port]
+puts [format "ring   %-14s %4d loads, at %8.3f %8.3f" [$ring_buffer getName] [llength $ring_loads] $ring_x $ring_y]
+
+# =============================================================================
 # Check and hold
 # =============================================================================
 
@@ -223,6 +239,10 @@ foreach net $feed_nets {
 }
 set_dont_touch [lmap inst $feed_cells { $inst getName }]
 
+$ring_buffer setPlacementStatus FIRM
+[[$ring_buffer findITerm Y] getNet] setSigType CLOCK
+set_dont_touch [$ring_buffer getName]
+
 # =============================================================================
 # Tree builder nets
 # =============================================================================
@@ -236,7 +256,7 @@ foreach inst [$block getInsts] {
         lappend tree_nets [[$gated getNet] getName]
     }
 }
-lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+lappend tree_nets [[[$ring_buffer findITerm Y] getNet] getName]
 set tree_arguments [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : ""}]
 set ::env(CTS_ARGS) [concat $tree_arguments -buf_list [list $::env(CLOCK_BUFFER_CELLS)] \
     -root_buf $branch_cell -clk_nets [list $tree_nets]]

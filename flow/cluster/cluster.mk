@@ -240,10 +240,12 @@ cluster-route: $(CLUSTER_DIR)/route/digest_cluster.odb
 
 CLUSTER_ECO_SETUP ?= 5
 CLUSTER_ECO_HOLD  ?= 15
+CLUSTER_ECO_LEAD  ?= 4.0
 
 $(CLUSTER_DIR)/eco/inputs.sha256: $(CLUSTER_DIR)/route/digest_cluster.odb FORCE
 	$(call stamp,$(CLUSTER_DIR)/route/digest_cluster.odb flow/cluster/eco.tcl flow/cluster/clock_common.tcl flow/cluster/layer_rc.tcl \
-	  flow/cluster/route_report.tcl flow/cluster/stage_report.tcl $(CLUSTER_SDC) $(CLUSTER_LANE_FILES),$(CLUSTER_ECO_SETUP) $(CLUSTER_ECO_HOLD) $(DONT_USE) $(NUM_CORES))
+	  flow/cluster/route_report.tcl flow/cluster/stage_report.tcl $(CLUSTER_SDC) $(CLUSTER_LANE_FILES) \
+	  $(CLUSTER_LANE_VIEWS)/digest_lane_SS.arrivals,$(CLUSTER_ECO_SETUP) $(CLUSTER_ECO_HOLD) $(CLUSTER_ECO_LEAD) $(DONT_USE) $(NUM_CORES))
 
 $(CLUSTER_DIR)/eco/digest_cluster.odb: $(CLUSTER_DIR)/eco/inputs.sha256 $(CLUSTER_DIR)/route/digest_cluster.odb
 	mkdir -p $(@D)
@@ -252,6 +254,7 @@ $(CLUSTER_DIR)/eco/digest_cluster.odb: $(CLUSTER_DIR)/eco/inputs.sha256 $(CLUSTE
 	  SLOW_LIBS='$(CLUSTER_TIMER_LIBS_SLOW)' FAST_LIBS='$(CLUSTER_TIMER_LIBS_FAST)' ECO_DONT_USE='$(DONT_USE)' \
 	  SLOW_LIB_FILES='$(CLUSTER_TIMER_LIBS_SLOW)' \
 	  PLATFORM_DIR=$(ASAP7_DIR) ECO_SETUP_MARGIN=$(CLUSTER_ECO_SETUP) ECO_HOLD_MARGIN=$(CLUSTER_ECO_HOLD) \
+	  ECO_CLOCK_LEAD=$(CLUSTER_ECO_LEAD) \
 	  ECO_SPEF=$(@D)/routed.spef ECO_DRC_REPORT=$(@D)/drc.rpt ECO_DB=$@.new \
 	  ECO_DEF=$(@D)/digest_cluster.def ECO_NETLIST=$(@D)/digest_cluster.v \
 	  $(PNR_RUN) flow/cluster/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
