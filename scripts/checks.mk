@@ -31,10 +31,10 @@ CHECK_CLUSTER_ECO_LOGS ?= $(dir $(wildcard $(BUILD)/digest_cluster/eco/eco.log))
 
 .PHONY: checks check-utilization check-slvt-share check-hold-buffers check-latency check-macros \
         check-xprop check-xprop-netlist check-clock-tree check-flat-timing \
-        check-port-budgets check-scan check-selftest
+        check-port-budgets check-port-classes check-scan check-selftest
 
-CHECK_NAMES := utilization slvt_share hold_buffers clock_tree flat_timing port_budgets latency \
-               macros xprop xprop_netlist scan
+CHECK_NAMES := utilization slvt_share hold_buffers clock_tree flat_timing port_budgets port_classes \
+               latency macros xprop xprop_netlist scan
 
 # Every check runs, and the target fails at the end if any of them failed
 checks: CHECK_IGNORE := -
@@ -177,15 +177,18 @@ check-port-budgets: $(FLAT_SESSIONS)
 # Sessions run side by side on one thread each, a flat one in about 5 GB.
 
 PORT_CLASSES_DIR        ?= $(CHECKS_DIR)/port_classes
+PORT_CLASSES_VIEWS      ?= $(BUILD)/digest_cluster/views
 PORT_CLASSES_TOP_TIMER  ?= openroad -no_init -no_splash -threads 1 -exit
 PORT_CLASSES_FLAT_TIMER ?= sta -no_init -no_splash -threads 1 -exit
 
-.PHONY: port-classes
-port-classes:
-	python3 -B scripts/port_classes.py --build $(BUILD) --out $(PORT_CLASSES_DIR) --jobs $(NUM_CORES) \
-	  --top-timer '$(PORT_CLASSES_TOP_TIMER)' --flat-timer '$(PORT_CLASSES_FLAT_TIMER)' \
-	  --libs-SS '$(CELL_LIBS_SS) $(MACRO_LIBS)' --libs-FF '$(CELL_LIBS_FF) $(MACRO_LIBS)' \
-	  --lefs '$(VIEW_TECH_LEF) $(CELL_LEFS)' --sdc $(CLUSTER_SDC)
+.PHONY: check-port-classes port-classes
+port-classes: check-port-classes
+check-port-classes:
+	$(CHECK_IGNORE)@$(CHECK_RUN) port_classes 10800 $(CLUSTER_SDC) $(wildcard $(PORT_CLASSES_VIEWS)/digest_cluster_*.lib) -- \
+	  python3 -B scripts/port_classes.py --build $(BUILD) --views $(PORT_CLASSES_VIEWS) --out $(PORT_CLASSES_DIR) \
+	  --jobs $(NUM_CORES) --top-timer '$(PORT_CLASSES_TOP_TIMER)' --flat-timer '$(PORT_CLASSES_FLAT_TIMER)' \
+	  --libs-SS '$(CELL_LIBS_SS) $(MACRO_LIBS)' --libs-TT '$(CELL_LIBS_TT) $(MACRO_LIBS)' \
+	  --libs-FF '$(CELL_LIBS_FF) $(MACRO_LIBS)' --lefs '$(VIEW_TECH_LEF) $(CELL_LEFS)' --sdc $(CLUSTER_SDC)
 
 # =============================================================================
 # Insertion delay table
@@ -217,5 +220,7 @@ spare-table:
 # Runs outside the checks target, after it has made the flat sessions.
 
 check-selftest:
-	$(CHECK_IGNORE)@$(CHECK_RUN) selftest 7200 scripts/checks/selftest.sh scripts/checks/bad_inputs.py -- \
-	  env MAKE='$(MAKE)' BUILD=$(BUILD) CHECKS_DIR=$(CHECKS_DIR) CLUSTER_RTL='$(CLUSTER_RTL)' scripts/checks/selftest.sh
+	$(CHECK_IGNORE)@$(CHECK_RUN) selftest 7200 scripts/checks/selftest.sh scripts/checks/bad_inputs.py scripts/checks/view_two_corners.tcl -- \
+	  env MAKE='$(MAKE)' BUILD=$(BUILD) CHECKS_DIR=$(CHECKS_DIR) CLUSTER_RTL='$(CLUSTER_RTL)' \
+	  PNR_RUN='$(PNR_RUN)' PLATFORM_DIR=$(ASAP7_DIR) VIEW_LIBS_SLOW='$(call CLUSTER_VIEW_LIBS,SS)' \
+	  VIEW_LIBS_FAST='$(call CLUSTER_VIEW_LIBS,FF)' scripts/checks/selftest.sh

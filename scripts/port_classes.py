@@ -13,7 +13,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor, as_completed
 from pathlib import Path
 
-CORNERS = ("SS", "FF")
+CORNERS = ("SS", "TT", "FF")
 MODES   = ("func", "shift")
 SOURCES = ("top", "flat", "view")
 LIMIT   = 5.0
@@ -31,7 +31,9 @@ ROWS = [(name, "func", check) for name in ("ingress", "credit", "egress", "ring"
        [("scan", "func", "hold"), ("scan", "shift", "setup"), ("scan", "shift", "hold")]
 
 SESSION_SECONDS = 3600
+VIEW_LIBS = {"func": "digest_cluster_{corner}.lib", "shift": "digest_cluster_shift_{corner}.lib"}
 SCRIPT = Path(__file__).resolve().parent / "checks" / "port_classes.tcl"
+LAYOUT_MATCH = Path(__file__).resolve().parent.parent / "flow" / "common" / "layout_match.py"
 
 
 class Failure(Exception):
@@ -50,17 +52,17 @@ def existing(path, what):
 # =============================================================================
 
 def level_files(build, level):
-    """Netlist, SPEF per corner and a note of where they came from."""
-    signed = build / "signoff" / level / "layout" / "final.v"
-    final = build / level / "final" / f"{level}.v"
-    spefs = {corner: build / "signoff" / level / "parasitics" / f"{corner}.spef" for corner in CORNERS}
-    if signed.is_file() and all(spef.is_file() for spef in spefs.values()) and \
-            (not final.is_file() or final.stat().st_mtime <= signed.stat().st_mtime):
-        return signed, spefs, "extracted by sign-off"
-    spef = build / level / "final" / f"{level}.spef"
-    if final.is_file() and spef.is_file():
-        return final, {corner: spef for corner in CORNERS}, "extracted at final"
-    raise Failure(f"no extracted netlist and SPEF of {level} under {build}")
+    """Sign-off's netlist and SPEF of each corner, of the level's final layout."""
+    signed = existing(build / "signoff" / level / "layout" / "final.v", "sign-off netlist")
+    spefs = {corner: existing(build / "signoff" / level / "parasitics" / f"{corner}.spef", "sign-off extraction")
+             for corner in CORNERS}
+    final = existing(build / level / "final" / f"{level}.def", "final layout")
+    match = subprocess.run([sys.executable, str(LAYOUT_MATCH), str(final),
+                            str(build / "signoff" / level / "layout" / "final.def")],
+                           capture_output=True, text=True)
+    if match.returncode != 0:
+        raise Failure(f"sign-off's layout of {level} is not the final one: {match.stdout.strip()[-200:]}")
+    return signed, spefs, "extracted by sign-off"
 
 
 def lane_views(build):
@@ -123,19 +125,30 @@ def clock_gate_libraries(libraries, folder):
 
 
 REFERENCE = re.compile(r"-reference_pin \[get_pins \{([^}]*)\}\]\s*")
+ARRIVAL   = re.compile(r"^# reference (\S+) mean early (\S+) late (\S+) over", re.M)
+CLOCK     = re.compile(r"-clock \[get_clocks \{([^}]*)\}\]")
 
 
 def view_references(sdc):
     return sorted(set(REFERENCE.findall(sdc.read_text())))
 
 
+def view_arrivals(sdc):
+    """The mean clock arrivals that the views' constraints state, by clock."""
+    arrivals = {clock: (float(early), float(late)) for clock, early, late in ARRIVAL.findall(sdc.read_text())}
+    if not arrivals:
+        raise Failure(f"{sdc} states no mean clock arrival")
+    return arrivals
+
+
 def wrapper_constraints(sdc, arrivals):
     """The views' constraints for the one-cell wrapper.
 
-    A delay that counts from a reference register gets that register's clock
-    arrival added (inputs) or taken off (outputs), late for -max and early for
-    -min, as the timer takes a reference pin's arrival. Case analysis on pins
-    inside the cluster is left out."""
+    A delay that counts from a reference register gets the mean clock arrival
+    of its clock, as the constraints state it, added (inputs) or taken off
+    (outputs), late for -max and early for -min, as the timer takes a
+    reference pin's arrival. Case analysis on pins inside the cluster is left
+    out."""
     text = re.sub(r"\\\n\s*", " ", sdc.read_text())
     kept, dropped = [], 0
     for line in text.splitlines():
@@ -149,10 +162,10 @@ def wrapper_constraints(sdc, arrivals):
             sides = [side for side in ("-max", "-min") if side in words]
             if command not in ("set_input_delay", "set_output_delay") or len(sides) != 1:
                 raise Failure(f"{sdc}: unexpected reference in: {line[:100]}")
-            pin = match.group(1)
-            if pin not in arrivals:
-                raise Failure(f"{sdc}: no arrival measured at {pin}")
-            early, late = arrivals[pin]
+            clock = CLOCK.search(line)
+            if not clock or clock.group(1) not in arrivals:
+                raise Failure(f"{sdc}: no mean arrival stated for the clock of: {line[:100]}")
+            early, late = arrivals[clock.group(1)]
             arrival = late if sides[0] == "-max" else early
             value = float(words[1]) + (arrival if command == "set_input_delay" else -arrival)
             line = line.replace(match.group(0), "")
@@ -232,15 +245,30 @@ def run_session(timer, variables, log, out):
     return session, seconds
 
 
+DIGESTS = {}
+
+
+def digest(path):
+    path = Path(path).resolve()
+    if path not in DIGESTS:
+        hasher = hashlib.sha256()
+        with open(path, "rb") as handle:
+            for block in iter(lambda: handle.read(1 << 20), b""):
+                hasher.update(block)
+        DIGESTS[path] = hasher.hexdigest()
+    return DIGESTS[path]
+
+
 def stamp(timer, variables):
-    """The session's command, settings, and the size and date of every file it reads."""
-    lines = [timer, hashlib.sha256(SCRIPT.read_bytes()).hexdigest()]
+    """The session's command and settings, with the content of every file it
+    reads in place of its path, so that a session in another folder on equal
+    inputs is kept."""
+    lines = [timer, digest(SCRIPT)]
     for name in sorted(variables):
-        lines.append(f"{name}={variables[name]}")
-        for word in variables[name].split():
-            if name != "CLASS_OUT" and Path(word).is_file():
-                status = Path(word).stat()
-                lines.append(f"  {word} {status.st_size} {status.st_mtime_ns}")
+        if name == "CLASS_OUT":
+            continue
+        words = [digest(word) if Path(word).is_file() else word for word in variables[name].split()]
+        lines.append(f"{name}={' '.join(words)}")
     return "\n".join(lines) + "\n"
 
 
@@ -339,8 +367,8 @@ def report(results, seconds, notes):
                                      f"{(early + late) / 2:.1f} (early {early:.1f}, late {late:.1f})")
             for (reference_clock, kind, pin), (early, late) in sorted(view["references"].items()):
                 if reference_clock == clock:
-                    lines.append(f"  {corner} {clock:<8} c counts from {pin} of the views' constraints, "
-                                 f"taken from a at early {early:.1f}, late {late:.1f}")
+                    lines.append(f"  {corner} {clock:<8} c counts from the mean arrival that the views' constraints "
+                                 f"state, {(early + late) / 2:.1f} (early {early:.1f}, late {late:.1f})")
 
     stopped = [f"{source} {mode} {corner} {clock}: {count}" for (source, mode, corner), rows in results.items()
                for clock, count in rows["stopped"].items() if count]
@@ -372,7 +400,7 @@ def report(results, seconds, notes):
         lines.append(f"  {' '.join(key):<18} {value:7.1f} s")
     lines += [""] + notes
     lines.append(f"port classes: {over} of {len(table)} rows differ from flat timing by more than {LIMIT:.0f} ps")
-    return "\n".join(lines) + "\n", table
+    return "\n".join(lines) + "\n", table, over
 
 
 # =============================================================================
@@ -386,7 +414,9 @@ def main():
     parser.add_argument("--top-timer", required=True, help="timer of the top and wrapper sessions, script last")
     parser.add_argument("--flat-timer", required=True, help="timer of the flat sessions, script last")
     parser.add_argument("--libs-SS", required=True)
+    parser.add_argument("--libs-TT", required=True)
     parser.add_argument("--libs-FF", required=True)
+    parser.add_argument("--views", type=Path, help="cluster hand-off views, by default those of the build")
     parser.add_argument("--lefs", required=True, help="technology and cell LEFs")
     parser.add_argument("--sdc", required=True, type=Path)
     parser.add_argument("--jobs", type=int, default=1, help="sessions side by side")
@@ -405,11 +435,12 @@ def main():
         cluster_netlist, cluster_spefs, cluster_note = level_files(build, "digest_cluster")
         lane_folder = lane_views(build)
         lane_lef = existing(lane_folder / "digest_lane.lef", "lane LEF")
-        views = build / "digest_cluster" / "views"
+        views = (arguments.views or build / "digest_cluster" / "views").resolve()
         cluster_lef = existing(views / "digest_cluster.lef", "cluster LEF")
-        for path in [lane_netlist, cluster_netlist] + list(lane_spefs.values()) + list(cluster_spefs.values()):
-            existing(path, "layout file")
-        view_sdcs = {mode: existing(views / f"digest_cluster_{mode}.sdc", "cluster view constraints") for mode in MODES}
+        view_sdcs = {(mode, corner): existing(views / f"digest_cluster_{mode}_{corner}.sdc", "cluster view constraints")
+                     for mode in MODES for corner in CORNERS}
+        view_libs = {(mode, corner): existing(views / VIEW_LIBS[mode].format(corner=corner), "cluster Liberty view")
+                     for mode in MODES for corner in CORNERS}
 
         wrapper = out / "digest_cluster_wrapper.v"
         write_wrapper(cluster_ports(cluster_netlist), wrapper)
@@ -433,60 +464,68 @@ def main():
         for corner in CORNERS:
             libraries = getattr(arguments, f"libs_{corner}")
             lane_lib = existing(lane_folder / f"digest_lane_{corner}.lib", "lane Liberty view")
-            existing(views / f"digest_cluster_{corner}.lib", "cluster Liberty view")
             for mode in MODES:
-                references = view_references(view_sdcs[mode])
+                references = view_references(view_sdcs[(mode, corner)])
                 if not references:
-                    raise Failure(f"{view_sdcs[mode]} counts from no reference register")
-                common = {"MODE": mode, "CLASS_CORNER": corner, "CLASS_DESIGN": "digest_cluster",
-                          "CLASS_SDC": str(sdc), "CLASS_REFERENCES": " ".join(references)}
+                    raise Failure(f"{view_sdcs[(mode, corner)]} counts from no reference register")
+                common = {"MODE": mode, "CLASS_CORNER": corner, "CLASS_DESIGN": "digest_cluster", "CLASS_SDC": str(sdc)}
                 plans[("top", mode, corner)] = (arguments.top_timer, {
                     **common, "CLASS_LIBS": f"{libraries} {lane_lib}", "CLASS_LEFS": f"{arguments.lefs} {lane_lef}",
+                    "CLASS_REFERENCES": " ".join(references),
                     "CLASS_NETLISTS": str(cluster_netlist), "CLASS_CLUSTER_SPEF": str(cluster_spefs[corner])})
                 plans[("flat", mode, corner)] = (arguments.flat_timer, {
-                    **common, "CLASS_LIBS": libraries, "CLASS_LEFS": "",
+                    **common, "CLASS_LIBS": libraries, "CLASS_LEFS": "", "CLASS_REFERENCES": "",
                     "CLASS_NETLISTS": f"{lane_netlist} {cluster_netlist}",
                     "CLASS_CLUSTER_SPEF": str(cluster_spefs[corner]), "CLASS_LANE_SPEF": str(lane_spefs[corner])})
         sessions, seconds = run_all(plans, out, arguments.jobs)
 
         plans = {}
+        stated = {}
         for corner in CORNERS:
             libraries = getattr(arguments, f"libs_{corner}")
             for mode in MODES:
-                arrivals = {pin: times for (clock, kind, pin), times in
-                            sessions[("top", mode, corner)]["references"].items() if kind == "view"}
-                constraints, dropped = wrapper_constraints(view_sdcs[mode], arrivals)
+                arrivals = view_arrivals(view_sdcs[(mode, corner)])
+                stated[(mode, corner)] = arrivals
+                constraints, dropped = wrapper_constraints(view_sdcs[(mode, corner)], arrivals)
                 wrapper_sdc = out / f"wrapper_{mode}_{corner}.sdc"
                 wrapper_sdc.write_text(constraints)
                 plans[("view", mode, corner)] = (arguments.top_timer, {
                     "MODE": mode, "CLASS_CORNER": corner, "CLASS_DESIGN": "digest_cluster_wrapper",
                     "CLASS_SDC": str(wrapper_sdc), "CLASS_REFERENCES": "",
-                    "CLASS_LIBS": f"{libraries} {views / f'digest_cluster_{corner}.lib'}",
+                    "CLASS_LIBS": f"{libraries} {view_libs[(mode, corner)]}",
                     "CLASS_LEFS": f"{arguments.lefs} {cluster_lef}", "CLASS_NETLISTS": str(wrapper)})
         wrapped, wrapper_seconds = run_all(plans, out, arguments.jobs)
         sessions.update(wrapped)
         seconds.update(wrapper_seconds)
         notes.append(f"wrapper constraints: the views' constraints less {dropped} case analyses on pins "
-                     f"inside the cluster, each reference register's arrival taken from a")
+                     f"inside the cluster, the mean clock arrival that the constraints state added to each reference")
 
         results = {}
         for (source, mode, corner), session in sessions.items():
             rows = {(name, check): worst(session, name, mode, check) for name, row_mode, check in ROWS
                     if row_mode == mode}
-            rows["references"] = session["references"] if source != "view" else \
-                {key: value for key, value in sessions[("top", mode, corner)]["references"].items() if key[1] == "view"}
+            if source == "view":
+                rows["references"] = {(clock, "stated", "mean"): times
+                                      for clock, times in stated[(mode, corner)].items()}
+            else:
+                rows["references"] = session["references"]
             rows["means"] = session["means"]
             rows["stopped"] = session["stopped"]
             results[(source, mode, corner)] = rows
-        text, table = report(results, seconds, notes)
+        text, table, over = report(results, seconds, notes)
     except Failure as error:
         print(f"port classes FAIL: {error}")
+        print(f"CHECK port_classes FAIL: {error}")
         return 1
 
     (out / "table.txt").write_text(text)
     (out / "table.tsv").write_text("class\tcorner\tmode\tcheck\ttop\tflat\tview\ttop-flat\tview-flat\n" +
                                    "\n".join(table) + "\n")
     print(text, end="")
+    if over:
+        print(f"CHECK port_classes FAIL: {over} rows differ from flat timing by more than {LIMIT:.0f} ps")
+        return 1
+    print("CHECK port_classes PASS")
     return 0
 
 

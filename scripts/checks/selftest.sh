@@ -2,7 +2,8 @@
 # -----------------------------------------------------------------------------
 # selftest.sh : every check fails on a corrupted input
 # -----------------------------------------------------------------------------
-# Environment: MAKE, BUILD, CHECKS_DIR, CLUSTER_RTL (the cluster's RTL list).
+# Environment: MAKE, BUILD, CHECKS_DIR, CLUSTER_RTL (the cluster's RTL list),
+# PNR_RUN, PLATFORM_DIR and VIEW_LIBS_SLOW and _FAST for the cluster view.
 # Each check is run through its own make target, so that what is tested is
 # the target as the checks run it.
 set -u -o pipefail
@@ -76,6 +77,21 @@ $bad open_lane_id "$cluster_netlist" "$out/open_lane_id/digest_cluster_netlist.v
 $bad scan_enable_low "$lane_netlist" "$out/scan_enable_low/digest_lane.v" || exit 1
 $bad spare_in_chain "$lane_netlist" "$out/spare_in_chain/digest_lane.v" || exit 1
 
+# Cluster views, the fast one written with both corners loaded. The top and
+# flat sessions of the real run are kept, since their inputs are equal.
+views=$BUILD/digest_cluster/views
+mkdir -p "$out/two_corners" "$runs/port_classes"
+for file in "$views"/digest_cluster*; do
+  ln -s "$(realpath "$file")" "$out/two_corners/"
+done
+rm "$out/two_corners/digest_cluster_FF.lib"
+VIEW_LIBS_SLOW="$VIEW_LIBS_SLOW" VIEW_LIBS_FAST="$VIEW_LIBS_FAST" VIEW_DB="$views/digest_cluster.odb" \
+  PLATFORM_DIR="$PLATFORM_DIR" VIEW_MODEL_SDC="$views/work/model_func_FF.sdc" \
+  VIEW_SPEF_SLOW="$BUILD/signoff/digest_cluster/parasitics/SS.spef" VIEW_SPEF_FAST="$BUILD/signoff/digest_cluster/parasitics/FF.spef" \
+  VIEW_LIB="$out/two_corners/digest_cluster_FF.lib" $PNR_RUN scripts/checks/view_two_corners.tcl \
+  > "$out/two_corners.log" 2>&1 || { tail -5 "$out/two_corners.log"; echo "CHECK selftest FAIL: no two-corner view"; exit 1; }
+cp "$CHECKS_DIR"/port_classes/top_* "$CHECKS_DIR"/port_classes/flat_* "$runs/port_classes/" || exit 1
+
 # =============================================================================
 # Checks
 # =============================================================================
@@ -113,6 +129,7 @@ run hold_buffers "of cell area, limit"  CHECK_BUILD="$out/hold_buffers" CHECK_LA
 run clock_tree   "insertion"            FLAT_SESSIONS= FLAT_DATA="$out/flat"
 run flat_timing  "setup func SS -50.0"  FLAT_SESSIONS= FLAT_DATA="$out/flat"
 run port_budgets "func input hold over" FLAT_SESSIONS= FLAT_DATA="$out/flat"
+run port_classes "rows differ from flat timing" PORT_CLASSES_VIEWS="$out/two_corners"
 run latency      "figures over the limit" LATENCY_RTL="$latency_rtl"
 run macros       "BENCH FAIL"           MACRO_MODEL_DIR="$out/or_write"
 run xprop        "^LANE_ID +core +[0-9]+ +[1-9]" XPROP_RTL="$xprop_rtl"
