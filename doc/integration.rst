@@ -8,8 +8,9 @@ Digest Cluster: Integration Notes
 A chip places two instances of ``digest_cluster``, one for each link direction. Each is
 a hard block that contains eight instances of the lane ``digest_lane``, which is laid out
 once as a hard block of its own. The figures in this document are measured on the
-release build of release 1.1, commit 1ff0038 (run R16), which was built from a fresh
-clone with an empty build folder by one ``make signoff`` run. Sign-off passed at both levels in that
+release build of release 1.2, commit cc4c226 (run R18), which was built from a fresh
+clone with an empty build folder by one ``make signoff`` run, unless a section names
+run R16 of release 1.1. The lane's layout is the same in both releases. Sign-off passed at both levels in that
 run, and so did every check of the project, so the block is signed off.
 
 The outlines and layers of both levels are given in the following table. The outlines
@@ -120,10 +121,10 @@ scan ports (section 7)                                     both         hold onl
 
 The ingress and credit budgets leave the chip 65% of the core period, because the
 reassembler is across the die. In flat timing of the block, with the parasitics
-extracted by sign-off, the ingress inputs keep the least setup slack, 8.5 ps at SS from
-``in_data[56]`` to its ingress flop, and the worst hold slack is 14.5 ps at FF, on a scan
-path between two egress registers (flat-timing check of run R16). The top's own
-sign-off reads the same ingress path at 7.0 ps. The ingress budget leaves the foot's
+extracted by sign-off, the ingress inputs keep the least setup slack, 16.3 ps at SS from
+``in_data[112]`` to its ingress flop, and the worst hold slack is 15.0 ps at FF, on a scan
+path between two registers of the row 2 station (flat-timing check of run R18). The
+top's own sign-off reads the ingress setup at 15.2 ps. The ingress budget leaves the foot's
 capture flops a window of about 22 ps for setup and hold together.
 
 The top's own timing, with the lanes as their timing views, counts the port delays from
@@ -131,8 +132,10 @@ the mean clock arrival at the top's registers, and flat timing counts them from 
 over every register of the block, most of which are in the lanes. The two agree when the
 top's registers are clocked with the lanes' registers at every corner. Every clock cell
 of both levels is therefore LVT, and the top's branches are balanced against the lanes'
-mean register arrival at the slew that each lane's ``clk`` pin receives (section 6). The
-constraints that the flow repairs against are those given above.
+mean register arrival at the slew that each lane's ``clk`` pin receives (section 6). In
+run R18 the top's own timing agreed with flat timing within 4.7 ps at every class of
+port, at SS, TT and FF and in both modes, and the cluster's timing view within 4.5 ps
+(section 9). The constraints that the flow repairs against are those given above.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each is bounded by one period of its own
 clock to the first flop of its synchronizer at the foot, and has no hold check.
@@ -223,15 +226,16 @@ asynchronous. In ``shift`` mode the scan shift clock of 100 MHz is applied on ``
 with ``scan_en`` high, and ``ring_clk`` must run as well to shift the ring-domain chains.
 
 The port budgets of section 3.1 count from the mean clock arrival at the port registers,
-as measured by the cluster's sign-off in run R16 and given in the following table. The
-clock of every port register stays within 9.3 ps of that mean.
+as the top's own timing measures it in the port-class check of run R18 and given in the
+following table. In run R16 the clock of every port register stood within 9.3 ps of
+that mean. That spread was not measured again in R18.
 
 ========= ======================== =========================
 Corner    ``clk`` mean arrival     ``ring_clk`` mean arrival
 ========= ======================== =========================
-SS        395.8 ps                 273.4 ps
-TT        305.1 ps                 204.6 ps
-FF        252.8 ps                 167.8 ps
+SS        403.8 ps                 246.9 ps
+TT        312.4 ps                 192.3 ps
+FF        259.8 ps                 161.6 ps
 ========= ======================== =========================
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each must stay low for at least two
@@ -247,12 +251,14 @@ the last ``out_last`` that it saw.
 
 The insertion delay from the cluster ``clk`` pin to any flop or SRAM clock pin must be at
 most 595 ps, and the skew across both levels at most 100 ps. Every clock cell of both
-levels is LVT. The top's trunk reaches the lane pins in 190.4 to 200.5 ps at SS, and each
-lane's own tree adds 257.4 to 260.0 ps to its last flop (sign-off's extraction). The top's branches are delayed
+levels is LVT. In run R16 the top's trunk reached the lane pins in 190.4 to 200.5 ps at
+SS, and each lane's own tree added 257.4 to 260.0 ps to its last flop (sign-off's
+extraction). The top's branches are delayed
 to the lanes' mean register arrival, which the lane's views step measures at SS against
 the slew at its ``clk`` pin, once on global routes and again on the extracted tree in
-the routed ECO stage. The table of this section is generated by ``make insertion-table``
-from the clock-tree check of run R16.
+the routed ECO stage, where the branch roots are also sized to share the SS-to-FF
+difference between the two kinds of tree. The table of this section is generated by
+``make insertion-table`` from the clock-tree check of run R18.
 
 .. include:: insertion_delay.rst
 
@@ -328,14 +334,14 @@ VSS   88      11 x 8           x 33.05, y 33.2
 Sign-off takes each bump as three ideal supply points 6 um apart along its strap, so the
 chip's grid and package up to the bumps are budgeted separately. Static IR drop is
 limited to 3% of the 0.63 V supply, of which the lane takes 1% and the top 2% because
-their drops add. The drops measured by sign-off in run R16 are given in the following
-table.
+their drops add. The drops measured by sign-off in runs R16 (lane) and R18 (top) are
+given in the following table.
 
 ========= ======== ================= =================
 Level     Limit    VDD               VSS
 ========= ======== ================= =================
 lane      1%       0.52% (3.29 mV)   0.49% (3.06 mV)
-top       2%       0.89% (5.61 mV)   0.79% (4.98 mV)
+top       2%       0.88% (5.55 mV)   0.77% (4.84 mV)
 ========= ======== ================= =================
 
 The power measured by sign-off in run R16, at SS in ``func`` mode, is given in the
@@ -357,35 +363,75 @@ SRAMs and lanes       53.22        503.73
 total                 62.97        508.67
 ===================== ============ ===============
 
+In run R18 sign-off measured 508.6 mW for the cluster, whose lane figure is unchanged.
 At this power the cluster draws about 0.81 A from the 0.63 V supply.
 
 9 Hand-off Views
 ================
 
-The Makefile's ``views`` target writes the views of each level that chip integration
-receives into ``build/<level>/views``. In run R16 ``make views`` built every view of both
-levels from the final databases. They are listed in the following table, where
-``<level>`` is ``digest_lane`` or ``digest_cluster``.
+The Makefile writes the views of each level that chip integration receives into
+``build/<level>/views``: ``make handoff-lane`` after the lane is built, and
+``make handoff-cluster`` after the cluster's sign-off run, whose extraction the
+cluster's timing views read. In run R18 ``make signoff`` built every view of both levels
+from the final databases. They are listed in the following table, where ``<level>`` is
+``digest_lane`` or ``digest_cluster`` and ``<corner>`` is SS, TT or FF.
 
-======== ============================================ =============================================
-View     Files                                        Content
-======== ============================================ =============================================
-database ``<level>.odb``, ``<level>.def``             final layout database and DEF
-GDS      ``<level>.gds``                              layout, the cluster's with the lanes merged
-LEF      ``<level>.lef``                              abstract with pins, blockages and supply pins
-Liberty  ``<level>_SS.lib``, ``_TT.lib``, ``_FF.lib`` timing views at SS, TT and FF
-netlist  ``<level>.v``                                routed Verilog netlist
-SPEF     ``<level>.spef``                             extracted parasitics of the routed level
-SDC      ``<level>_func.sdc``, ``<level>_shift.sdc``  constraints of ``func`` and ``shift`` modes
-======== ============================================ =============================================
+============ ============================================== ==============================================
+View         Files                                          Content
+============ ============================================== ==============================================
+database     ``<level>.odb``, ``<level>.def``               final layout database and DEF
+GDS          ``<level>.gds``                                layout, the cluster's with the lanes merged
+LEF          ``<level>.lef``                                abstract with pins, blockages and supply pins
+Liberty      ``<level>_<corner>.lib``                       timing view of ``func`` mode
+Liberty      ``digest_cluster_shift_<corner>.lib``          timing view of ``shift`` mode
+netlist      ``<level>.v``                                  routed Verilog netlist
+SPEF         ``<level>.spef``                               the flow's extraction of the routed level
+SDC          ``<level>_func_<corner>.sdc``,                 constraints of each mode at each corner, with
+             ``<level>_shift_<corner>.sdc``                 the mean clock arrival at their end
+arrivals     ``digest_lane_<corner>.arrivals``              mean register arrival behind each lane clock
+                                                            pin, early and late, against the pin's slew
+============ ============================================== ==============================================
+
+Each timing view and each constraints file is written in a session of its own, with one
+corner loaded. The cluster's timing views are written from sign-off's extraction of their
+corner, and without port drivers. The lane's are written from the flow's extraction and
+are those that the cluster's own sign-off reads.
+
+The views that an integrator uses for each check are given in the following table, with
+what each was compared with.
+
+======================= ================================== =====================================================
+Check at the chip       Views                              Compared with
+======================= ================================== =====================================================
+timing, ``func``        ``digest_cluster_<corner>.lib``    flat timing of the cluster and eight lanes, every class
+                                                           of port at SS, TT and FF, within 4.5 ps (R18,
+                                                           ``make check-port-classes``)
+timing, ``shift``       ``digest_cluster_shift_<corner>``  the same, scan ports in ``shift`` mode
+                        ``.lib``
+port budgets            ``digest_cluster_<mode>_<corner>`` the cluster's own sign-off, which reads the same
+                        ``.sdc``                           constraints
+placement, routing      ``digest_cluster.lef``             the DEF and the GDS outline, read back
+GDS merge               ``digest_cluster.gds``             the LEF ``SIZE`` and the DEF die area, read back
+flat timing, if wanted  netlists and SPEF of both levels   sign-off's extraction, which the flat check reads
+======================= ================================== =====================================================
+
+A timing view counts from the clock pin of its level, while the budgets of its
+constraints count from a register nearest the mean clock arrival. An integrator who
+applies the budgets to the view therefore adds the mean arrival that the constraints
+state at their end (for example ``# reference clk mean early 369.6 late 428.8``), late
+for ``-max`` and early for ``-min``, in place of each ``-reference_pin``. The cluster's
+mean takes in the 48,000 core and 1,888 ring registers inside the lanes, from the lane's
+arrival table, as flat timing sees them. The top's own sign-off cannot see those
+registers and counts from the mean of the top's registers alone, which lies up to 4 ps
+before flat timing's at FF (R18).
 
 Every view except the database and DEF was read back once in the same run. The timer
 read each LEF (319 signal pins for the lane, 391 for the cluster), the Liberty views of
-the three corners, and the netlist with its SPEF and the SDC of each mode. KLayout read
-each GDS. The GDS of both levels contains no layout for ``fakeram_256x128`` and
-``fakeregfile_128x64``, because the kit's SRAM macros are abstract only, so the chip must
-supply those layouts. The flow extracts one SPEF, because ASAP7 has one set of extraction
-rules, so the same file serves every corner.
+the three corners, and the netlist with its SPEF and the SS constraints of each mode.
+KLayout read each GDS. The GDS of both levels contains no layout for
+``fakeram_256x128`` and ``fakeregfile_128x64``, because the kit's SRAM macros are
+abstract only, so the chip must supply those layouts. The flow extracts one SPEF,
+because ASAP7 has one set of extraction rules, so the same file serves every corner.
 
 In release 1.0 the cluster's GDS measured 578.988 x 422.124 um against its outline
 of 578.988 x 421.74 um. Each of its 391 signal pins was placed centred on the die edge,

@@ -393,6 +393,25 @@ against the slew at its ``clk`` pin, first on global routes and again on the ext
 tree in the routed ECO stage, since global routes put the north branches 20 to 28 ps
 early.
 
+From SS to FF the lanes' registers fall behind the top's by about 5 ps (5.4 ps in R14,
+4.8 ps in R17), because the top's branches hold more cell delay, with its delay cells,
+than the lanes' trees, and cell delay shrinks more than wire delay at FF. Balanced at SS,
+the top's budgets at FF counted from a register 5.2 ps earlier than flat timing's. The
+routed ECO stage therefore sets the top's late mean at SS 4.0 ps after the lanes' in its
+own measure, by stepping the branch roots down in size, about 1 ps a step. Its measure
+takes the lanes' late arrival from their own extraction, which put the lanes 1.7 ps
+earlier against the top than flat timing did at SS (R17), so the 4.0 ps place the top
+about 2.3 ps after the lanes in flat timing at SS, half the divergence, and about 2.5 ps
+before them at FF.
+
+The ring clock's tree builder balances the lanes' ``ring_clk`` pins with the top's ring
+registers, not with the registers behind the pins, which left the top's ring registers
+5 to 7 ps early. The ECO stage steps the roots of the ring subtrees that reach top
+registers alone down in size until the two means meet, from the lane's table of ring
+register arrival against pin slew. The ``ring_clk`` pin drives one buffer at the pin,
+since a Liberty view carries the pin's load only as one lumped capacitance (R17).
+
+
 Timing repair keeps 15 ps of setup and 20 ps of hold on global routes. The ports' hold
 loses about 10 ps from global routes to extraction, so the routed ECO stage repairs hold
 to 15 ps on the extracted wires, which leaves about 10 ps at sign-off.

@@ -33,6 +33,9 @@ R15  2026-12-23 98fa62c cluster        ECO on routed top   +23.3   0        +6.2
 R15  2026-12-23 1ff0038 cluster        ECO on routed top   +13.3   0        +6.2   0        0     n/a
 R16  2026-12-23 1ff0038 lane           routed, GDS         +33.0   0        +15.9  0        0     5,265
 R16  2026-12-23 1ff0038 cluster        ECO on routed top   +13.3   0        +6.2   0        0     2,166
+R17  2026-12-23 8fd1939 cluster        ECO on routed top   n/a     n/a      n/a    0        0     2,162
+R18  2026-12-23 cc4c226 lane           routed, GDS         +33.0   0        +15.9  0        0     5,265
+R18  2026-12-23 cc4c226 cluster        ECO on routed top   n/a     n/a      n/a    0        0     2,162
 ==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
 
 From R5 on, clocks are propagated through the built tree, parasitics are extracted from
@@ -45,7 +48,8 @@ sign-off reads +13.3 ps and +8.7 ps. R13 took the lane of R12. From R15 on the t
 are those of the routed ECO stage, whose own report picks its reference register again in
 each session and reads the ring inputs' hold 5 to 14 ps below sign-off. Sign-off reads
 the two R15 tops at +20.1 / +14.6 ps and +7.0 / +14.5 ps (setup / hold). Both R15 rows
-carry the spare cells and the lane of 4b054fe.
+carry the spare cells and the lane of 4b054fe. The stage figures of R17 and R18's top
+were not taken from the flow's reports; sign-off reads R18's top at +15.2 / +15.0 ps.
 
 R2 and R3 ran on a working tree whose flow scripts were committed later, in dc2557b,
 with ``BYTES_PER_CYCLE`` at 4. R4 is the first run wholly from committed files.
@@ -90,6 +94,13 @@ R16, release          cluster    1ff0038 PASS           none (30 passed, release
                                                         compared); every project check passed
 R16, record           cluster    1ff0038 PARTIAL        record's checks only (14 passed, record
                                                         written from R16's build)
+R18, release          lane       cc4c226 PASS           none (28 passed, release bars, record
+                                                        compared; lock passed in a run of its own)
+R18, release          cluster    cc4c226 PASS           none (29 passed, release bars, record
+                                                        compared; lock passed in a run of its
+                                                        own); every project check passed
+R18, record           cluster    cc4c226 PARTIAL        record's checks only, record written from
+                                                        R18's build
 ===================== ========== ======= ============== ============================================
 
 2 Records
@@ -114,6 +125,9 @@ R16, record           cluster    1ff0038 PARTIAL        record's checks only (14
 * ``r15_clock_classes.rst``: clock threshold classes, balance target and hold margins
   (R15).
 * ``r16_release_1_1.rst``: the end-to-end run of release 1.1 (R16).
+* ``r17_view_agreement.rst``: causes of the cluster view's errors, per-corner views,
+  the ring clock pin and the port-class check (R17).
+* ``r18_release_1_2.rst``: the end-to-end run of release 1.2 (R18).
 
 Excerpts of the latest full sign-off run of each level are in ``signoff/``, and
 ``signoff.csv`` holds the figures that sign-off's record check compares, written by

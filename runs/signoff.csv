@@ -3,19 +3,19 @@ digest_cluster,bench_cycles,5046
 digest_cluster,bench_ingress_bytes_per_cycle,15.85
 digest_cluster,bench_workload_window_end_ns,3502.3
 digest_cluster,bench_workload_window_start_ns,838.3
-digest_cluster,cell_area_um2,2166.03
+digest_cluster,cell_area_um2,2162.18
 digest_cluster,core_area_um2,239968
 digest_cluster,die_area_um2,244182
 digest_cluster,excepted_endpoints,248
 digest_cluster,exceptions,13
-digest_cluster,hold_slack_ns,0.0145
+digest_cluster,hold_slack_ns,0.014979
 digest_cluster,max_delays_ns,10.8888
 digest_cluster,period_ns,0.8888
-digest_cluster,power_mw,508.67
-digest_cluster,setup_slack_ns,0.006999
+digest_cluster,power_mw,508.628
+digest_cluster,setup_slack_ns,0.015243
 digest_cluster,synth_cells,8683
 digest_cluster,timed_endpoints,16876
-digest_cluster,wire_length_um,262000
+digest_cluster,wire_length_um,262050
 digest_lane,bench_cycles,15158
 digest_lane,cell_area_um2,5264.56
 digest_lane,core_area_um2,22193.5

@@ -16,6 +16,9 @@ SPARE     = re.compile(r"^spare_(\w+)_(\d+)$")
 PLACED    = re.compile(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)")
 PHYSICAL  = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 CELL_KIND = "_ASAP7_75t_"
+NET       = re.compile(r"^\s*- (\S+)(.*?);", re.M | re.S)
+CONNECTION = re.compile(r"\( (\S+) (\S+) \)")
+DRIVES    = {"Y": "A", "GCLK": "CLK"}
 
 
 class TableError(Exception):
@@ -76,6 +79,35 @@ def read_level(path, sizes):
         group["area"] += sizes[master]
     if not groups:
         raise TableError(f"{path}: no spare cells (spare_*)")
+
+    # Clock of each spare flop, traced up the tree to a port
+    nets = re.search(r"^NETS \d+ ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not nets:
+        raise TableError(f"{path}: no NETS section")
+    pin_net, driver, port = {}, {}, {}
+    for name, body in NET.findall(nets.group(1)):
+        for inst, pin in CONNECTION.findall(body.split("+")[0]):
+            if inst == "PIN":
+                port[name] = pin
+            else:
+                pin_net[(inst, pin)] = name
+                if pin in DRIVES:
+                    driver[name] = (inst, pin)
+    for name, group in groups.items():
+        group["clocks"] = set()
+        for (inst, pin), net in pin_net.items():
+            if pin != "CLK" or not SPARE.match(inst) or SPARE.match(inst).group(1) != name:
+                continue
+            for _ in range(64):
+                if net in port or net not in driver:
+                    break
+                up, out = driver[net]
+                net = pin_net.get((up, DRIVES[out]))
+            if net not in port:
+                raise TableError(f"{path}: the clock of spare flop {inst} reaches no port")
+            group["clocks"].add(port[net])
+        if not group["clocks"]:
+            raise TableError(f"{path}: spare group {name} has no clocked flop")
     return groups, cell_area
 
 
@@ -113,7 +145,8 @@ def text(levels, sources):
     lines += textwrap.wrap(
         "The groups are listed in the following table. The centre is the mean origin of the "
         "group's cells in um, in the level's own coordinates, so a lane's groups are given for "
-        "the lane in R0. The share is that of the level's standard-cell area.", 88,
+        "the lane in R0. The flop clock is the port that the group's flops are clocked from, "
+        "traced up the tree in the DEF. The share is that of the level's standard-cell area.", 88,
         break_on_hyphens=False)
     lines.append("")
     rows = []
@@ -123,11 +156,12 @@ def text(levels, sources):
             group = groups[name]
             count = len(group["x"])
             total += group["area"]
-            rows.append((level, name, f"{sum(group['x']) / count:.1f}", f"{sum(group['y']) / count:.1f}",
-                         str(count), f"{group['area']:.2f}", ""))
-        rows.append((level, "all", "", "", str(sum(len(g["x"]) for g in groups.values())), f"{total:.2f}",
+            rows.append((level, name, " ".join(sorted(group["clocks"])), f"{sum(group['x']) / count:.1f}",
+                         f"{sum(group['y']) / count:.1f}", str(count), f"{group['area']:.2f}", ""))
+        rows.append((level, "all", "", "", "", str(sum(len(g["x"]) for g in groups.values())), f"{total:.2f}",
                      f"{100.0 * total / cell_area:.2f}%"))
-    lines += simple_table(("Level", "Group", "Centre x", "Centre y", "Cells", "Area um2", "Share"), rows, 2)
+    lines += simple_table(("Level", "Group", "Flop clock", "Centre x", "Centre y", "Cells", "Area um2", "Share"),
+                          rows, 3)
     return "\n".join(lines) + "\n"
 
 

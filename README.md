@@ -23,108 +23,110 @@ Each release is listed in the following table with the run that signed it off.
 |---|---|---|---|
 | 1.0 | e79ebf1 | R12: `make signoff` with the release bars in a fresh clone, 64 minutes | first release |
 | 1.1 | 1ff0038 | R16: the same command in a fresh clone, 78 minutes | cluster pins inside the die, views read back their DEF and database, LVT clock cells and a slew-aware balance at the top, ring inputs with a -10 ps hold bound, hold repaired on the extracted top, spare cells in both levels |
+| 1.2 | cc4c226 | R18: the same command in a fresh clone, 109 minutes | cluster timing views that agree with flat timing (per-corner and per-mode views from sign-off's extraction, stated mean clock arrival), a buffer at the `ring_clk` pin, ring and core branch roots sized on the extracted top, the port-class comparison as a project check |
 
-Release 1.1 is commit 1ff0038. Both levels are signed off. From a fresh clone with an
-empty build folder, one command built both levels to GDS, wrote and read back the
-hand-off views, judged both levels with the release bars and ran the project's own
-checks (run R16, `runs/r16_release_1_1.rst`, 78 minutes on 4 threads, exit status
-0):
+Release 1.2 is commit cc4c226. Both levels are signed off. From a fresh clone with an
+empty build folder, one command built both levels to GDS, ran the full sign-off of the
+lane and then of the cluster with the release bars, wrote and read back the hand-off
+views (the cluster's from its sign-off extraction) and ran the project's own checks (run
+R18, `runs/r18_release_1_2.rst`, 109 minutes on 4 threads, exit status 0):
 
 ```
 make signoff NUM_CORES=4 SIGNOFF_FLAGS=--release
 ```
 
-Sign-off gave SIGNOFF PASS for `digest_lane` (29 checks passed) and for
-`digest_cluster` (30 passed), each with the release bars, the recorded figures of
-`runs/signoff.csv` compared and the outline goals met. All eleven project checks passed.
-`signoff/pending` is empty. Both layouts of R16 equal those of a build of the same
-commit in the main build folder.
+Sign-off gave SIGNOFF PASS for `digest_lane` (28 checks passed) and for
+`digest_cluster` (29 passed), each with the release bars, the recorded figures of
+`runs/signoff.csv` compared and the outline goals met. The clone had no copy of the
+locked limits beside it, so its `lock` check was not applicable. It passed for both
+levels in the same clone once the limits were beside it (`signoff run --only lock`). All
+twelve project checks passed, the new port-class check included. `signoff/pending` is
+empty. The lane's layout is byte-identical to R16's, and the cluster's to that of a build
+in the main build folder on which run R17 and the check self-test ran.
 
 The RTL is frozen at commit e0d1de3, and no RTL changed after it. CI (`.ci/run`) passed
-in fresh clones of commits 4b054fe, 1ff0038 and 01bc22d (23, 24 and 17 minutes). The
-commits after 1ff0038 change documents, run records, pictures, generated tables and
-`runs/signoff.csv`, which sign-off's record was written to again from R16's build after
-R16 had compared against the record of e26c613 and passed. One later commit moves the
-cluster's delay-cell settings into one place and shares two measurement helpers; the
-cluster rebuilt with it gave final and ECO DEFs byte-identical to R16's.
+in a fresh clone of the final commit of this release (see the closing commit). The
+commits after cc4c226 change the port-class self-test's bad input, documents, run
+records, pictures, generated tables and `runs/signoff.csv`, which was written again from
+R18's build, and add the revision 2 specification and patches (`eco/revision2/`), which
+no release target builds.
 
 The table below gives each target of the specification against what was measured in run
-R16 (commit 1ff0038), with release 1.0 (R12) beside it. Flat figures come from the
+R18 (commit cc4c226), with release 1.1 (R16) beside it. Flat figures come from the
 project's flat-timing check with sign-off's extraction. Sign-off figures come from its
 full runs, whose excerpts are in `runs/signoff/`, and the project's checks from
 `runs/checks.txt`.
 
-| Target | Limit | Release 1.1 (R16) | Release 1.0 (R12) | Check |
+| Target | Limit | Release 1.2 (R18) | Release 1.1 (R16) | Check |
 |---|---|---|---|---|
-| Setup at SS with OCV and uncertainty, `func` | slack >= 0 | lane +43.2 ps, cluster +7.0 ps | lane +41.9 ps, cluster +25.0 ps | sign-off slack |
-| Hold at SS and FF, both modes | slack >= 0 | lane +16.1 ps (FF), cluster +14.5 ps (FF) | lane +17.9 ps, cluster +8.7 ps | sign-off slack |
-| Flat timing, cluster and eight lanes, extracted by sign-off | slack >= 0 | setup +8.5 ps (SS), hold +14.5 ps (FF) | +12.6 ps, +3.1 ps | check-flat-timing |
-| Top's own timing against flat timing, every port class (R14) | agree within 5 ps | within 4.8 ps | 12.4 to 23.6 ps apart | `make port-classes` |
-| Insertion delay, cluster `clk` pin to any flop or SRAM clock pin | <= 595 ps | 460.5 ps (SS), 307.9 ps (FF) | 520.5 ps, 327.5 ps | check-clock-tree |
-| Skew across both levels | <= 100 ps | 61.5 ps (SS), 49.0 ps (FF) | 78.0 ps, 63.4 ps | check-clock-tree |
-| Lane port budgets in all eight contexts, both modes | margin >= 0 | worst `func` input hold +31.4 ps, `shift` input hold +15.1 ps | +14.2 ps, +0.8 ps | check-port-budgets |
-| Static IR drop at SS | lane 1%, top 2% | lane 0.52% (VDD), 0.49% (VSS); cluster 0.89%, 0.79% | lane 0.52%, 0.56%; cluster 0.95%, 0.82% | sign-off ir |
+| Setup at SS with OCV and uncertainty, `func` | slack >= 0 | lane +43.2 ps, cluster +15.2 ps | lane +43.2 ps, cluster +7.0 ps | sign-off slack |
+| Hold at SS and FF, both modes | slack >= 0 | lane +16.1 ps (FF), cluster +15.0 ps (FF) | lane +16.1 ps, cluster +14.5 ps | sign-off slack |
+| Flat timing, cluster and eight lanes, extracted by sign-off | slack >= 0 | setup +16.3 ps (SS), hold +15.0 ps (FF) | +8.5 ps, +14.5 ps | check-flat-timing |
+| Top's own timing against flat timing, every port class, SS, TT and FF, both modes | agree within 5 ps | within 4.7 ps | within 4.8 ps (SS and FF, R14 on build E) | check-port-classes |
+| Cluster timing view against flat timing, every port class, SS, TT and FF, both modes | agree within 5 ps | within 4.5 ps | up to 14.2 ps (`func`), 119.7 ps (`shift`) on R16's folder; 48.8 ps on build E | check-port-classes |
+| Insertion delay, cluster `clk` pin to any flop or SRAM clock pin | <= 595 ps | 468.4 ps (SS), 315.2 ps (FF) | 460.5 ps, 307.9 ps | check-clock-tree |
+| Skew across both levels | <= 100 ps | 60.5 ps (SS), 48.5 ps (FF) | 61.5 ps, 49.0 ps | check-clock-tree |
+| Lane port budgets in all eight contexts, both modes | margin >= 0 | worst `func` input hold +31.4 ps, `shift` input hold +14.8 ps | +31.4 ps, +15.1 ps | check-port-budgets |
+| Static IR drop at SS | lane 1%, top 2% | lane 0.52% (VDD), 0.49% (VSS); cluster 0.88%, 0.77% | lane 0.52%, 0.49%; cluster 0.89%, 0.79% | sign-off ir |
 | Die area (outline at RTL freeze) | lane 24,650 um2, cluster 244,200 um2 | 24,641 um2, 244,182 um2 | same | sign-off goals |
-| GDS outline | equal to LEF and DEF | equal at both levels | cluster 0.384 um too tall | views step |
+| GDS outline | equal to LEF and DEF | equal at both levels | equal | views step |
 | Ingress throughput (workload run) | >= 15.0 B/cycle | 15.85 B/cycle | 15.85 B/cycle | cluster bench, sign-off goals |
 | Ingress to farthest lane buffer | <= 6 cycles | 5 | 5 | check-latency |
 | Buffer release to `in_credit` | <= 6 cycles | 4 | 4 | check-latency |
-| Lane utilization at the floorplan | 52% | 51.9% (54.3% routed) | 51.9% (53.9% routed) | check-utilization |
-| SLVT share of cells | <= 25% | lane 9.1%, cluster 0% | lane 6.0%, cluster 0% | check-slvt-share |
-| Hold buffers | < 10% of cell area per level | lane 4.3%, cluster 5.4% | lane 3.7%, cluster 4.9% | check-hold-buffers |
-| Spare cells | a few percent of cell area | lane 360 cells (0.96%), cluster 240 (1.55%) | none | plan 5.5, `make spare-table` |
+| Lane utilization at the floorplan | 52% | 51.9% (54.3% routed) | same | check-utilization |
+| SLVT share of cells | <= 25% | lane 9.1%, cluster 0% | same | check-slvt-share |
+| Hold buffers | < 10% of cell area per level | lane 4.3%, cluster 5.5% | lane 4.3%, cluster 5.4% | check-hold-buffers |
+| Spare cells | a few percent of cell area | lane 360 cells (0.96%), cluster 240 (1.55%) | same | plan 5.5, `make spare-table` |
 | DRC, LVS, equivalence with the RTL | clean | clean at both levels | clean | sign-off drc, lvs, equiv, rtl |
-| Lane cells (estimate 25,000) | ceiling 75,000 | 30,667 synthesized, 37,124 placed | 30,667, 36,254 | sign-off size |
-| Top cells of its own (estimate 16,000) | ceiling 48,000 | 8,683 synthesized, 13,556 placed | 8,683, 13,024 | sign-off size |
+| Lane cells (estimate 25,000) | ceiling 75,000 | 30,667 synthesized, 37,124 placed | same | sign-off size |
+| Top cells of its own (estimate 16,000) | ceiling 48,000 | 8,683 synthesized, 13,586 placed | 8,683, 13,556 | sign-off size |
 | Coverage, lines and branches | >= 90% | lane 100 / 99.2, cluster 100 / 99.4 | same | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 control | lane 93.3 / 95, cluster 90 / 100 | same | sign-off mutants |
-| Scan shift through every chain, routed netlists | every chain | lane 4 chains, cluster 36, ring chains on `ring_clk` alone, no spare on a chain | same, without spares | check-scan |
+| Scan shift through every chain, routed netlists | every chain | lane 4 chains, cluster 36, ring chains on `ring_clk` alone, no spare on a chain | same | check-scan |
 | Four-state reset, no control output unknown | RTL and routed netlists | passed | passed | check-xprop, check-xprop-netlist |
 
-Power at SS on the workload run is 508.7 mW for the whole cluster, of which each lane
+Power at SS on the workload run is 508.6 mW for the whole cluster, of which each lane
 takes 63.0 mW. It is an estimate, since the SRAM models give no power of their own.
 It includes the spare cells' leakage and the spare flops' clock power.
 
 ## What was run and what was not
 
-- Run R16 ran every sign-off check of both levels, every project check and `make views`,
-  from one command in a fresh clone. The check self-test (`make check-selftest`) ran on
-  commit a4954d0, whose check scripts are those of 1ff0038, and every check failed on its
-  corrupted input. `make views-selftest` showed each spoiled view failing (R13, on a copy
-  of the release 1.0 build with the same views scripts); it was not run on R16.
-- The routed ECO of the top (`make cluster-eco`) is in the chain since release 1.1: it
-  trims the clock branches and repairs hold on the extracted wires. The lane's timing ECO
-  (`make lane-eco`) is not in the chain; it was run once (R5) and left out, as nothing
-  was under its margins.
-- The functional-ECO path (`eco/`, `signoff/digest_lane_eco.toml`) was exercised once on a
-  trivial patch, since removed, and once on a one-bit change kept outside the project
-  (R10). No ECO is in the release. The spare cells are placed for it but no change has
-  used them yet.
-- The views step reads back the LEF, Liberty, SPEF, SDC, DEF, database and GDS of each
-  level, and holds each GDS to its LEF and DEF outline.
-- `make port-classes` (R14) compared the top's own timing and the cluster's Liberty view
-  with flat timing at every class of port, on release 1.0 and on a build equal to release
-  1.1 (build E in the main build folder, whose layouts equal R16's). It was not run on
-  R16's own folder.
+- Run R18 ran every sign-off check of both levels but `lock` (run apart in the same
+  clone, passed), every project check and both hand-off targets, from one command in a
+  fresh clone. The check self-test (`make check-selftest`) ran on the main build folder
+  at commit 94d1c55, whose cluster layout equals R18's, and every check failed on its
+  corrupted input, the port-class check on a fast view written from the slow corner
+  (9 rows over 5 ps). `make views-selftest` ran on the same folder with the per-corner
+  constraints, and each spoiled view failed.
+- The causes of the view's errors were traced on R16's own build by one-off sessions
+  that time variants of the view (R17). Those sessions are not part of the project.
+- The routed ECO of the top (`make cluster-eco`) trims the clock branches, sizes the
+  ring and core branch roots and repairs hold on the extracted wires. The lane's timing
+  ECO (`make lane-eco`) is not in the chain; it was run once (R5) and left out.
+- Revision 2 (release 1.3) has its specification (Interface Specification, section 5.5;
+  plan, section 12; design review, section 5) and its RTL and model patches in
+  `eco/revision2/`, with `make rev2-tree rev2-model rev2-synth rev2-bench`. Its metal-only
+  step, its testbench cases and its sign-off do not exist yet, and the unchanged bench
+  fails on revision 2's RTL as the specification expects (IDENT and the flag).
+- The views step reads back the LEF, Liberty (the `func` views), SPEF, SDC (SS), DEF,
+  database and GDS of each level, and holds each GDS to its LEF and DEF outline. The
+  cluster's `shift` views are read by the port-class check only.
 
 ## Known weaknesses and open items
 
-- The top's own sign-off and flat timing now agree within 4.8 ps at every class of
-  port (R14), but the ingress keeps little setup in both: +7.0 ps at the top and +6.9 ps
-  flat at SS. The ingress budget (578 ps of the 888.8 ps period) leaves a window of about
-  22 ps for setup and hold together at the foot's capture flops, and the routed trim put
-  the top's reference later by about 11 ps, which moved that share from setup to hold.
-- The cluster's Liberty view does not agree with flat timing: it reads the ingress setup
-  20.6 ps worse at SS, the inputs' hold up to 28.4 ps better and the outputs' hold up to
-  48.8 ps worse (R14). Part of it is the views' reference register, picked in one session
-  with both corners loaded, 12.1 ps after the top's mean at SS. The rest was not traced.
-  An integrator should time the cluster flat, or add that margin, until the view is
-  rewritten.
+- The port-class check passes with little to spare: its largest rows are 4.7 ps (the
+  top's own timing at FF) and 4.5 ps (the view), against 5 ps. The top's registers are
+  set about 2 ps after the lanes' at SS so that they lie 3.6 ps before them at FF, since
+  the two kinds of tree scale differently from SS to FF (plan, section 6). That offset is
+  a constant derived from two builds (R14, R17), and a layout that moves the balance by a
+  picosecond can fail the check.
+- The view's stated mean clock arrival takes the lanes' registers from the lane's own
+  extraction, which places them about 2.7 ps early against flat timing (R17).
 - The project's flat timing check runs in the layout tool's timer, which takes a
   reference register's early arrival for an output's setup and the late one for its
   hold. It reads output slacks more pessimistically than OpenROAD's timer, which
-  sign-off uses (R12's `out_data[12]` hold: +3.1 ps against +32.3 ps, R14). Flat timing also moves by about
-  4 ps at the lanes' clock arrivals with the order in which the SPEFs are read.
+  sign-off uses (R14). Flat timing also moves by about 4 ps at the lanes' clock arrivals
+  with the order in which the SPEFs are read.
 - The flow's own stage reports pick the reference register again in each session and
   read the ring inputs' hold 5 to 14 ps below sign-off (R15).
 - Mutants that survive the benches: lane 10 (`header_error` inverted; the inverted
@@ -141,7 +143,9 @@ It includes the spare cells' leakage and the spare flops' clock power.
   random values never reach is missed (sign-off's `equiv` then fails), and it stops on a
   change of registers, clock gates, macros or ports. New cells get no timing repair. No
   change has yet been mapped onto the spare cells.
-- The views' SDC keeps a reference register (`-reference_pin`) for the port budgets.
+- The views' SDC keeps a reference register (`-reference_pin`) for the port budgets; an
+  integrator who times the Liberty view adds the stated mean arrival in its place
+  (integration notes, section 9).
 - A sign-off record run of the top ignores a lane report older than the lane's layout and
   then leaves the lanes out of the power (4.9 mW instead of about 509 mW). Runs that
   build the lane first, as `make signoff` does, are not affected.
@@ -168,9 +172,10 @@ bench, coverage, mutants) at both levels, the lane through placement with its fl
 scan check and its equivalence proof, the early sign-off of both levels, and the macro,
 latency and four-state reset checks. CI runs it through `.ci/run` in about 24 minutes.
 
-`make signoff` builds both levels from the committed files to GDS, writes the hand-off
-views, runs the full sign-off of the lane and then of the cluster, and the project's own
-checks. It took 78 minutes on 4 threads in R16, most of it in the cluster's sign-off.
+`make signoff` builds both levels from the committed files to GDS, writes the lane's
+hand-off views, runs the full sign-off of the lane and then of the cluster, writes the
+cluster's hand-off views from its sign-off extraction, and runs the project's own checks. It took 109 minutes on 4 threads in R18, most of it in the cluster's sign-off and the
+port-class check's flat sessions.
 `SIGNOFF_FLAGS=--release` adds the release bars.
 
 ## Build
@@ -187,13 +192,14 @@ checks. It took 78 minutes on 4 threads in R16, most of it in the cluster's sign
 | `make cluster-eco` | routed ECO of the cluster (branch trim and hold repair on the extracted wires); the final stage takes it |
 | `make cluster-final` | cluster GDS merged with the lanes, in `build/digest_cluster/final/` |
 | `make cluster-bumps` | the bump list of the cluster's sign-off configuration |
-| `make views` | hand-off views of both levels in `build/<level>/views/`, each read back |
+| `make handoff-lane`, `make handoff-cluster` (`make views` for both) | hand-off views in `build/<level>/views/`, each read back; the cluster's need its sign-off extraction |
 | `make eco`, `make eco-signoff` | functional ECO of the lane from the patches in `eco/` (see `eco/README.rst`) |
 | `make checks` | the project's own checks, reports in `build/checks/` |
 | `make check-selftest` | each own check fed a corrupted input, each expected to fail |
 | `make insertion-table` | `doc/insertion_delay.rst` from the clock-tree check |
 | `make spare-table` | `doc/spare_cells.rst` from the final DEFs |
-| `make port-classes` | worst slack of each class of cluster port, top with lane views, flat, and the cluster view |
+| `make check-port-classes` | worst slack of each class of cluster port at SS, TT and FF, top with lane views, flat, and the cluster view; fails over 5 ps |
+| `make rev2-tree`, `rev2-model`, `rev2-synth`, `rev2-bench` | revision 2's patched copy, model tests, synthesis and bench (no release target builds them) |
 | `make views-selftest` | the lane's views read back with one file spoiled at a time, each expected to fail |
 | `make signoff` | every level to GDS, views, full sign-off of both, own checks |
 
