@@ -257,3 +257,70 @@ logic is listed in the following table with the decision taken on design grounds
        can leave a fetch running, which then samples the first cycle after reset, so
        ``LEVEL`` must read 0 there like every other status register.
      - reading of the RTL; lane ``+test=fetch`` checks when a fetch samples
+
+5 Review of Revision 2
+======================
+
+The metal-only change of revision 2 was reviewed against the Design Plan, section 12,
+the Interface Specification, the lane RTL, the spare cells and the functional ECO
+method. The faults are listed in the following table. A cover marked *to be built*
+needs the metal-only step or the revision 2 sign-off, which do not exist yet. Every
+other cover runs now on the patched copy of the sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-25
+     - The spare script ties every spare input but ``SETN`` and ``CLK`` low, so
+       ``RESETN`` of each ``DFFASRHQNx1`` is 0. A flag mapped with set and reset taken
+       as inactive would be held in reset, bit 31 would never read 1, and equivalence
+       would fail.
+     - high
+     - The change moves ``RESETN`` of the flag flop to the group's tie-high net.
+       ``SETN`` stays high, and the core reset is in its D logic (Design Plan, section
+       12.3).
+     - *to be built:* a bench case that fills one lane's buffer and reads ``LEVEL``
+       bit 31 as 1, run on the revision 2 netlist. Now: model tests of the flag
+       (``make rev2-model``)
+   * - DR-26
+     - Group ``ring_0`` is 10.7 um from ``top_0``, but its flops are on ``ring_clk``.
+       A flag there would sample the core level once every 8.9 core cycles with no
+       synchronizer, miss short fills, and form an unlisted crossing.
+     - medium
+     - The flag takes a flop of group ``top_0``, on the core tree (Design Plan,
+       section 12.3).
+     - *to be built:* crossings and clocks checks of the lane's revision 2 sign-off,
+       and the clock of each group in the spare table
+   * - DR-27
+     - The functional ECO step stops on an added register and creates and legalizes
+       new cells, which a ``[frozen]`` table that keeps the base layers refuses.
+     - medium
+     - A metal-only step of its own maps the new register to a named spare, never
+       creates, moves or resizes a cell, and stops when a needed cell type is not free
+       within reach.
+     - *to be built:* the ``frozen`` check with base layers kept, and the step seen
+       failing once on a change that needs a cell type with no free spare
+   * - DR-28
+     - Scan flops have only QN, whose net also drives the next scan input. A spare
+       buffer or inverter on ``level_seen[7]`` or on the core reset would fail the scan
+       check.
+     - medium
+     - Nets reached from a QN through buffers and inverters feed only NAND2, NOR2, AO22
+       or XOR2 inputs of spares (Design Plan, sections 12.3 and 12.4).
+     - the scan check's self-test with a spare in a chain (``make check-selftest``).
+       *To be built:* the scan check on the routed revision 2 lane
+   * - DR-29
+     - The flag register sets one edge after ``level_seen`` reaches 128, so a fetch in
+       between read 0x00000080, and the rule that 128 entries come with bit 31 was lost.
+     - low
+     - Bit 31 is the OR of the register and ``level_seen[7]`` (Interface
+       Specification, section 5.5).
+     - model tests of the cycles around the first fill and of every cycle of a fill at
+       3 to 6 bytes a cycle (``make rev2-model``). *To be built:* a bench assertion on
+       every acknowledged ``LEVEL`` read

@@ -12,7 +12,8 @@ files on a 128-bit credit-based ingress and returns one record per closed file o
 and of each of the eight lanes.
 
 This document gives what is seen at the ports and registers, and the record that each
-file produces. The reference model (``model/digest_model.py``) computes the same records
+file produces. It covers revisions 1 and 2 of the design, which differ only in the
+registers of section 5.5. The reference model (``model/digest_model.py``) computes the same records
 bit for bit. Sizes and constants live in ``rtl/digest_pkg.sv``.
 
 2 Clocks and Resets
@@ -54,6 +55,7 @@ A core reset alone has the following effect:
 * no credit is returned before the sweep of the lane has ended;
 * each lane then returns its 128 initial credits, one pulse a cycle;
 * the status counters of the top and of each lane return to 0;
+* in revision 2, the buffer-full flag of every lane is cleared (section 5.5);
 * every ring station refuses the frames addressed to it and forwards all others
   (section 2.4).
 
@@ -70,7 +72,8 @@ after it rises. The first credit after a reset arrives at least 320 cycles after
 ``ring_clk`` cycles. The foot synchronizes it in two stages and holds the internal ring
 reset for 16 ring cycles after the synchronized ``ring_rst_n`` has risen. A ring reset
 alone returns ``SCRATCH`` and the fetch state of every station to their defaults and
-loses every frame in flight. Hashing, credits and records are not disturbed. The status
+loses every frame in flight. Hashing, credits and records are not disturbed, and in
+revision 2 the buffer-full flag of each lane keeps its value. The status
 counters are core-domain registers and keep counting through a ring reset, so a status
 register read after ``ring_ready`` rises gives the count since the last core reset,
 with the beats accepted during the ring reset included.
@@ -371,7 +374,7 @@ around, and return to 0 only on a core reset. ``SCRATCH`` returns to 0 on a ring
 ======= ================ ===== ==========================================================
 Address Name             Type  Content
 ======= ================ ===== ==========================================================
-0x00    IDENT            RO    0x44430001
+0x00    IDENT            RO    revision code of the top (section 5.5)
 0x01    SCRATCH          RW    free for the ring master
 0x02    BEATS            RO    beats accepted under rules 5 and 6
 0x03    BYTES            RO    bytes of the beats accepted
@@ -390,15 +393,76 @@ The registers of lane ``k`` (station ``k + 1``) are listed in the following tabl
 ======= ================ ===== ===================================================================
 Address Name             Type  Content
 ======= ================ ===== ===================================================================
-0x00    IDENT            RO    0x444C0100 + k
+0x00    IDENT            RO    revision code of lane k (section 5.5)
 0x01    SCRATCH          RW    free for the ring master
 0x02    SEGMENTS         RO    end beats hashed
 0x03    BYTES            RO    bytes hashed
 0x04    RECORDS          RO    records queued
 0x05    HALVINGS         RO    every halving of any file, also after a file's own count saturates
 0x06    CUT              RO    segments cut under rule 5, as seen by the lane
-0x07    LEVEL            RO    buffer entries in use when the value was fetched
+0x07    LEVEL            RO    buffer entries in use when the value was fetched, and in
+                               revision 2 the buffer-full flag (section 5.5)
 ======= ================ ===== ===================================================================
+
+5.5 Revisions
+-------------
+
+Revision 2 is made from the layouts of revision 1 by a change of the metal layers alone.
+It adds a buffer-full flag to ``LEVEL`` of every lane and changes ``IDENT``, by which
+alone the ring master tells the two revisions apart. Every other port, register and
+timing of this document holds for both. ``IDENT`` reads as given in the following table.
+
+================ ================= =================
+Station          Revision 1        Revision 2
+================ ================= =================
+0 (top)          0x44430001        0x44430002
+k + 1 (lane k)   0x444C0100 + k    0x444C0200 + k
+================ ================= =================
+
+The fields of a lane's ``LEVEL`` register in each revision are given in the following
+table.
+
+====== ================================ ================================
+Bits   Revision 1                       Revision 2
+====== ================================ ================================
+31     0                                buffer-full flag
+30:8   0                                0
+7:0    buffer entries in use, 0 to 128  buffer entries in use, 0 to 128
+====== ================================ ================================
+
+``LEVEL`` takes a value in every core cycle, and a fetch samples the value of one of
+them (section 5.2). In revision 2, bit 31 of the value in a cycle is 1 when bits 7:0 of
+that value read 128, or when bits 7:0 read 128 in any earlier cycle since the lane's
+core reset ended. Otherwise it is 0. Bit 31 and bits 7:0 of a read therefore come from
+the same cycle, and a read of 128 entries always has bit 31 set. The flag stays set
+while the buffer drains, so an idle lane whose buffer has been full reads 0x80000000.
+A core reset clears the flag with the rest of ``LEVEL``, and a ring reset leaves it
+unchanged. The count of entries in use rises by at most one a cycle, so the value before
+the first 128 always holds 127.
+
+The outcome of a ``LEVEL`` read in revision 2 is given in the following table for each
+cycle in which its fetch can sample near the setting or clearing of the flag, where the
+flag was clear before. ``n`` is the number of entries in use in the sampled value.
+
+============================================================ ==============================
+Fetch samples                                                Read returns
+============================================================ ==============================
+in the cycle before bits 7:0 first read 128                  0x0000007F
+in the first cycle in which bits 7:0 read 128                0x80000080
+in the cycle after that                                      0x80000000 + n, n from 126
+                                                             to 128
+in any later cycle up to the next core reset                 0x80000000 + n
+while the lane's core reset is asserted                      no sample, the frame is
+                                                             refused (section 2.4)
+in the first cycle after the lane's core reset ends          0x00000000
+in the first cycle after a ring reset ends, flag set before  0x80000000 + n
+before the flag is set, read acknowledged once it is set     n with bit 31 clear, since
+                                                             the sample stands
+                                                             (section 5.2)
+============================================================ ==============================
+
+A core reset asserted in the cycle in which bits 7:0 first read 128 clears the flag,
+and the lane then reads 0x00000000 as after any other core reset.
 
 6 Ordering Where Requests Meet
 ==============================
@@ -427,6 +491,8 @@ Core reset with credits in flight           no credit reaches ``in_credit`` (sec
 A frame to another station passes a         forwarded unchanged (section 2.4)
 station whose core half is in reset
 Ring reset while beats are counted          counted, the value is kept (section 2.3)
+A ``LEVEL`` fetch in the cycle in which     bit 31 and bits 7:0 come from the same sample
+bits 7:0 first read 128 (revision 2)        (section 5.5)
 A beat after the foot leaves reset and      dropped under rule 1, counted in ``DROP_CREDIT``
 before the lane's first credit              (section 2.2)
 =========================================== ==================================================
