@@ -48,6 +48,7 @@ include flow/cluster/cluster.mk
 include flow/common/views.mk
 include eco/eco.mk
 include tools/eco.mk
+include eco/revision2.mk
 include scripts/checks.mk
 include flow/common/stage_order.mk
 
