@@ -45,11 +45,11 @@ empty. The lane's layout is byte-identical to R16's, and the cluster's to that o
 in the main build folder on which run R17 and the check self-test ran.
 
 The RTL is frozen at commit e0d1de3, and no RTL changed after it. CI (`.ci/run`) passed
-in a fresh clone of the final commit of this release (see the closing commit). The
-commits after cc4c226 change the port-class self-test's bad input, documents, run
+from an empty environment in a fresh clone of commit addda11 (20 minutes), whose only
+later change is this paragraph. The commits after cc4c226 change the port-class self-test's bad input, documents, run
 records, pictures, generated tables and `runs/signoff.csv`, which was written again from
 R18's build, and add the revision 2 specification and patches (`eco/revision2/`), which
-no release target builds.
+no release target builds, and give `.ci/run` defaults for `FLOW_HOME` and `PDK_ROOT`.
 
 The table below gives each target of the specification against what was measured in run
 R18 (commit cc4c226), with release 1.1 (R16) beside it. Flat figures come from the
