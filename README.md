@@ -45,8 +45,9 @@ empty. The lane's layout is byte-identical to R16's, and the cluster's to that o
 in the main build folder on which run R17 and the check self-test ran.
 
 The RTL is frozen at commit e0d1de3, and no RTL changed after it. CI (`.ci/run`) passed
-from an empty environment in a fresh clone of commit addda11 (20 minutes), whose only
-later change is this paragraph. The commits after cc4c226 change the port-class self-test's bad input, documents, run
+from an empty environment in a fresh clone of commit addda11 (20 minutes). The later
+commits change this paragraph and add revision 2's bench patch, which `make ci` does not
+use. The commits after cc4c226 change the port-class self-test's bad input, documents, run
 records, pictures, generated tables and `runs/signoff.csv`, which was written again from
 R18's build, and add the revision 2 specification and patches (`eco/revision2/`), which
 no release target builds, and give `.ci/run` defaults for `FLOW_HOME` and `PDK_ROOT`.
@@ -105,9 +106,9 @@ It includes the spare cells' leakage and the spare flops' clock power.
   ECO (`make lane-eco`) is not in the chain; it was run once (R5) and left out.
 - Revision 2 (release 1.3) has its specification (Interface Specification, section 5.5;
   plan, section 12; design review, section 5) and its RTL and model patches in
-  `eco/revision2/`, with `make rev2-tree rev2-model rev2-synth rev2-bench`. Its metal-only
-  step, its testbench cases and its sign-off do not exist yet, and the unchanged bench
-  fails on revision 2's RTL as the specification expects (IDENT and the flag).
+  `eco/revision2/`, with `make rev2-tree rev2-model rev2-synth rev2-bench`. Its bench cases
+  (`eco/revision2/04_bench.patch`) pass on the patched RTL (58 runs, both simulators).
+  Its metal-only step and its sign-off do not exist yet, and CI does not run its bench.
 - The views step reads back the LEF, Liberty (the `func` views), SPEF, SDC (SS), DEF,
   database and GDS of each level, and holds each GDS to its LEF and DEF outline. The
   cluster's `shift` views are read by the port-class check only.
