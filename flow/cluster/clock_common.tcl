@@ -248,3 +248,30 @@ proc top_subtrees {net} {
     }
     return $roots
 }
+
+# Buffer sizes from strongest to weakest, and each root's place among them
+set ::root_sizes {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
+
+proc size_steps {roots} {
+    set steps {}
+    foreach inst $roots {
+        set size [lindex [split [[$inst getMaster] getName] _] 0]
+        set at [lsearch -exact $::root_sizes $size]
+        if {$at < 0} {
+            error "clock_common.tcl: clock root [$inst getName] is a $size, not one of $::root_sizes"
+        }
+        lappend steps $at
+    }
+    return $steps
+}
+
+# Each root the given number of sizes weaker than it was, at most the weakest
+proc resize_roots {roots steps step} {
+    foreach inst $roots at $steps {
+        set size [lindex $::root_sizes [expr {min($at + $step, [llength $::root_sizes] - 1)}]]
+        set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
+        if {[$inst getMaster] ne $master} {
+            $inst swapMaster $master
+        }
+    }
+}

@@ -103,35 +103,17 @@ foreach root [branch_roots] {
 # after the top's. The roots of the subtrees that reach top registers alone
 # step down in size together, by as many steps as bring the top's mean
 # nearest the lanes'. A delay cell there would be 15 ps or more.
-set ring_sizes  {BUFx24 BUFx16f BUFx12f BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f BUFx4 BUFx3 BUFx2}
 set ring_net    [[[$block findInst clock_ring_port] findITerm Y] getNet]
 set ring_target [lane_arrival ring_clk]
 set ring_roots  [top_subtrees $ring_net]
 set ring_pins   [lindex [tree_loads $ring_net] 0]
-set ring_steps  {}
-foreach inst $ring_roots {
-    set size [lindex [split [[$inst getMaster] getName] _] 0]
-    set at [lsearch -exact $ring_sizes $size]
-    if {$at < 0} {
-        error "eco.tcl: ring tree root [$inst getName] is a $size, not one of $ring_sizes"
-    }
-    lappend ring_steps $at
-}
-proc ring_resize {roots steps step sizes} {
-    foreach inst $roots at $steps {
-        set size [lindex $sizes [expr {min($at + $step, [llength $sizes] - 1)}]]
-        set master [[ord::get_db] findMaster ${size}_ASAP7_75t_L]
-        if {[$inst getMaster] ne $master} {
-            $inst swapMaster $master
-        }
-    }
-}
+set ring_steps  [size_steps $ring_roots]
 set best_step 0
 set best_error [expr {$ring_target - [root_mean $ring_pins]}]
 puts [format "eco: ring clock, %d top-only subtrees, top registers %.1f ps early" [llength $ring_roots] $best_error]
 if {$best_error > 0} {
-    for {set step 1} {$step < [llength $ring_sizes]} {incr step} {
-        ring_resize $ring_roots $ring_steps $step $ring_sizes
+    for {set step 1} {$step < [llength $::root_sizes]} {incr step} {
+        resize_roots $ring_roots $ring_steps $step
         set error [expr {$ring_target - [root_mean $ring_pins]}]
         puts [format "eco: ring clock, roots %d sizes smaller, %.1f ps early" $step $error]
         if {abs($error) < abs($best_error)} {
@@ -142,7 +124,7 @@ if {$best_error > 0} {
             break
         }
     }
-    ring_resize $ring_roots $ring_steps $best_step $ring_sizes
+    resize_roots $ring_roots $ring_steps $best_step
 }
 puts [format "eco: ring clock roots %d sizes smaller, top registers %.1f ps early" $best_step $best_error]
 
@@ -151,19 +133,13 @@ puts [format "eco: ring clock roots %d sizes smaller, top registers %.1f ps earl
 # =============================================================================
 # The trim balances the top's registers against the lanes' at SS, and from SS
 # to FF the lanes' fall about 5 ps behind the top's, so the budgets at FF
-# counted from a top register 5.2 ps later than flat timing did. The branch
+# counted from a top register 5.2 ps earlier than flat timing's. The branch
 # roots step down in size together by as many steps as bring the top's late
 # mean at SS nearest ECO_CLOCK_LEAD after the lanes', which shares the gap
 # between SS and FF. A smaller root delays the top about 1.6 ps at SS and
 # 1.0 ps at FF.
 set core_roots [lmap root [get_cells clock_branch_*] { $block findInst [get_full_name $root] }]
-set core_steps {}
-foreach inst $core_roots {
-    lappend core_steps [lsearch -exact $ring_sizes [lindex [split [[$inst getMaster] getName] _] 0]]
-}
-if {-1 in $core_steps} {
-    error "eco.tcl: a branch root is none of $ring_sizes"
-}
+set core_steps [size_steps $core_roots]
 set core_pins {}
 foreach inst $core_roots {
     lappend core_pins {*}[root_registers $inst]
@@ -176,7 +152,7 @@ set best_step 0
 set best_error [expr {$core_target - [root_mean $core_pins]}]
 puts [format "eco: core clock, %d branch roots, top registers %.1f ps before the aim" [llength $core_roots] $best_error]
 for {set step 1} {$step <= 2 && $best_error > 0} {incr step} {
-    ring_resize $core_roots $core_steps $step $ring_sizes
+    resize_roots $core_roots $core_steps $step
     set error [expr {$core_target - [root_mean $core_pins]}]
     puts [format "eco: core clock, roots %d sizes smaller, %.1f ps before the aim" $step $error]
     if {abs($error) < abs($best_error)} {
@@ -184,7 +160,7 @@ for {set step 1} {$step <= 2 && $best_error > 0} {incr step} {
         set best_error $error
     }
 }
-ring_resize $core_roots $core_steps $best_step $ring_sizes
+resize_roots $core_roots $core_steps $best_step
 puts [format "eco: core clock roots %d sizes smaller, top registers %.1f ps before the aim" $best_step $best_error]
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
