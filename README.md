@@ -46,8 +46,9 @@ in the main build folder on which run R17 and the check self-test ran.
 
 The RTL is frozen at commit e0d1de3, and no RTL changed after it. CI (`.ci/run`) passed
 from an empty environment in a fresh clone of commit addda11 (20 minutes). The later
-commits change this paragraph and add revision 2's bench patch, which `make ci` does not
-use. The commits after cc4c226 change the port-class self-test's bad input, documents, run
+commits add revision 2's bench patch, reword the sign-off excerpts, and share two
+root-sizing helpers of the routed ECO (ECO and final DEFs byte-identical to R18's); none
+is used by `make ci`. The commits after cc4c226 change the port-class self-test's bad input, documents, run
 records, pictures, generated tables and `runs/signoff.csv`, which was written again from
 R18's build, and add the revision 2 specification and patches (`eco/revision2/`), which
 no release target builds, and give `.ci/run` defaults for `FLOW_HOME` and `PDK_ROOT`.
