@@ -109,15 +109,20 @@ check-xprop-netlist:
 # Scan
 # =============================================================================
 # Lane chains on the lane netlist first, then every cluster chain through the
-# cluster netlist and its lanes. Each level's latest stitched netlist is used.
+# cluster netlist and its lanes. Each level's latest stitched netlist is used
+# unless the netlists are given (revision 2 names its own). The cluster run
+# takes the same lane netlist, so both levels are of one revision.
 
 SCAN_LANE_NETLIST    ?= $(call latest_netlist,digest_lane)
 SCAN_CLUSTER_NETLIST ?= $(call latest_netlist,digest_cluster)
+SCAN_LANE_LOGS       ?= $(CHECK_LANE_LOGS)
+SCAN_CLUSTER_LOGS    ?= $(CHECK_CLUSTER_LOGS)
+SCAN_UNSCANNED       ?= tests/scan/unscanned.txt
 SCAN_DIR             := $(CHECKS_DIR)/scan
 
 check-scan:
-	$(CHECK_IGNORE)@$(CHECK_RUN) scan 1800 $(SCAN_LANE_NETLIST) $(SCAN_CLUSTER_NETLIST) tests/scan/scan_tb.sv -- \
-	  bash -c 'export LANE_STITCH_LOGS=$(CHECK_LANE_LOGS) CLUSTER_STITCH_LOGS=$(CHECK_CLUSTER_LOGS); \
+	$(CHECK_IGNORE)@$(CHECK_RUN) scan 1800 $(SCAN_LANE_NETLIST) $(SCAN_CLUSTER_NETLIST) $(SCAN_UNSCANNED) tests/scan/scan_tb.sv -- \
+	  bash -c 'export LANE_STITCH_LOGS=$(SCAN_LANE_LOGS) CLUSTER_STITCH_LOGS=$(SCAN_CLUSTER_LOGS) SCAN_UNSCANNED=$(SCAN_UNSCANNED); \
 	    tests/scan/run.sh scan_lane $(SCAN_DIR)/lane "$(SIM_FOURSTATE)" lane "$(SCAN_LANE_NETLIST)" \
 	      || { echo "CHECK scan FAIL: lane chains"; exit 1; }; \
 	    tests/scan/run.sh scan $(SCAN_DIR)/cluster "$(SIM_FOURSTATE)" cluster "$(SCAN_LANE_NETLIST)" "$(SCAN_CLUSTER_NETLIST)"'

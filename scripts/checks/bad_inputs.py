@@ -164,6 +164,39 @@ def spare_in_chain(source, target):
     Path(target).write_text(text)
 
 
+def gate_in_chain(source, target):
+    text = Path(source).read_text()
+    spare = re.search(r"\n\s*NAND2\w+\s+(spare_\w+)_\d+\s*\((\s*\.A\([^)]*\),\s*\.B\([^)]*\)\s*)\);", text)
+    if not spare:
+        raise CheckError(f"{source}: no spare NAND2 with an open output")
+    flop = re.search(r"\n\s*SDF\w+\s+\S+\s*\([^;]*?\.SI\(([^)]*)\)", text)
+    if not flop:
+        raise CheckError(f"{source}: no scan flop with an SI pin")
+    wire = re.search(r"\n\s*wire\s", text)
+    if not wire or wire.start() > min(spare.start(), flop.start()):
+        raise CheckError(f"{source}: no wire declaration ahead of the cells")
+
+    # With B on the tie-high net the NAND2 inverts, so the chain still shifts
+    # and only the structural walk can fail it
+    edits = sorted([(spare.start(2), spare.end(2),
+                     f".A({flop.group(1)}),\n    .B({spare.group(1)}_high),\n    .Y(gate_in_chain)"),
+                    (flop.start(1), flop.end(1), "gate_in_chain"),
+                    (wire.start(), wire.start(), "\n wire gate_in_chain;")], reverse=True)
+    for start, end, new in edits:
+        text = text[:start] + new + text[end:]
+    Path(target).write_text(text)
+
+
+def free_spare_flop(source, target):
+    text = Path(source).read_text()
+    flop = re.search(r"\n\s*DFFASRHQN\w+\s+(spare_(?!top_0_)\w+)_\d+\s*\([^;]*?\.RESETN\(([^)]*)\)", text)
+    if not flop:
+        raise CheckError(f"{source}: no spare flop outside group top_0")
+    if flop.group(2).strip() != f"{flop.group(1)}_low":
+        raise CheckError(f"{source}: RESETN of the first spare flop is on {flop.group(2)}")
+    Path(target).write_text(text[:flop.start(2)] + f"{flop.group(1)}_high" + text[flop.end(2):])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind")
@@ -182,6 +215,8 @@ def main():
         "open_lane_id":   lambda: open_lane_id(arguments.source, arguments.target),
         "scan_enable_low": lambda: scan_enable_low(arguments.source, arguments.target),
         "spare_in_chain": lambda: spare_in_chain(arguments.source, arguments.target),
+        "gate_in_chain":  lambda: gate_in_chain(arguments.source, arguments.target),
+        "free_spare_flop": lambda: free_spare_flop(arguments.source, arguments.target),
     }
     if arguments.kind not in makers:
         print(f"bad_inputs.py: unknown kind {arguments.kind}")

@@ -76,6 +76,8 @@ xprop_rtl="${CLUSTER_RTL//rtl\/digest_cluster.sv/$out/open_lane_id/digest_cluste
 $bad open_lane_id "$cluster_netlist" "$out/open_lane_id/digest_cluster_netlist.v" || exit 1
 $bad scan_enable_low "$lane_netlist" "$out/scan_enable_low/digest_lane.v" || exit 1
 $bad spare_in_chain "$lane_netlist" "$out/spare_in_chain/digest_lane.v" || exit 1
+$bad gate_in_chain "$lane_netlist" "$out/gate_in_chain/digest_lane.v" || exit 1
+$bad free_spare_flop "$lane_netlist" "$out/free_spare_flop/digest_lane.v" || exit 1
 
 # Cluster views, the fast one written with both corners loaded. The top and
 # flat sessions of the real run are kept, since their inputs are equal.
@@ -135,7 +137,9 @@ run macros       "BENCH FAIL"           MACRO_MODEL_DIR="$out/or_write"
 run xprop        "^LANE_ID +core +[0-9]+ +[1-9]" XPROP_RTL="$xprop_rtl"
 run xprop_netlist "^LANE_ID +core +[0-9]+ +[1-9]" XPROP_NETLISTS="$lane_netlist $out/open_lane_id/digest_cluster_netlist.v"
 run scan         "chains do not shift"  SCAN_LANE_NETLIST="$out/scan_enable_low/digest_lane.v"
-run_as scan_spare scan "spare cell .* is on the scan path" SCAN_LANE_NETLIST="$out/spare_in_chain/digest_lane.v"
+run_as scan_spare scan "spare cell spare_\w+ \(BUF\w+\) is on the scan path from QN of" SCAN_LANE_NETLIST="$out/spare_in_chain/digest_lane.v"
+run_as scan_gate scan "spare cell spare_\w+ \(NAND2\w+\) is on the scan path from QN of" SCAN_LANE_NETLIST="$out/gate_in_chain/digest_lane.v"
+run_as scan_unlisted scan "unscanned flops are not in the table \(spare_" SCAN_LANE_NETLIST="$out/free_spare_flop/digest_lane.v"
 
 echo "rule: each check run on one corrupted input must end in FAIL for the reason that the corruption causes"
 if [ ${#missed[@]} -ne 0 ]; then

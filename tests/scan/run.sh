@@ -38,7 +38,8 @@ if [ "$top" = cluster ]; then
     trace+=(--cluster-logs "$CLUSTER_STITCH_LOGS")
   fi
 fi
-python3 -B scripts/checks/scan_chains.py "${trace[@]}" --check "$name" --plusargs "$out/$top.args" || exit 1
+python3 -B scripts/checks/scan_chains.py "${trace[@]}" --unscanned "${SCAN_UNSCANNED:-tests/scan/unscanned.txt}" \
+  --check "$name" --plusargs "$out/$top.args" --summary "$out/$top.unscanned" || exit 1
 
 # Cell models
 python3 -B scripts/checks/cell_models.py "$out/cells_lvt.v" "$models"/asap7sc7p5t_*_RVT_*.v || {
@@ -58,8 +59,14 @@ python3 -B scripts/checks/cell_models.py "$out/cells_lvt.v" "$models"/asap7sc7p5
   echo tests/scan/scan_tb.sv
 } > "$out/$top.f"
 
-# The testbench ends with $finish either way, so its verdict line decides
-$simulator -f "$out/$top.f" --top scan_tb "+check=$name" $(cat "$out/$top.args") 2>&1 | tee "$out/$top.log"
+# The testbench ends with $finish either way, so its verdict line decides.
+# That line is held back until the unscanned flop counts are printed.
+$simulator -f "$out/$top.f" --top scan_tb "+check=$name" $(cat "$out/$top.args") 2>&1 | tee "$out/$top.log" \
+  | grep -v "^CHECK $name "
 status=${PIPESTATUS[0]}
 verdict=$(grep "^CHECK $name " "$out/$top.log" | tail -n 1)
+cat "$out/$top.unscanned"
+if [ -n "$verdict" ]; then
+  echo "$verdict"
+fi
 [ "$status" -eq 0 ] && [ "$verdict" = "CHECK $name PASS" ]
