@@ -22,7 +22,7 @@ LANE_RTL    ?= $(call rtl_files,designs/digest_lane.json)
 CLUSTER_RTL ?= $(call rtl_files,design.json)
 
 .PHONY: all
-all: synth-lane synth-cluster lane-place lane-check lane-equiv lane-final lane-views cluster-final
+all: synth-lane synth-cluster lane-place lane-check lane-equiv lane-final lane-views cluster-final rev2-layouts
 
 # =============================================================================
 # Content stamps
@@ -49,6 +49,7 @@ include flow/common/views.mk
 include eco/eco.mk
 include tools/eco.mk
 include eco/revision2.mk
+include eco/revision2_layout.mk
 include scripts/checks.mk
 include flow/common/stage_order.mk
 
@@ -90,8 +91,9 @@ ci:
 # levels check reads the lane's verdict. The cluster's timing views are
 # written from its sign-off extraction, so they follow its sign-off run. A
 # lane ECO, where eco/ holds a patch, is built on the frozen lane and judged
-# by its own configuration. Every step runs, and the target fails at the end
-# if any of them failed.
+# by its own configuration. Revision 2 is then built on the frozen layouts of
+# both levels and judged in the same way. Every step runs, and the target
+# fails at the end if any of them failed.
 
 # SIGNOFF_FLAGS=--release judges the release bars as well. The judging
 # line calls make through a copy of its name, so that make -n only prints it.
@@ -112,6 +114,8 @@ signoff:
 	  signoff run signoff/digest_cluster.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/digest_cluster || status=1; \
 	  $(JUDGE_MAKE) handoff-cluster || status=1; \
 	  $(JUDGE_MAKE) checks || status=1; \
+	  $(JUDGE_MAKE) rev2-layouts || status=1; \
+	  $(JUDGE_MAKE) rev2-judge || status=1; \
 	  exit $$status
 
 .PHONY: clean

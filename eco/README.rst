@@ -12,7 +12,7 @@ which make applies to a copy of the frozen sources under ``build/eco/tree``. The
 copy is synthesized with the lane's own script and settings. The functions that differ
 from the frozen netlist are then added to the frozen final database, and the router lays
 only the nets that were touched. The result is judged by its own sign-off configuration,
-``signoff/digest_lane_eco.toml``, which includes the lane's locked limits.
+``signoff/digest_lane_functional.toml``, which includes the lane's locked limits.
 
 2 Taking a Change
 =================
@@ -35,17 +35,17 @@ A change is taken in the following steps:
 The steps that ``make eco`` runs are listed in the following table. Each step is skipped
 when the content of its inputs is unchanged.
 
-================ ===================================================== ===============================
+================ ===================================================== ==================================
 Target           Work                                                  Result under ``build``
-================ ===================================================== ===============================
+================ ===================================================== ==================================
 ``eco-tree``     copy of ``rtl``, ``tb``, ``tests``, ``sdc``,          ``eco/tree``,
                  ``designs`` and ``model``, patches applied            ``eco/digest_lane.json``
 ``eco-synth``    synthesis of the patched copy                         ``eco/synth/digest_lane.v``
 ``eco-layout``   changed functions found and added to the frozen       ``eco/route/digest_lane.odb``
                  final database, touched nets routed
 ``eco-final``    fill, final database, netlist, parasitics and GDS     ``eco/final``
-``eco-signoff``  sign-off of the ECO lane                              ``signoff/digest_lane_eco``
-================ ===================================================== ===============================
+``eco-signoff``  sign-off of the ECO lane                              ``signoff/digest_lane_functional``
+================ ===================================================== ==================================
 
 3 Netlist Change
 ================

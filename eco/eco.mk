@@ -106,4 +106,4 @@ eco-final: $(ECO_DIR)/final/digest_lane.def
 # =============================================================================
 
 eco-signoff:
-	signoff run signoff/digest_lane_eco.toml -D eco=$(ECO_DIR) -D frozen=$(LANE_DIR) --out $(SIGNOFF_DIR)/digest_lane_eco
+	signoff run signoff/digest_lane_functional.toml -D eco=$(ECO_DIR) -D frozen=$(LANE_DIR) --out $(SIGNOFF_DIR)/digest_lane_functional

@@ -1,35 +1,54 @@
 # -----------------------------------------------------------------------------
-# digest_lane_eco.toml : sign-off configuration of a functional lane ECO
+# digest_lane_eco.toml : sign-off configuration of the revision 2 lane
 # -----------------------------------------------------------------------------
 include = "signoff/digest_lane.limits.toml"
-design  = "$eco/digest_lane.json"
+design  = "$rev2/digest_lane.json"
 
-# ECO build and the frozen lane it starts from. A run on another build
-# folder names both by -D.
+# Revision 2 build and the frozen lane it starts from
 [vars]
-eco    = "build/eco"
+rev2   = "build/rev2"
 frozen = "build/digest_lane"
 
 [files]
-synth = "$eco/synth/digest_lane.v"
-def   = "$eco/final/digest_lane.def"
-gds   = "$eco/final/digest_lane.gds"
+synth = "$rev2/synth/digest_lane/digest_lane.v"
+def   = "$rev2/digest_lane/final/digest_lane.def"
+gds   = "$rev2/digest_lane/final/digest_lane.gds"
 
 # Frozen layout
 [frozen]
 start  = "$frozen/final/digest_lane.def"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree"]
-reason = "the ECO copies changed logic cones into the frozen lane and removes the gates that fed only the old ones, so ports, pin shapes, outline and clock tree stay as signed off"
+keep   = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+reason = "revision 2 is a metal-only change of the release layout, which connects spare cells and routes only the touched nets again"
+
+# A metal-only change adds, removes, resizes and moves no cell
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
 
 # Modes
 [[mode]]
 name = "func"
-sdc  = ["$eco/tree/sdc/digest_lane.sdc"]
+sdc  = ["$rev2/tree/sdc/digest_lane.sdc"]
 vars = { MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc  = ["$eco/tree/sdc/digest_lane.sdc"]
+sdc  = ["$rev2/tree/sdc/digest_lane.sdc"]
 vars = { MODE = "shift" }
 
 # Port budgets, derived in the lane's constraints
@@ -68,11 +87,11 @@ reason = "each domain's reset, taken through a flop of its own domain at the lan
 # Macros
 [[macro]]
 name  = "fakeram_256x128"
-model = ["$eco/tree/rtl/sim/fakeram_256x128.sv"]
+model = ["$rev2/tree/rtl/sim/fakeram_256x128.sv"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
-model = ["$eco/tree/rtl/sim/fakeregfile_128x64.sv"]
+model = ["$rev2/tree/rtl/sim/fakeregfile_128x64.sv"]
 
 # Scan
 [[inserted]]

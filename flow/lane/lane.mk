@@ -293,14 +293,13 @@ $(LANE_ABSTRACT)/inputs.sha256: | $(LANE_DIR)/$(LANE_VIEW_STAGE)/digest_lane.odb
 $(LANE_ABSTRACT)/inputs.sha256: FORCE
 	$(call stamp,$(LANE_DIR)/$(LANE_VIEW_STAGE)/digest_lane.odb $(LANE_SDC) flow/lane/abstract.tcl flow/lane/layer_rc.tcl flow/lane/supply_pieces.py,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF) $(LANE_VIEW_STAGE))
 
-$(LANE_ABSTRACT)/digest_lane.lef: $(LANE_ABSTRACT)/inputs.sha256 $(LANE_DIR)/$(LANE_VIEW_STAGE)/digest_lane.odb
-	@echo "views of digest_lane from $(LANE_VIEW_STAGE) at $(LANE_CORNERS)"
+# $(1) stage folder, $(2) parasitics
+define lane_views
 	@mkdir -p $(@D)
 	@$(foreach corner,$(LANE_CORNERS),\
-	  LANE_DB=$(LANE_DIR)/$(LANE_VIEW_STAGE)/digest_lane.odb LANE_LIBS='$(CELL_LIBS_$(corner)) $(MACRO_LIBS)' \
+	  LANE_DB=$(1)/digest_lane.odb LANE_LIBS='$(CELL_LIBS_$(corner)) $(MACRO_LIBS)' \
 	  PROJECT_SDC=$(LANE_SDC) PLATFORM_DIR=$(ASAP7_DIR) \
-	  LANE_PARASITICS=$(if $(filter place,$(LANE_VIEW_STAGE)),placement,extracted) \
-	  LANE_SPEF=$(LANE_DIR)/$(LANE_VIEW_STAGE)/digest_lane.spef \
+	  LANE_PARASITICS=$(2) LANE_SPEF=$(1)/digest_lane.spef \
 	  ABSTRACT_CORNER=$(corner) ABSTRACT_LIB=$(@D)/digest_lane_$(corner).lib \
 	  ABSTRACT_CLOCK=$(@D)/digest_lane_$(corner).clock \
 	  ABSTRACT_ARRIVALS=$(@D)/digest_lane_$(corner).arrivals \
@@ -309,6 +308,11 @@ $(LANE_ABSTRACT)/digest_lane.lef: $(LANE_ABSTRACT)/inputs.sha256 $(LANE_DIR)/$(L
 	  || { tail -20 $(@D)/abstract_$(corner).log; exit 1; };)
 	@python3 flow/lane/supply_pieces.py $@ 5.4 M6
 	@ls $(@D)/digest_lane.lef $(@D)/digest_lane_*.lib
+endef
+
+$(LANE_ABSTRACT)/digest_lane.lef: $(LANE_ABSTRACT)/inputs.sha256 $(LANE_DIR)/$(LANE_VIEW_STAGE)/digest_lane.odb
+	@echo "views of digest_lane from $(LANE_VIEW_STAGE) at $(LANE_CORNERS)"
+	$(call lane_views,$(LANE_DIR)/$(LANE_VIEW_STAGE),$(if $(filter place,$(LANE_VIEW_STAGE)),placement,extracted))
 
 .PHONY: lane-views lane-abstract
 lane-views: $(LANE_ABSTRACT)/digest_lane.lef
