@@ -74,6 +74,11 @@ synth-cluster: $(CLUSTER_SYNTH)/digest_cluster.v
 # to the floorplan and scan targets and proves it against the RTL. The top is
 # judged early on its synthesized netlist.
 
+# Revision 2's bench runs on its patched copy in the four-state simulator
+# only. The bench script's Verilator build of the cluster testbench took 21
+# and 29 minutes on 4 threads, against under a minute for every run of both
+# benches in the four-state simulator.
+
 .PHONY: ci
 ci:
 	python3 -m pytest -q model
@@ -83,6 +88,7 @@ ci:
 	signoff run signoff/digest_lane.toml --early $(LANE_DIR)/place/digest_lane.def --out $(BUILD)/signoff/ci_lane_early
 	signoff run signoff/digest_cluster.toml --early $(CLUSTER_SYNTH)/digest_cluster.v --out $(BUILD)/signoff/ci_cluster_early
 	$(MAKE) check-macros check-latency check-xprop
+	$(MAKE) rev2-bench REV2_SIMULATORS=four_state
 
 # =============================================================================
 # Sign-off

@@ -72,28 +72,98 @@ rev2-synth: $(REV2_SYNTH)/digest_lane/digest_lane.v $(REV2_SYNTH)/digest_cluster
 # =============================================================================
 # Bench
 # =============================================================================
-# Every run of the lane and cluster testbenches on the patched copy. The
-# bench script runs from the folder above its own, so a copy of it is put
-# into the tree. Revision 2's own bench cases reach the copy as further
-# patches in eco/revision2.
+# Every run of the lane and cluster testbenches on the patched copy, as the
+# patched design files list them for sign-off. The bench script runs from the
+# folder above its own, so a copy of it is put into the tree.
 
 REV2_SIMULATORS ?= both
 REV2_FOUR_STATE ?= $(abspath tools/four_state_sim.sh)
 
-# The bench script lists only revision 1's runs, so every run is named here
-REV2_LANE_RUNS    := credits records halving reuse cut throughput grant ring resets fetch \
-                     empty_close ring_pass level_edge
-REV2_CLUSTER_RUNS := workload vectors segments halving protocol backpressure ring core_reset \
-                     egress_reset ring_reset ring_counts ring_ready level_full level_core_reset \
-                     level_ring_reset ident
+# Run names of a design file, each run being one +test= list of cases
+design_runs = python3 -c 'import json, sys; runs = json.load(open(sys.argv[1]))["bench"]["plusargs"]; \
+  assert runs and all(run.startswith("+test=") and " " not in run for run in runs), runs; \
+  print(" ".join(run[6:] for run in runs))' $(1)
 
 rev2-bench: $(REV2_DIR)/tree.done
 	@mkdir -p $(REV2_TREE)/scripts $(REV2_DIR)/bench
 	@cp scripts/run_bench.sh $(REV2_TREE)/scripts/run_bench.sh
 	@status=0; \
 	  for bench in lane cluster; do \
-	    case $$bench in lane) runs="$(REV2_LANE_RUNS)" ;; *) runs="$(REV2_CLUSTER_RUNS)" ;; esac; \
+	    case $$bench in lane) design=digest_lane ;; *) design=digest_cluster ;; esac; \
+	    runs=$$($(call design_runs,$(REV2_DIR)/$$design.json)) || exit 1; \
 	    BENCH_BUILD=$(abspath $(REV2_DIR)/bench) FOUR_STATE_BENCH=$(REV2_FOUR_STATE) \
 	      $(REV2_TREE)/scripts/run_bench.sh $$bench $(REV2_SIMULATORS) $$runs | tee $(REV2_DIR)/bench/$$bench.txt || status=1; \
 	  done; \
 	  exit $$status
+
+# =============================================================================
+# Bench on the netlists
+# =============================================================================
+# Revision 2's lane cases on the lane netlist after the metal-only change, and
+# its IDENT and LEVEL cases on the cluster netlist, which takes the same lane
+# netlist for its eight lanes. Both run in the four-state simulator from X,
+# with the kit's cell models and no timing. The testbenches, package and
+# memory models come from REV2_NETLIST_SOURCES, so that another revision's
+# bench can be run on another revision's netlists.
+
+REV2_NETLIST_LANE         ?= $(REV2_DIR)/digest_lane/final/digest_lane.v
+REV2_NETLIST_CLUSTER      ?= $(REV2_DIR)/digest_cluster/final/digest_cluster.v
+REV2_NETLIST_SOURCES      ?= $(REV2_TREE)
+REV2_NETLIST_LANE_RUNS    ?= level_edge
+REV2_NETLIST_CLUSTER_RUNS ?= level_full level_core_reset level_ring_reset ident
+REV2_NETLIST_OUT          ?= $(REV2_DIR)/bench_netlist
+REV2_NETLIST_PERIOD_NS    ?= 0.8888
+REV2_NETLIST_LIMIT_S      ?= 300
+
+REV2_NETLIST_MODELS = $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v) $(KIT_MODELS)/empty.v \
+                      $(abspath $(REV2_NETLIST_OUT))/cells_lvt.v
+
+# $(1) level, $(2) netlists
+define netlist_list
+	@{ echo "+incdir+$(abspath $(REV2_NETLIST_SOURCES))/tb"; \
+	   printf -- '-v %s\n' $(REV2_NETLIST_MODELS); \
+	   printf '%s\n' $(abspath $(addprefix $(REV2_NETLIST_SOURCES)/,rtl/digest_pkg.sv $(MEM_MODELS)) $(2)); \
+	   echo "$(abspath $(REV2_NETLIST_SOURCES))/tb/$(1)_tb.sv"; } > $(REV2_NETLIST_OUT)/$(1)/files.f
+endef
+
+# A run passes on exit status 0 with BENCH PASS and no error line. The
+# simulator's own warnings can follow BENCH PASS on a netlist, so the last
+# line is not judged, unlike in the bench script.
+# $(1) level, $(2) runs
+define netlist_runs
+	@cd $(REV2_NETLIST_SOURCES) && for name in $(2); do \
+	  log=$(abspath $(REV2_NETLIST_OUT))/$(1)/$$name.log; \
+	  start=$$(date +%s); \
+	  timeout $(REV2_NETLIST_LIMIT_S) $(SIM_FOURSTATE) -f $(abspath $(REV2_NETLIST_OUT))/$(1)/files.f --top $(1)_tb \
+	    +test=$$name +period_ns=$(REV2_NETLIST_PERIOD_NS) > $$log 2>&1; \
+	  status=$$?; \
+	  verdict=FAIL; \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -qE '^ERROR|BENCH FAIL|%Error|Assertion failed' $$log; then \
+	    verdict=PASS; \
+	  fi; \
+	  printf '%-4s  %-7s  netlist  test=%-18s %5d s  %s\n' $$verdict $(1) $$name $$(( $$(date +%s) - start )) \
+	    "$$(grep -m 1 -E '^ERROR|BENCH FAIL|watchdog' $$log)"; \
+	done | tee $(REV2_NETLIST_OUT)/$(1).txt
+endef
+
+# The lane netlist serves both levels
+REV2_NETLIST_NEEDED = $(REV2_NETLIST_LANE) $(if $(strip $(REV2_NETLIST_CLUSTER_RUNS)),$(REV2_NETLIST_CLUSTER)) \
+                      $(REV2_NETLIST_SOURCES)/tb/lane_tb.sv $(REV2_NETLIST_SOURCES)/tb/cluster_tb.sv
+
+.PHONY: rev2-netlist-bench
+rev2-netlist-bench: $(if $(filter $(REV2_TREE),$(REV2_NETLIST_SOURCES)),$(REV2_DIR)/tree.done)
+	@for file in $(REV2_NETLIST_NEEDED); do \
+	  [ -f $$file ] || { echo "FAIL  netlist bench: $$file is missing"; exit 1; }; \
+	done
+	@rm -rf $(REV2_NETLIST_OUT)/lane $(REV2_NETLIST_OUT)/cluster
+	@mkdir -p $(REV2_NETLIST_OUT)/lane $(REV2_NETLIST_OUT)/cluster
+	@python3 -B scripts/checks/cell_models.py $(REV2_NETLIST_OUT)/cells_lvt.v $(RVT_MODELS) > /dev/null
+	$(call netlist_list,lane,$(abspath $(REV2_NETLIST_LANE)))
+	$(call netlist_list,cluster,$(abspath $(REV2_NETLIST_LANE) $(REV2_NETLIST_CLUSTER)))
+	$(call netlist_runs,lane,$(REV2_NETLIST_LANE_RUNS))
+	$(call netlist_runs,cluster,$(REV2_NETLIST_CLUSTER_RUNS))
+	@cat $(REV2_NETLIST_OUT)/lane.txt $(REV2_NETLIST_OUT)/cluster.txt > $(REV2_NETLIST_OUT)/verdicts.txt
+	@passed=$$(grep -c '^PASS' $(REV2_NETLIST_OUT)/verdicts.txt); \
+	  failed=$$(grep -vc '^PASS' $(REV2_NETLIST_OUT)/verdicts.txt); \
+	  echo "$$passed passed, $$failed failed on the netlists"; \
+	  [ "$$failed" -eq 0 ] && [ "$$passed" -gt 0 ]
