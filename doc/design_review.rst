@@ -263,9 +263,8 @@ logic is listed in the following table with the decision taken on design grounds
 
 The metal-only change of revision 2 was reviewed against the Design Plan, section 12,
 the Interface Specification, the lane RTL, the spare cells and the functional ECO
-method. The faults are listed in the following table. A cover marked *to be built*
-needs the metal-only step or the revision 2 sign-off, which do not exist yet. Every
-other cover runs now on the patched copy of the sources.
+method. The faults are listed in the following table. Each cover runs in ``make
+signoff`` on the revision 2 layouts or on the patched copy of the sources.
 
 .. list-table::
    :header-rows: 1
@@ -285,9 +284,11 @@ other cover runs now on the patched copy of the sources.
      - The change moves ``RESETN`` of the flag flop to the group's tie-high net.
        ``SETN`` stays high, and the core reset is in its D logic (Design Plan, section
        12.3).
-     - *to be built:* a bench case that fills one lane's buffer and reads ``LEVEL``
-       bit 31 as 1, run on the revision 2 netlist. Now: model tests of the flag
-       (``make rev2-model``)
+     - the lane run ``fetch,level_edge``, which fills the buffer and reads ``LEVEL``
+       bit 31 as 1, in the revision 2 lane sign-off's bench and in its gate-level runs
+       on the revision 2 netlist; the cluster run ``backpressure,level_full`` on the
+       patched RTL; the ``equiv`` check of the revision 2 lane against the
+       resynthesized patched RTL; model tests of the flag (``make rev2-model``)
    * - DR-26
      - Group ``ring_0`` is 10.7 um from ``top_0``, but its flops are on ``ring_clk``.
        A flag there would sample the core level once every 8.9 core cycles with no
@@ -295,8 +296,8 @@ other cover runs now on the patched copy of the sources.
      - medium
      - The flag takes a flop of group ``top_0``, on the core tree (Design Plan,
        section 12.3).
-     - *to be built:* crossings and clocks checks of the lane's revision 2 sign-off,
-       and the clock of each group in the spare table
+     - crossings and clocks checks of the lane's revision 2 sign-off, and the flop
+       clock of each group in the spare table
    * - DR-27
      - The functional ECO step stops on an added register and creates and legalizes
        new cells, which a ``[frozen]`` table that keeps the base layers refuses.
@@ -304,8 +305,10 @@ other cover runs now on the patched copy of the sources.
      - A metal-only step of its own maps the new register to a named spare, never
        creates, moves or resizes a cell, and stops when a needed cell type is not free
        within reach.
-     - *to be built:* the ``frozen`` check with base layers kept, and the step seen
-       failing once on a change that needs a cell type with no free spare
+     - the ``frozen`` check of both revision 2 sign-offs with base layers kept, the
+       goals of no cell added, removed, resized or moved, and ``make
+       rev2-map-missing``, on which the mapping stops for a cell type that no group
+       holds
    * - DR-28
      - Scan flops have only QN, whose net also drives the next scan input. A spare
        buffer or inverter on ``level_seen[7]`` or on the core reset would fail the scan
@@ -313,8 +316,10 @@ other cover runs now on the patched copy of the sources.
      - medium
      - Nets reached from a QN through buffers and inverters feed only NAND2, NOR2, AO22
        or XOR2 inputs of spares (Design Plan, sections 12.3 and 12.4).
-     - the scan check's self-test with a spare in a chain (``make check-selftest``).
-       *To be built:* the scan check on the routed revision 2 lane
+     - the scan check on the routed revision 2 netlists (``make rev2-checks``), which
+       lists the flag flop as an unscanned functional flop, and the check's self-test
+       with a spare buffer and a spare NAND2 inserted into a chain (``make
+       check-selftest``)
    * - DR-29
      - The flag register sets one edge after ``level_seen`` reaches 128, so a fetch in
        between read 0x00000080, and the rule that 128 entries come with bit 31 was lost.
@@ -322,5 +327,5 @@ other cover runs now on the patched copy of the sources.
      - Bit 31 is the OR of the register and ``level_seen[7]`` (Interface
        Specification, section 5.5).
      - model tests of the cycles around the first fill and of every cycle of a fill at
-       3 to 6 bytes a cycle (``make rev2-model``). *To be built:* a bench assertion on
-       every acknowledged ``LEVEL`` read
+       3 to 6 bytes a cycle (``make rev2-model``), and the revision 2 benches'
+       assertion on every acknowledged ``LEVEL`` read

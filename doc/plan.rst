@@ -633,23 +633,56 @@ Target           Work
 
 The synthesized netlists of the patched copy are the references of the equivalence
 proof. They are not laid out. A metal-only step maps each changed cone onto the spare
-cells of its level, on the routed release 1.1 database. It maps the new register to a
-named spare flop, never creates, moves or resizes a cell, and stops with a message when
-a needed cell type is not free within about 40 um of the pins that it joins. The
-functional ECO step, which adds cells, stays for changes that need a new cell. Every
-touched net is routed again on M1 to M6 in the lane and M1 to M7 in the top, and the
-rest of the routing is kept. The lane's abstract blocks every layer that it occupies, so
-the LEF of the revision 2 lane must equal that of release 1.1 in size, pins and
-obstructions. The cluster then takes the revision 2 lane's GDS, LEF and Liberty views,
-and its flat timing runs with the lane's new netlist and parasitics in all eight placed
+cells of its level, on the final database of the release that make rebuilds. Release
+1.2 changed the cluster's layout and kept the lane's, so both levels start from release
+1.2. The step never creates, moves or resizes a cell. The functional ECO step, which
+adds cells, stays for changes that need a new cell. The targets of the step are listed
+in the following table.
+
+==================== ==================================================================
+Target               Work
+==================== ==================================================================
+``rev2-lane``        mapping, routing and final steps of the lane
+``rev2-lane-views``  LEF and timing views of the revision 2 lane, whose LEF must equal
+                     the frozen lane's
+``rev2-cluster``     mapping, routing and final steps of the top, with the revision 2
+                     lane's views and GDS
+``rev2-paths``       slack at the changed cone ends before and after, at SS and FF
+``rev2-map-missing`` a recipe that needs a cell type that no group holds, on which the
+                     mapping must stop
+``rev2-judge``       sign-off of both levels, their hand-off views and the project's
+                     checks on the revision 2 folder
+==================== ==================================================================
+
+Each level's change is written as a recipe (``eco/revision2/lane_map.toml`` and
+``cluster_map.toml``). It names each gate by function, cell type and spare group, and
+each input as another gate of the recipe, a tie of the group, the net at a register pin,
+or a signal that the layout already carries. A signal is given as a function of the
+layout's registers and ports. ``eco/spare_map.py`` simulates the final netlist on random
+values at its registers and ports and takes the copy of each signal that lies nearest
+the spare it feeds. It takes the free spare of each type in the group nearest the pins
+that it joins, and stops with a message when none is free within 40 um, or when a chain
+net would feed anything but a NAND2, NOR2, AO22 or XOR2 input. It then simulates the
+changed netlist against the resynthesized patched netlist at every register input and
+output port, and stops on any difference. ``eco/metal_only.tcl`` moves only the pins
+that the recipe names, removes the wires of every touched net, and routes them again in
+an incremental route on M2 to M6 in the lane and M2 to M7 in the top, with the rest of
+the routing kept. It stops if any cell was added, removed, moved or resized. A gate that
+a change leaves without a load becomes a spare of the nearest group, with its inputs on
+that group's tie-low net.
+
+The lane's abstract blocks every layer that it occupies, so the LEF of the revision 2
+lane must equal the frozen one in size, pins and obstructions, which the views step
+compares. The cluster then takes the revision 2 lane's GDS, LEF and Liberty views, and
+its flat timing runs with the lane's new netlist and parasitics in all eight placed
 contexts.
 
-Each level gets its own sign-off configuration for revision 2, with the locked limits of
-the level and a ``[frozen]`` table whose start is the release 1.1 final database that
+Each level has its own sign-off configuration for revision 2
+(``signoff/digest_lane_eco.toml`` and ``signoff/digest_cluster_eco.toml``), with the
+locked limits of the level and a ``[frozen]`` table whose start is the final DEF that
 make rebuilds. The table keeps base layers, ports, pins, pin order, outline and clock
-tree. ``make signoff`` then builds and judges revision 1 and revision 2, and both must
-pass with the release bars. The metal-only step and these configurations are still to be
-written.
+tree, and goals hold the cells added, removed, resized and moved to zero. ``make
+signoff`` builds and judges revision 1 and then revision 2.
 
 12.3 Lane flag
 --------------
@@ -663,10 +696,12 @@ else in the cone changes. The net that decodes an address other than 0x07 and th
 capture enable already exist, because they load ``level_seen`` into bits 7:0.
 
 Every scan flop of the kit has only a QN output, whose net also carries the chain. The
-project's scan check walks from each QN through buffers and inverters and fails on any
-spare that it meets there. A net reached in that way (``level_seen[7]`` QN, every copy
-of the core reset and the address flops) therefore feeds only NAND2, NOR2, AO22 or XOR2
-inputs of spares. The flag maps onto group ``top_0`` as given in the following table.
+project's scan check judges only the cells on the path from each QN to the next scan
+input, so a spare that loads a chain net passes it, and a spare inserted into that path
+fails it. The mapping still lets a net reached from a QN through buffers and inverters
+(``level_seen[7]`` QN, every copy of the core reset and the address flops) feed only
+NAND2, NOR2, AO22 or XOR2 inputs of spares, so that no chain net gains a buffer's or
+inverter's delay. The flag maps onto group ``top_0`` as given in the following table.
 ``full`` is ``buffer_filled | level_seen[7]``.
 
 ================ ================= =========================================================
@@ -697,10 +732,10 @@ from ``u_ring.holding[31]`` and 24 um from ``level_seen[7]``, and an active-high
 the core reset has a load within 2 um of the group.
 
 ``level_seen[7]`` and the flag flop hang on different branches of the lane tree, whose
-flop arrivals spread over about 38 ps at FF. Three gates and a short wire may not cover
-that, so a spare ``BUFx4`` of the group (18 to 20 ps at FF) is put at the flag flop's D
-pin if the fast corner shows a hold violation. That net is not reached from a QN, so a
-buffer there does not meet the scan check.
+flop arrivals spread over about 38 ps at FF. A spare ``BUFx4`` of the group (18 to 20 ps
+at FF) was held ready for the flag flop's D pin in case the fast corner showed a hold
+violation. The routed change leaves 36.3 ps of hold slack there at FF with the flow's
+extraction (``make rev2-paths``), so the buffer is not used.
 
 12.4 Identity
 -------------
@@ -719,22 +754,26 @@ the select of an ``IDENT`` response (frame valid, station addressed, read, addre
 For each changed bit b the new D input of ``frame_out[b]`` is the old one XOR S. S is 1
 only when that D input carries the ``IDENT`` bit, so exactly the changed bits of exactly
 that response are inverted. The addressed read and the decode of address bits 37:33 as
-zero already exist as nets of the response logic, so S takes three gates. The mapping is
-given in the following table.
+zero already exist as nets of the response logic. In the lane the decode of all six
+address bits as zero exists too, and in the top bit 32 of the frame exists as a net of
+its own, so S takes two gates at each level. The mapping is given in the following
+table.
 
 ============ =============================== ===========================================
 Level        Group                           Spare cells
 ============ =============================== ===========================================
-lane         ``ring_0`` (bits 8 and 9)       ``NOR2x1`` (address 0), ``NAND2x1`` and
-                                             ``INVx2`` (S), two ``XOR2x1``
-top          ``foot_1`` (bits 0 and 1)       the same
+lane         ``ring_0`` (bits 8 and 9)       ``NAND2x1`` (addressed read, address 0)
+                                             and ``INVx2`` (S), two ``XOR2x1``
+top          ``foot_1`` (bits 0 and 1)       ``NAND2x1`` (addressed read, bits 37:33
+                                             zero) and ``NOR2x1`` (with bit 32, S), two
+                                             ``XOR2x1``
 ============ =============================== ===========================================
 
 Only the gates of ``ring_0`` are used, so its ring clock does not matter here. In the
 release 1.1 layouts ``ring_0`` stands within 10 um of ``frame_out[8]`` and
 ``frame_out[9]`` of the lane, and ``foot_1`` within 18 um and 32 um of ``frame_out[0]``
 and ``frame_out[1]`` of ``u_ring_top``. The frame bit 32 net reaches the NOR2 from a QN
-through an inverter, which the scan check allows.
+through an inverter, which the mapping allows for a NOR2 input.
 
 12.5 Timing and test
 --------------------

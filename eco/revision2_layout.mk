@@ -167,9 +167,9 @@ rev2-paths: $(REV2_LANE)/final/paths.txt $(REV2_CLUSTER)/final/paths.txt
 # =============================================================================
 # Sign-off, hand-off views and checks
 # =============================================================================
-# Revision 2 is judged by its own configurations. The views and the
-# project's checks run on the revision 2 folder in place of the build
-# folder. No cell changed, so the hold buffers are those of the frozen
+# Revision 2 is judged by its own configurations, and its bench cases run on
+# the revision 2 netlists. The views and the project's checks run on the
+# revision 2 folder in place of the build folder. No cell changed, so the hold buffers are those of the frozen
 # flows' logs, and the scan chains are those of their stitch logs.
 
 REV2_SIGNOFF := $(REV2_DIR)/signoff
@@ -201,6 +201,7 @@ rev2-checks:
 rev2-judge:
 	@status=0; \
 	  $(MAKE) --no-print-directory rev2-signoff || status=1; \
+	  $(MAKE) --no-print-directory rev2-netlist-bench || status=1; \
 	  $(MAKE) --no-print-directory rev2-handoff || status=1; \
 	  $(MAKE) --no-print-directory rev2-checks || status=1; \
 	  exit $$status
