@@ -143,7 +143,7 @@ define netlist_runs
 	  fi; \
 	  printf '%-4s  %-7s  netlist  test=%-18s %5d s  %s\n' $$verdict $(1) $$name $$(( $$(date +%s) - start )) \
 	    "$$(grep -m 1 -E '^ERROR|BENCH FAIL|watchdog' $$log)"; \
-	done | tee $(REV2_NETLIST_OUT)/$(1).txt
+	done | tee $(abspath $(REV2_NETLIST_OUT))/$(1).txt
 endef
 
 # The lane netlist serves both levels
