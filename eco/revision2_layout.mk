@@ -69,7 +69,11 @@ rev2-lane: $(REV2_LANE)/final/digest_lane.odb
 
 # The lane's abstract blocks every layer that it occupies, so the revision 2
 # LEF must equal the frozen one, which the cluster's layout was built on.
-$(REV2_LANE)/abstract/digest_lane.lef: $(REV2_LANE)/final/digest_lane.odb $(LANE_ABSTRACT)/digest_lane.lef
+$(REV2_LANE)/abstract/inputs.sha256: | $(REV2_LANE)/final/digest_lane.odb
+$(REV2_LANE)/abstract/inputs.sha256: FORCE
+	$(call stamp,$(REV2_LANE)/final/digest_lane.odb $(LANE_SDC) flow/lane/abstract.tcl flow/lane/layer_rc.tcl flow/lane/supply_pieces.py,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF) final)
+
+$(REV2_LANE)/abstract/digest_lane.lef: $(REV2_LANE)/abstract/inputs.sha256 $(REV2_LANE)/final/digest_lane.odb $(LANE_ABSTRACT)/digest_lane.lef
 	@echo "views of the revision 2 lane at $(LANE_CORNERS)"
 	$(call lane_views,$(REV2_LANE)/final,extracted)
 	@cmp $@ $(LANE_ABSTRACT)/digest_lane.lef \
