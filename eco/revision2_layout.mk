@@ -43,7 +43,8 @@ $(REV2_LANE)/metal/digest_lane.odb: $(REV2_LANE)/metal/inputs.sha256
 	$(call metal_only,digest_lane,$(LANE_DIR),eco/revision2/lane_map.toml,M2-M6,M4-M6,)
 
 # The stock final step extracts and writes the netlist, and the GDS merge is
-# KLayout's, in a flow folder of its own.
+# KLayout's, in a flow folder of its own. The floorplan is revision 1's, and
+# its DEF is copied beside the layout for the utilization check.
 REV2_LANE_FLOW    := $(REV2_DIR)/flow_lane
 REV2_LANE_RESULTS := $(REV2_LANE_FLOW)/results/asap7/digest_lane/base
 REV2_LANE_MAKE     = $(LANE_FLOW_MAKE) WORK_HOME=$(abspath $(REV2_LANE_FLOW)) \
@@ -62,6 +63,8 @@ $(REV2_LANE)/final/digest_lane.odb: $(REV2_LANE)/metal/digest_lane.odb
 	  || { grep -B5 -m1 "Error\|ERROR" $(REV2_LANE_FLOW)/gds.log || tail -20 $(REV2_LANE_FLOW)/gds.log; exit 1; }
 	@$(foreach suffix,def gds v sdc spef,cp $(REV2_LANE_RESULTS)/6_final.$(suffix) $(@D)/digest_lane.$(suffix);)
 	@cp $(REV2_LANE_RESULTS)/6_final.odb $@
+	@mkdir -p $(REV2_LANE)/floorplan
+	@cp $(LANE_DIR)/floorplan/digest_lane.def $(REV2_LANE)/floorplan/digest_lane.def
 	$(call lane_report,$(@D),extracted,)
 	$(call lane_picture,$(@D)/digest_lane.def,$(@D)/digest_lane.png)
 
