@@ -16,6 +16,23 @@ digest_cluster,setup_slack_ns,0.015243
 digest_cluster,synth_cells,8683
 digest_cluster,timed_endpoints,16876
 digest_cluster,wire_length_um,262050
+digest_cluster_eco,bench_cycles,5046
+digest_cluster_eco,bench_ingress_bytes_per_cycle,15.85
+digest_cluster_eco,bench_workload_window_end_ns,3502.3
+digest_cluster_eco,bench_workload_window_start_ns,838.3
+digest_cluster_eco,cell_area_um2,2162.18
+digest_cluster_eco,core_area_um2,239968
+digest_cluster_eco,die_area_um2,244182
+digest_cluster_eco,excepted_endpoints,248
+digest_cluster_eco,exceptions,13
+digest_cluster_eco,hold_slack_ns,0.014979
+digest_cluster_eco,max_delays_ns,10.8888
+digest_cluster_eco,period_ns,0.8888
+digest_cluster_eco,power_mw,508.629
+digest_cluster_eco,setup_slack_ns,0.015563
+digest_cluster_eco,synth_cells,8628
+digest_cluster_eco,timed_endpoints,16876
+digest_cluster_eco,wire_length_um,262194
 digest_lane,bench_cycles,15158
 digest_lane,cell_area_um2,5264.56
 digest_lane,core_area_um2,22193.5
@@ -30,3 +47,17 @@ digest_lane,setup_slack_ns,0.04321
 digest_lane,synth_cells,30667
 digest_lane,timed_endpoints,26518
 digest_lane,wire_length_um,335941
+digest_lane_eco,bench_cycles,15158
+digest_lane_eco,cell_area_um2,5264.56
+digest_lane_eco,core_area_um2,22193.5
+digest_lane_eco,die_area_um2,24641.3
+digest_lane_eco,excepted_endpoints,472
+digest_lane_eco,exceptions,8
+digest_lane_eco,hold_slack_ns,0.016135
+digest_lane_eco,max_delays_ns,10.8888
+digest_lane_eco,period_ns,0.8888
+digest_lane_eco,power_mw,62.966
+digest_lane_eco,setup_slack_ns,0.04321
+digest_lane_eco,synth_cells,30972
+digest_lane_eco,timed_endpoints,26520
+digest_lane_eco,wire_length_um,336012

@@ -1,0 +1,111 @@
+=========================================
+R19: Revision 2 as a Metal-Only Change
+=========================================
+
+Revision 2 adds the buffer-full flag to ``LEVEL`` of every lane and the new ``IDENT``
+values (Interface Specification, section 5.5). It was mapped onto spare cells of the
+final layouts of both levels, routed, and judged in the main build folder at commit
+20beb6e and the two commits after it, which change only the netlist bench's output path
+and the stamp of the revision 2 lane's views. The release layouts that it starts from
+were built in the same folder by ``make signoff NUM_CORES=8``, which signed off both
+levels of revision 1 with the figures of R18.
+
+1 Cone Ends
+===========
+
+The patched RTL was synthesized with each level's own script. The mapping compared every
+register input and output port of the changed layout with that netlist on the same
+random values (scan outputs aside), and the changed cone ends are listed in the
+following table.
+
+=================================== ============== ======================================
+Cone end                            Level          Change
+=================================== ============== ======================================
+``buffer_filled`` D (new register)  lane           set by ``level_seen[7]``, cleared by
+                                                   the core reset
+``u_ring.holding[31]`` D            lane           ORs in ``buffer_filled |
+                                                   level_seen[7]`` at ``LEVEL``
+``u_ring.frame_out[8]``, ``[9]`` D  lane           inverted in an ``IDENT`` response
+``u_ring_top.frame_out[0]``,        top            inverted in an ``IDENT`` response
+``[1]`` D
+=================================== ============== ======================================
+
+Comparison: 6,282 lane and 3,478 top cone ends, none differing. No gate was left without
+a load, so none was freed.
+
+2 Spares Used
+=============
+
+The spares that each group gave are listed in the following table. Reach is the
+largest distance in um from a spare to a pin of a net that it joins, within the 40 um
+that the mapping allows.
+
+============== ======== ============================================== ===========
+Level          Group    Cells                                          Reach um
+============== ======== ============================================== ===========
+lane           top_0    ``DFFASRHQNx1`` (``spare_top_0_21``),          16.1
+                        ``NAND2x1``, ``INVx2``, two ``NOR2x1``,
+                        ``AO22x1``
+lane           ring_0   ``NAND2x1``, ``INVx2``, two ``XOR2x1``         11.6
+top            foot_1   ``NAND2x1``, ``NOR2x1``, two ``XOR2x1``        31.6
+============== ======== ============================================== ===========
+
+Each signal that the recipes reuse was found as one net of the layout (lane: the core
+reset copy ``net2721``, the capture enable ``net2298``, the address-not-0x07 decode
+``_10128_``, the addressed read ``_09763_`` and the address-0 decode ``_09698_``; top: the
+addressed read ``_05997_``, bits 37:33 zero ``_06018_`` and bit 32 ``_05998_``). The
+lane's change moved 33 pins, created 10 nets and routed 22 nets again; the top's moved
+14 pins, created 4 nets and routed 10 again. The router left no violation at either
+level. ``make rev2-map-missing`` gave the lane's recipe an ``OA21x2`` in place of each
+``NOR2x1``, and the mapping stopped::
+
+  spare_map: filled_next needs cell type OA21x2, and group top_0 has none free
+
+3 Timing Before and After
+=========================
+
+The slack at each changed cone end, with the flow's extraction of each layout
+(``make rev2-paths``), is given in the following table in ps. The new wires are not
+buffered. The flag flop's hold at FF is 36.3 ps, so the spare ``BUFx4`` held ready for
+its D pin is not used.
+
+=================================== ====== =============== ===============
+End                                 Corner Setup, 1 to 2   Hold, 1 to 2
+=================================== ====== =============== ===============
+lane ``u_ring.holding[31]`` D       SS     222.1 to 180.3  96.5 to 128.7
+lane ``u_ring.holding[31]`` D       FF     512.6 to 493.6  38.9 to 53.8
+lane ``u_ring.frame_out[8]`` D      SS     401.2 to 329.5  108.8 to 150.1
+lane ``u_ring.frame_out[8]`` D      FF     637.0 to 602.2  46.6 to 66.0
+lane ``spare_top_0_21`` D (flag)    SS     385.0           85.4
+lane ``spare_top_0_21`` D (flag)    FF     599.9           36.3
+top ``u_ring_top.frame_out[0]`` D   SS     8909.2 to       123.7 to 176.9
+                                           8808.7
+top ``u_ring_top.frame_out[0]`` D   FF     9457.3 to       51.8 to 79.9
+                                           9409.5
+=================================== ====== =============== ===============
+
+The lane's worst slacks did not move: sign-off read setup +43.2 ps and hold +16.1 ps
+(FF) for both revisions.
+
+4 Sign-off and Checks in the Main Build
+=======================================
+
+The lane's revision 2 configuration ran in full. It passed 29 checks, among them
+``frozen`` (base layers, ports, pins, pin order, outline and clock tree), ``equiv``
+against the resynthesized patched RTL, ``bench`` and ``gatesim`` with the merged
+revision 2 runs, ``crossings``, ``clocks`` and ``slack``, and the goals of no cell added,
+removed, resized or moved (22 nets rerouted). It failed only ``record``, because
+``runs/signoff.csv`` had no row for it yet, which a ``--record`` run then wrote. The
+top's configuration ran ``structure``, ``equiv``, ``rtl`` and ``frozen``, which passed
+(11 nets rerouted), and a ``--record`` run of the figure checks. The scan check passed
+on both revision 2 netlists, with the flag flop listed as the one unscanned functional
+flop, and ``make rev2-netlist-bench`` passed its 5 runs on the revision 2 netlists.
+
+5 Not Checked Here
+==================
+
+The full sign-off of the revision 2 top, the hand-off views of the revision 2 cluster
+and the project's checks on the revision 2 folder ran only in the release run (R20),
+not in this build. The cluster's gate-level runs simulate the lanes as RTL, so the
+revision 2 lane netlist meets the cluster's cases only in ``make rev2-netlist-bench``,
+which runs 5 cases in the four-state simulator without timing.
