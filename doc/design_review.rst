@@ -307,7 +307,7 @@ signoff`` on the revision 2 layouts or on the patched copy of the sources.
        within reach.
      - the ``frozen`` check of both revision 2 sign-offs with base layers kept, the
        goals of no cell added, removed, resized or moved, and ``make
-       rev2-map-missing``, on which the mapping stops for a cell type that no group
+       rev2-map-selftest``, in which the mapping stops for a cell type that no group
        holds
    * - DR-28
      - Scan flops have only QN, whose net also drives the next scan input. A spare

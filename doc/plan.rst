@@ -639,20 +639,22 @@ cells of its level, on the final database of the release that make rebuilds. Rel
 adds cells, stays for changes that need a new cell. The targets of the step are listed
 in the following table.
 
-==================== ==================================================================
-Target               Work
-==================== ==================================================================
-``rev2-lane``        mapping, routing and final steps of the lane
-``rev2-lane-views``  LEF and timing views of the revision 2 lane, whose LEF must equal
-                     the frozen lane's
-``rev2-cluster``     mapping, routing and final steps of the top, with the revision 2
-                     lane's views and GDS
-``rev2-paths``       slack at the changed cone ends before and after, at SS and FF
-``rev2-map-missing`` a recipe that needs a cell type that no group holds, on which the
-                     mapping must stop
-``rev2-judge``       sign-off of both levels, their hand-off views and the project's
-                     checks on the revision 2 folder
-==================== ==================================================================
+====================== ==================================================================
+Target                 Work
+====================== ==================================================================
+``rev2-lane``          mapping, routing and final steps of the lane
+``rev2-lane-views``    LEF and timing views of the revision 2 lane, whose LEF must equal
+                       the frozen lane's
+``rev2-cluster``       mapping, routing and final steps of the top, with the revision 2
+                       lane's views and GDS
+``rev2-paths``         slack at the changed cone ends before and after, at SS and FF
+``rev2-map-selftest``  recipes that need a missing cell type, that differ from the
+                       patched netlist, or that hang an inverter on a chain net, on each
+                       of which the mapping must stop
+``rev2-judge``         sign-off of both levels, the revision 2 cases on the revision 2
+                       netlists, the hand-off views and the project's checks on the
+                       revision 2 folder
+====================== ==================================================================
 
 Each level's change is written as a recipe (``eco/revision2/lane_map.toml`` and
 ``cluster_map.toml``). It names each gate by function, cell type and spare group, and

@@ -9,7 +9,7 @@ REV2_CLUSTER   := $(REV2_DIR)/digest_cluster
 REV2_MAP_LIBS   = $(CELL_LIBS_SS)
 REV2_MAP_TOOLS := eco/spare_map.py eco/netlist_diff.py eco/metal_only.tcl
 
-.PHONY: rev2-lane rev2-lane-views rev2-cluster rev2-layouts rev2-map-missing rev2-paths
+.PHONY: rev2-lane rev2-lane-views rev2-cluster rev2-layouts rev2-map-selftest rev2-paths
 
 # =============================================================================
 # Lane on its spare cells
@@ -126,21 +126,32 @@ rev2-cluster: $(REV2_CLUSTER)/final/digest_cluster.odb
 rev2-layouts: rev2-lane rev2-lane-views rev2-cluster
 
 # =============================================================================
-# Missing cell type
+# Mapping self-test
 # =============================================================================
-# A recipe that asks for a cell type no spare group holds must stop the
-# mapping with a message, before the layout is touched.
+# The mapping must stop, before the layout is touched, on a recipe that needs
+# a cell type that no group holds, on one whose logic differs from the
+# patched netlist, and on one that hangs an inverter on a chain net.
 
-rev2-map-missing: $(REV2_SYNTH)/digest_lane/digest_lane.v $(LANE_DIR)/final/digest_lane.odb
-	@mkdir -p $(REV2_DIR)/missing
-	@sed 's/^cell  = "NOR2x1"$$/cell  = "OA21x2"/' eco/revision2/lane_map.toml > $(REV2_DIR)/missing/lane_map.toml
+# $(1) case, $(2) sed edit of the lane recipe, $(3) expected message
+define map_case
+	@mkdir -p $(REV2_DIR)/map_selftest/$(1)
+	@sed $(2) eco/revision2/lane_map.toml > $(REV2_DIR)/map_selftest/$(1)/lane_map.toml
+	@! cmp -s eco/revision2/lane_map.toml $(REV2_DIR)/map_selftest/$(1)/lane_map.toml \
+	  || { echo "map self-test $(1): the edit changed nothing"; exit 1; }
 	@if python3 -B eco/spare_map.py --layout $(LANE_DIR)/final/digest_lane.v --def $(LANE_DIR)/final/digest_lane.def \
-	  --changed $(REV2_SYNTH)/digest_lane/digest_lane.v --recipe $(REV2_DIR)/missing/lane_map.toml --lib $(REV2_MAP_LIBS) \
-	  --out $(REV2_DIR)/missing/change.tcl --report $(REV2_DIR)/missing/map.txt > $(REV2_DIR)/missing/map.log 2>&1; then \
-	  echo "the mapping took a recipe that needs a missing cell type"; exit 1; fi
-	@tail -n 1 $(REV2_DIR)/missing/map.log
-	@grep -q "needs cell type OA21x2, and group top_0 has none free" $(REV2_DIR)/missing/map.log
-	@echo "the mapping stopped on the missing cell type, as it must"
+	  --changed $(REV2_SYNTH)/digest_lane/digest_lane.v --recipe $(REV2_DIR)/map_selftest/$(1)/lane_map.toml \
+	  --lib $(REV2_MAP_LIBS) --inserted 'scan_out*' --out $(REV2_DIR)/map_selftest/$(1)/change.tcl \
+	  --report $(REV2_DIR)/map_selftest/$(1)/map.txt > $(REV2_DIR)/map_selftest/$(1)/map.log 2>&1; then \
+	  echo "map self-test $(1): the mapping took the recipe"; exit 1; fi
+	@grep -q $(3) $(REV2_DIR)/map_selftest/$(1)/map.log \
+	  || { echo "map self-test $(1): stopped for another reason"; tail -n 2 $(REV2_DIR)/map_selftest/$(1)/map.log; exit 1; }
+	@echo "map self-test $(1): $$(grep -m 1 '^spare_map:' $(REV2_DIR)/map_selftest/$(1)/map.log)"
+endef
+
+rev2-map-selftest: $(REV2_SYNTH)/digest_lane/digest_lane.v $(LANE_DIR)/final/digest_lane.odb
+	$(call map_case,missing_cell,'s/^cell  = "NOR2x1"$$/cell  = "OA21x2"/','needs cell type OA21x2')
+	$(call map_case,wrong_logic,'s/B = "gate:ident" }/B = "gate:ident_low" }/','cone ends differ from the patched netlist')
+	$(call map_case,chain_inverter,'s/pins  = { A = "gate:full" }/pins  = { A = "pin:level_seen[7]\/QN" }/','puts a INVx2 on chain net')
 
 # =============================================================================
 # Timing at the changed cone ends

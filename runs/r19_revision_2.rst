@@ -56,10 +56,16 @@ reset copy ``net2721``, the capture enable ``net2298``, the address-not-0x07 dec
 addressed read ``_05997_``, bits 37:33 zero ``_06018_`` and bit 32 ``_05998_``). The
 lane's change moved 33 pins, created 10 nets and routed 22 nets again; the top's moved
 14 pins, created 4 nets and routed 10 again. The router left no violation at either
-level. ``make rev2-map-missing`` gave the lane's recipe an ``OA21x2`` in place of each
-``NOR2x1``, and the mapping stopped::
+level. ``make rev2-map-selftest`` gave the mapping three spoiled copies of the lane's
+recipe, and it stopped on each::
 
   spare_map: filled_next needs cell type OA21x2, and group top_0 has none free
+  spare_map: 2 cone ends differ from the patched netlist
+  spare_map: full_low puts a INVx2 on chain net _00256_, which only NAND2, NOR2, AO22, XOR2 inputs may load
+
+The first asks for an ``OA21x2`` in place of each ``NOR2x1``, the second feeds the
+``IDENT`` XOR2s from the select's NAND2 in place of its inverter, and the third hangs the
+flag's inverter on ``level_seen[7]`` QN.
 
 3 Timing Before and After
 =========================
