@@ -36,6 +36,8 @@ R16  2026-12-23 1ff0038 cluster        ECO on routed top   +13.3   0        +6.2
 R17  2026-12-23 8fd1939 cluster        ECO on routed top   n/a     n/a      n/a    0        0     2,162
 R18  2026-12-23 cc4c226 lane           routed, GDS         +33.0   0        +15.9  0        0     5,265
 R18  2026-12-23 cc4c226 cluster        ECO on routed top   n/a     n/a      n/a    0        0     2,162
+R19  2026-12-24 36a5754 lane rev. 2    metal-only, GDS     +33.0   0        +16.0  n/a      0     5,265
+R19  2026-12-24 36a5754 cluster rev. 2 metal-only, GDS     n/a     n/a      n/a    n/a      0     2,162
 ==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
 
 From R5 on, clocks are propagated through the built tree, parasitics are extracted from
@@ -101,6 +103,11 @@ R18, release          cluster    cc4c226 PASS           none (29 passed, release
                                                         own); every project check passed
 R18, record           cluster    cc4c226 PARTIAL        record's checks only, record written from
                                                         R18's build
+R19                   lane rev2  36a5754 FAIL           record (no row yet); 29 passed, frozen and
+                                                        equiv among them
+R19, record           lane rev2  f868b8f PARTIAL        record's checks only, record written
+R19, part             top rev2   36a5754 PARTIAL        structure, equiv, rtl, frozen passed
+R19, record           top rev2   f868b8f PARTIAL        record's checks only, record written
 ===================== ========== ======= ============== ============================================
 
 2 Records
@@ -128,6 +135,7 @@ R18, record           cluster    cc4c226 PARTIAL        record's checks only, re
 * ``r17_view_agreement.rst``: causes of the cluster view's errors, per-corner views,
   the ring clock pin and the port-class check (R17).
 * ``r18_release_1_2.rst``: the end-to-end run of release 1.2 (R18).
+* ``r19_revision_2.rst``: revision 2 as a metal-only change of both levels (R19).
 
 Excerpts of the latest full sign-off run of each level are in ``signoff/``, and
 ``signoff.csv`` holds the figures that sign-off's record check compares, written by

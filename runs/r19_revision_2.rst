@@ -4,9 +4,9 @@ R19: Revision 2 as a Metal-Only Change
 
 Revision 2 adds the buffer-full flag to ``LEVEL`` of every lane and the new ``IDENT``
 values (Interface Specification, section 5.5). It was mapped onto spare cells of the
-final layouts of both levels, routed, and judged in the main build folder at commit
-20beb6e and the two commits after it, which change only the netlist bench's output path
-and the stamp of the revision 2 lane's views. The release layouts that it starts from
+final layouts of both levels, routed, and judged in the main build folder at the commits from
+36a5754 to a251abb, which added the step, the benches, the revision 2 lane's view stamp
+and floorplan copy, and the mapping's self-test. The release layouts that it starts from
 were built in the same folder by ``make signoff NUM_CORES=8``, which signed off both
 levels of revision 1 with the figures of R18.
 
