@@ -108,6 +108,9 @@ R19                   lane rev2  36a5754 FAIL           record (no row yet); 29 
 R19, record           lane rev2  f868b8f PARTIAL        record's checks only, record written
 R19, part             top rev2   36a5754 PARTIAL        structure, equiv, rtl, frozen passed
 R19, record           top rev2   f868b8f PARTIAL        record's checks only, record written
+R19, full             lane rev2  f868b8f PASS           none (30 passed, record compared)
+R19, full             top rev2   f868b8f PASS           none (31 passed, record compared, levels on
+                                                        the revision 2 lane's report)
 ===================== ========== ======= ============== ============================================
 
 2 Records

@@ -96,22 +96,46 @@ The lane's worst slacks did not move: sign-off read setup +43.2 ps and hold +16.
 4 Sign-off and Checks in the Main Build
 =======================================
 
-The lane's revision 2 configuration ran in full. It passed 29 checks, among them
-``frozen`` (base layers, ports, pins, pin order, outline and clock tree), ``equiv``
-against the resynthesized patched RTL, ``bench`` and ``gatesim`` with the merged
-revision 2 runs, ``crossings``, ``clocks`` and ``slack``, and the goals of no cell added,
-removed, resized or moved (22 nets rerouted). It failed only ``record``, because
-``runs/signoff.csv`` had no row for it yet, which a ``--record`` run then wrote. The
-top's configuration ran ``structure``, ``equiv``, ``rtl`` and ``frozen``, which passed
-(11 nets rerouted), and a ``--record`` run of the figure checks. The scan check passed
-on both revision 2 netlists, with the flag flop listed as the one unscanned functional
-flop, and ``make rev2-netlist-bench`` passed its 5 runs on the revision 2 netlists.
+The lane's revision 2 configuration first ran in full before its figures were recorded.
+It passed 29 checks and failed only ``record``, because ``runs/signoff.csv`` had no row
+for it yet. ``--record`` runs of the figure checks of both configurations then wrote
+their rows (commit f868b8f). At that commit ``make rev2-signoff`` ran both
+configurations in full, and both gave SIGNOFF PASS, as given in the following table.
+
+====================== ======= ===================================================
+Configuration          Passed  Among them
+====================== ======= ===================================================
+``digest_lane_eco``    30      ``frozen`` (base layers, ports, pins, pin order,
+                               outline, clock tree), ``equiv`` against the
+                               resynthesized patched RTL, ``bench`` and
+                               ``gatesim`` with the merged revision 2 runs,
+                               ``crossings``, ``clocks``, ``slack``, goals (22
+                               nets rerouted), ``record``
+``digest_cluster_eco`` 31      the same, and ``levels`` on the revision 2 lane's
+                               report (11 nets rerouted)
+====================== ======= ===================================================
+
+Sign-off read the revision 2 lane at +43.2 ps setup (SS) and +16.1 ps hold (FF), as
+revision 1, and the top at +15.6 ps setup and +15.0 ps hold, against +15.2 ps and
++15.0 ps. The top's DRC took 91 minutes, since it shared the machine with another
+sign-off run.
+
+``make rev2-handoff`` then wrote and read back the hand-off views of both revision 2
+levels, and ``make rev2-checks`` (commit 6283757) ran every project check on the
+revision 2 folder. All twelve passed, the port-class check with its largest rows at 4.8
+ps (the top's own timing against flat timing) and 4.7 ps (the cluster view), against
+4.7 ps and 4.5 ps for revision 1. The flat, clock-tree, budget, hold-buffer and SLVT figures equal revision
+1's: flat setup +16.3 ps (SS) and hold +15.0 ps (FF), insertion 468.4 ps (SS) and
+315.2 ps (FF), skew 60.5 ps and 48.5 ps. The scan check found the flag flop of each
+lane as the one unscanned functional flop. ``make rev2-netlist-bench`` passed its 5
+runs on the revision 2 netlists.
 
 5 Not Checked Here
 ==================
 
-The full sign-off of the revision 2 top, the hand-off views of the revision 2 cluster
-and the project's checks on the revision 2 folder ran only in the release run (R20),
-not in this build. The cluster's gate-level runs simulate the lanes as RTL, so the
-revision 2 lane netlist meets the cluster's cases only in ``make rev2-netlist-bench``,
-which runs 5 cases in the four-state simulator without timing.
+The cluster's gate-level runs simulate the lanes as RTL, so the revision 2 lane
+netlist meets the cluster's cases only in ``make rev2-netlist-bench``, which runs 5
+cases in the four-state simulator without timing. The release run of both revisions
+in a fresh clone (R20) had passed revision 1 in full and built revision 2, with DEFs
+equal to this build's, when this record was written, and its revision 2 sign-off had
+not ended.

@@ -17,99 +17,101 @@ insertion-delay table.
 
 ## Releases
 
-Each release is listed in the following table with the run that signed it off.
+Each release is listed in the following table with its revision and the run that signed
+it off. Revision 1 is the frozen RTL. Revision 2 (Interface Specification, section 5.5)
+adds the buffer-full flag to `LEVEL` and new `IDENT` values as a metal-only change of
+revision 1's layouts (plan, section 12). Revision 1 still builds: `make` builds both.
 
-| Release | Commit | Signed off by | What changed |
-|---|---|---|---|
-| 1.0 | e79ebf1 | R12: `make signoff` with the release bars in a fresh clone, 64 minutes | first release |
-| 1.1 | 1ff0038 | R16: the same command in a fresh clone, 78 minutes | cluster pins inside the die, views read back their DEF and database, LVT clock cells and a slew-aware balance at the top, ring inputs with a -10 ps hold bound, hold repaired on the extracted top, spare cells in both levels |
-| 1.2 | cc4c226 | R18: the same command in a fresh clone, 109 minutes | cluster timing views that agree with flat timing (per-corner and per-mode views from sign-off's extraction, stated mean clock arrival), a buffer at the `ring_clk` pin, ring and core branch roots sized on the extracted top, the port-class comparison as a project check |
+| Release | Revision | Commit | Signed off by | What changed |
+|---|---|---|---|---|
+| 1.0 | 1 | e79ebf1 | R12: `make signoff` with the release bars in a fresh clone, 64 minutes | first release |
+| 1.1 | 1 | 1ff0038 | R16: the same command in a fresh clone, 78 minutes | cluster pins inside the die, views read back their DEF and database, LVT clock cells and a slew-aware balance at the top, ring inputs with a -10 ps hold bound, hold repaired on the extracted top, spare cells in both levels |
+| 1.2 | 1 | cc4c226 | R18: the same command in a fresh clone, 109 minutes | cluster timing views that agree with flat timing (per-corner and per-mode views from sign-off's extraction, stated mean clock arrival), a buffer at the `ring_clk` pin, ring and core branch roots sized on the extracted top, the port-class comparison as a project check |
 
-Release 1.2 is commit cc4c226. Both levels are signed off. From a fresh clone with an
-empty build folder, one command built both levels to GDS, ran the full sign-off of the
-lane and then of the cluster with the release bars, wrote and read back the hand-off
-views (the cluster's from its sign-off extraction) and ran the project's own checks (run
-R18, `runs/r18_release_1_2.rst`, 109 minutes on 4 threads, exit status 0):
+Release 1.2 (commit cc4c226) is the latest signed-off release, and it is revision 1.
+Both levels of revision 1 still build and pass: in the main build folder at commit
+5d985a3, `make signoff NUM_CORES=8` rebuilt them with the figures of R18 and gave
+SIGNOFF PASS for `digest_lane` (29 checks) and `digest_cluster` (30).
 
-```
-make signoff NUM_CORES=4 SIGNOFF_FLAGS=--release
-```
+Release 1.3, which adds revision 2, is not signed off yet. Revision 2 is built and
+judged by `make signoff` (commit f868b8f on), and in the main build folder (run R19,
+`runs/r19_revision_2.rst`) both of its configurations gave SIGNOFF PASS, in full runs
+with the recorded figures compared: `digest_lane_eco` 30 checks, `digest_cluster_eco`
+31, among them `frozen` (base layers, ports, pins, pin order, outline and clock tree
+kept), `equiv` against the resynthesized patched RTL, and the goals of no cell added,
+removed, resized or moved. The hand-off views of revision 2 were written and read back,
+and all twelve of the project's checks passed on the revision 2 folder. The release run
+R20 (`make signoff NUM_CORES=4 SIGNOFF_FLAGS=--release` in a fresh clone of f868b8f,
+with the locked limits beside it) had, when this was written, passed revision 1 in full
+(`digest_lane` 29 checks with `lock`, `digest_cluster` 30, both hand-off targets, all
+twelve project checks), and built revision 2 with DEFs byte-identical to R19's. Its
+revision 2 sign-off was still running, so release 1.3 stays open until a release run
+ends with SIGNOFF PASS for all four configurations.
 
-Sign-off gave SIGNOFF PASS for `digest_lane` (28 checks passed) and for
-`digest_cluster` (29 passed), each with the release bars, the recorded figures of
-`runs/signoff.csv` compared and the outline goals met. The clone had no copy of the
-locked limits beside it, so its `lock` check was not applicable. It passed for both
-levels in the same clone once the limits were beside it (`signoff run --only lock`). All
-twelve project checks passed, the new port-class check included. `signoff/pending` is
-empty. The lane's layout is byte-identical to R16's, and the cluster's to that of a build
-in the main build folder on which run R17 and the check self-test ran.
 
-The RTL is frozen at commit e0d1de3, and no RTL changed after it. CI (`.ci/run`) passed
-from an empty environment in a fresh clone of commit addda11 (20 minutes). The later
-commits add revision 2's bench patch, reword the sign-off excerpts, and share two
-root-sizing helpers of the routed ECO (ECO and final DEFs byte-identical to R18's); none
-is used by `make ci`. The commits after cc4c226 change the port-class self-test's bad input, documents, run
-records, pictures, generated tables and `runs/signoff.csv`, which was written again from
-R18's build, and add the revision 2 specification and patches (`eco/revision2/`), which
-no release target builds, and give `.ci/run` defaults for `FLOW_HOME` and `PDK_ROOT`.
-
-The table below gives each target of the specification against what was measured in run
-R18 (commit cc4c226), with release 1.1 (R16) beside it. Flat figures come from the
+The table below gives each target of the specification against what was measured for
+revision 2 in run R19 (main build, commits 36a5754 to 6283757) and for revision 1 in
+the release run R18 (commit cc4c226), which the revision 1 part of R20 repeated. Flat figures come from the
 project's flat-timing check with sign-off's extraction. Sign-off figures come from its
 full runs, whose excerpts are in `runs/signoff/`, and the project's checks from
 `runs/checks.txt`.
 
-| Target | Limit | Release 1.2 (R18) | Release 1.1 (R16) | Check |
+| Target | Limit | Revision 2 (R19) | Revision 1 (R18) | Check |
 |---|---|---|---|---|
-| Setup at SS with OCV and uncertainty, `func` | slack >= 0 | lane +43.2 ps, cluster +15.2 ps | lane +43.2 ps, cluster +7.0 ps | sign-off slack |
-| Hold at SS and FF, both modes | slack >= 0 | lane +16.1 ps (FF), cluster +15.0 ps (FF) | lane +16.1 ps, cluster +14.5 ps | sign-off slack |
-| Flat timing, cluster and eight lanes, extracted by sign-off | slack >= 0 | setup +16.3 ps (SS), hold +15.0 ps (FF) | +8.5 ps, +14.5 ps | check-flat-timing |
-| Top's own timing against flat timing, every port class, SS, TT and FF, both modes | agree within 5 ps | within 4.7 ps | within 4.8 ps (SS and FF, R14 on build E) | check-port-classes |
-| Cluster timing view against flat timing, every port class, SS, TT and FF, both modes | agree within 5 ps | within 4.5 ps | up to 14.2 ps (`func`), 119.7 ps (`shift`) on R16's folder; 48.8 ps on build E | check-port-classes |
-| Insertion delay, cluster `clk` pin to any flop or SRAM clock pin | <= 595 ps | 468.4 ps (SS), 315.2 ps (FF) | 460.5 ps, 307.9 ps | check-clock-tree |
-| Skew across both levels | <= 100 ps | 60.5 ps (SS), 48.5 ps (FF) | 61.5 ps, 49.0 ps | check-clock-tree |
-| Lane port budgets in all eight contexts, both modes | margin >= 0 | worst `func` input hold +31.4 ps, `shift` input hold +14.8 ps | +31.4 ps, +15.1 ps | check-port-budgets |
-| Static IR drop at SS | lane 1%, top 2% | lane 0.52% (VDD), 0.49% (VSS); cluster 0.88%, 0.77% | lane 0.52%, 0.49%; cluster 0.89%, 0.79% | sign-off ir |
-| Die area (outline at RTL freeze) | lane 24,650 um2, cluster 244,200 um2 | 24,641 um2, 244,182 um2 | same | sign-off goals |
-| GDS outline | equal to LEF and DEF | equal at both levels | equal | views step |
+| Setup at SS with OCV and uncertainty, `func` | slack >= 0 | lane +43.2 ps, cluster +15.6 ps | lane +43.2 ps, cluster +15.2 ps | sign-off slack |
+| Hold at SS and FF, both modes | slack >= 0 | lane +16.1 ps (FF), cluster +15.0 ps (FF) | lane +16.1 ps, cluster +15.0 ps | sign-off slack |
+| Flat timing, cluster and eight lanes, extracted by sign-off | slack >= 0 | setup +16.3 ps (SS), hold +15.0 ps (FF) | +16.3 ps, +15.0 ps | check-flat-timing |
+| Top's own timing and cluster view against flat timing, every port class, SS, TT and FF, both modes | agree within 5 ps | within 4.8 ps (top), 4.7 ps (view) | within 4.7 ps, 4.5 ps | check-port-classes |
+| Insertion delay, cluster `clk` pin to any flop or SRAM clock pin | <= 595 ps | 468.4 ps (SS), 315.2 ps (FF) | 468.4 ps, 315.2 ps | check-clock-tree |
+| Skew across both levels | <= 100 ps | 60.5 ps (SS), 48.5 ps (FF) | 60.5 ps, 48.5 ps | check-clock-tree |
+| Lane port budgets in all eight contexts, both modes | margin >= 0 | worst `func` input hold +31.4 ps, `shift` input hold +14.8 ps | +31.4 ps, +14.8 ps | check-port-budgets |
+| Static IR drop at SS | lane 1%, top 2% | lane 0.52% (VDD), 0.49% (VSS); cluster 0.88%, 0.77% | the same | sign-off ir |
+| Die area (outline at RTL freeze) | lane 24,650 um2, cluster 244,200 um2 | 24,641 um2, 244,182 um2 | the same | sign-off goals |
+| Metal-only change | no cell added, removed, resized or moved | none; lane 22 nets and top 11 rerouted | n/a | sign-off frozen, goals |
+| GDS outline; lane LEF | equal to LEF and DEF; revision 2 lane LEF equal to revision 1's | equal at both levels; equal | equal | views step |
 | Ingress throughput (workload run) | >= 15.0 B/cycle | 15.85 B/cycle | 15.85 B/cycle | cluster bench, sign-off goals |
 | Ingress to farthest lane buffer | <= 6 cycles | 5 | 5 | check-latency |
 | Buffer release to `in_credit` | <= 6 cycles | 4 | 4 | check-latency |
-| Lane utilization at the floorplan | 52% | 51.9% (54.3% routed) | same | check-utilization |
-| SLVT share of cells | <= 25% | lane 9.1%, cluster 0% | same | check-slvt-share |
-| Hold buffers | < 10% of cell area per level | lane 4.3%, cluster 5.5% | lane 4.3%, cluster 5.4% | check-hold-buffers |
-| Spare cells | a few percent of cell area | lane 360 cells (0.96%), cluster 240 (1.55%) | same | plan 5.5, `make spare-table` |
-| DRC, LVS, equivalence with the RTL | clean | clean at both levels | clean | sign-off drc, lvs, equiv, rtl |
-| Lane cells (estimate 25,000) | ceiling 75,000 | 30,667 synthesized, 37,124 placed | same | sign-off size |
-| Top cells of its own (estimate 16,000) | ceiling 48,000 | 8,683 synthesized, 13,586 placed | 8,683, 13,556 | sign-off size |
-| Coverage, lines and branches | >= 90% | lane 100 / 99.2, cluster 100 / 99.4 | same | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 control | lane 93.3 / 95, cluster 90 / 100 | same | sign-off mutants |
-| Scan shift through every chain, routed netlists | every chain | lane 4 chains, cluster 36, ring chains on `ring_clk` alone, no spare on a chain | same | check-scan |
+| Lane utilization at the floorplan | 52% | 51.9% (54.3% routed) | the same | check-utilization |
+| SLVT share of cells | <= 25% | lane 9.1%, cluster 0% | the same | check-slvt-share |
+| Hold buffers | < 10% of cell area per level | lane 4.3%, cluster 5.5% | the same | check-hold-buffers |
+| Spare cells | a few percent of cell area | lane 360 cells (0.96%), 10 used; cluster 240 (1.55%), 4 used | lane 360, cluster 240, none used | plan 5.5, `make spare-table` |
+| DRC, LVS, equivalence with the RTL | clean | clean at both levels, against the patched RTL | clean | sign-off drc, lvs, equiv, rtl |
+| Lane cells (estimate 25,000) | ceiling 75,000 | 30,972 synthesized from the patched RTL, 37,124 placed | 30,667, 37,124 | sign-off size |
+| Top cells of its own (estimate 16,000) | ceiling 48,000 | 8,628 synthesized from the patched RTL, 13,586 placed | 8,683, 13,586 | sign-off size |
+| Coverage, lines and branches | >= 90% | lane 100 / 99.2, cluster 100 / 99.4 | lane 100 / 99.2, cluster 100 / 99.4 | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 control | lane 93.3 / 95, cluster 90 / 100 | lane 93.3 / 95, cluster 90 / 100 | sign-off mutants |
+| Scan shift through every chain, routed netlists | every chain | lane 4 chains, cluster 36; one unscanned functional flop a lane (the flag) | lane 4 chains, cluster 36; no unscanned functional flop | check-scan |
 | Four-state reset, no control output unknown | RTL and routed netlists | passed | passed | check-xprop, check-xprop-netlist |
 
-Power at SS on the workload run is 508.6 mW for the whole cluster, of which each lane
-takes 63.0 mW. It is an estimate, since the SRAM models give no power of their own.
-It includes the spare cells' leakage and the spare flops' clock power.
+Power at SS on the workload run is 508.6 mW for the whole cluster in revision 2
+(508.6 mW in revision 1), of which each lane takes 63.0 mW. It is an estimate,
+since the SRAM models give no power of their own. It includes the spare cells' leakage
+and the spare flops' clock power.
 
 ## What was run and what was not
 
-- Run R18 ran every sign-off check of both levels but `lock` (run apart in the same
-  clone, passed), every project check and both hand-off targets, from one command in a
-  fresh clone. The check self-test (`make check-selftest`) ran on the main build folder
-  at commit 94d1c55, whose cluster layout equals R18's, and every check failed on its
-  corrupted input, the port-class check on a fast view written from the slow corner
-  (9 rows over 5 ps). `make views-selftest` ran on the same folder with the per-corner
-  constraints, and each spoiled view failed.
-- The causes of the view's errors were traced on R16's own build by one-off sessions
-  that time variants of the view (R17). Those sessions are not part of the project.
-- The routed ECO of the top (`make cluster-eco`) trims the clock branches, sizes the
-  ring and core branch roots and repairs hold on the extracted wires. The lane's timing
-  ECO (`make lane-eco`) is not in the chain; it was run once (R5) and left out.
-- Revision 2 (release 1.3) has its specification (Interface Specification, section 5.5;
-  plan, section 12; design review, section 5) and its RTL and model patches in
-  `eco/revision2/`, with `make rev2-tree rev2-model rev2-synth rev2-bench`. Its bench cases
-  (`eco/revision2/04_bench.patch`) pass on the patched RTL (58 runs, both simulators).
-  Its metal-only step and its sign-off do not exist yet, and CI does not run its bench.
+- Revision 2 was mapped, routed and judged in the main build folder (R19): both of its
+  sign-off configurations in full, its cases on its netlists, its hand-off views and
+  every project check. The mapping's self-test (`make rev2-map-selftest`) ran there
+  too: the mapping stopped on a missing cell type, on logic that differs from the
+  patched netlist, and on an inverter on a chain net.
+- The release run R20 in a fresh clone of f868b8f passed revision 1 in full, with the
+  locked limits beside the clone, and rebuilt revision 2 with the DEFs of R19. Its
+  revision 2 sign-off, hand-off views and checks had not ended when this was written.
+- The check self-test (`make check-selftest`) last ran in full on the main build folder
+  at commit 94d1c55 (release 1.2). The scan check's new bad inputs (a spare buffer and a
+  spare NAND2 inserted into a chain, and a released spare flop that no row of
+  `tests/scan/unscanned.txt` takes) were run with the self-test's own make command and
+  patterns, each on its own, and each failed as it must. The full self-test was not run
+  again.
+- Revision 2's bench runs on its patched copy in CI, in the four-state simulator only.
+  Sign-off's bench and gate-level checks run it in Verilator on the patched RTL, its
+  synthesized netlist and each level's revision 2 netlist, the lane's cases on the
+  revision 2 lane netlist. The cluster's
+  gate-level runs simulate the lanes as RTL, so the cluster's revision 2 cases meet the
+  revision 2 lane netlist only in `make rev2-netlist-bench` (5 cases, four-state, no
+  timing).
 - The views step reads back the LEF, Liberty (the `func` views), SPEF, SDC (SS), DEF,
   database and GDS of each level, and holds each GDS to its LEF and DEF outline. The
   cluster's `shift` views are read by the port-class check only.
@@ -117,7 +119,8 @@ It includes the spare cells' leakage and the spare flops' clock power.
 ## Known weaknesses and open items
 
 - The port-class check passes with little to spare: its largest rows are 4.7 ps (the
-  top's own timing at FF) and 4.5 ps (the view), against 5 ps. The top's registers are
+  top's own timing at FF) and 4.5 ps (the view) in revision 1, and 4.8 ps and 4.7 ps in
+  revision 2, against 5 ps. The top's registers are
   set about 2 ps after the lanes' at SS so that they lie 3.6 ps before them at FF, since
   the two kinds of tree scale differently from SS to FF (plan, section 6). That offset is
   a constant derived from two builds (R14, R17), and a layout that moves the balance by a
@@ -143,8 +146,21 @@ It includes the spare cells' leakage and the spare flops' clock power.
   covers the out-of-range array reads in `lane_state.sv` and `lane_record.sv`.
 - The functional-ECO path finds changed cones by random simulation, so a change that
   random values never reach is missed (sign-off's `equiv` then fails), and it stops on a
-  change of registers, clock gates, macros or ports. New cells get no timing repair. No
-  change has yet been mapped onto the spare cells.
+  change of registers, clock gates, macros or ports. New cells get no timing repair.
+- The metal-only mapping finds the signals that a recipe reuses, and checks its result,
+  by random simulation at the registers and ports. A wrong mapping that random values
+  never reach would pass it and fail sign-off's `equiv` instead. The recipes name their
+  groups and reuse nets of this layout, so a rebuilt layout with other net names needs no
+  change to the recipe, but one whose spares or signals moved beyond 40 um stops it.
+- Revision 2's flag flop is outside the scan chains, so the chains' stuck-at tests do not
+  reach its cone, and after a scan test it holds an arbitrary value until a core reset.
+- Each layout stage's content stamp includes `NUM_CORES`, so a make call with another
+  thread count than the build's rebuilds every stage. The results were the same with 4,
+  6 and 8 threads, but the rebuild rewrites files that a running sign-off may read.
+- The revision 2 benches leave four points of the Interface Specification open that
+  their author found ambiguous: credits while a lane is stalled (4.4), a fetch across a
+  core reset (2.2, 5.2), the first cycle after a reset (5.5), and when a lane takes a
+  frame after a ring reset. The cases accept either reading there.
 - The views' SDC keeps a reference register (`-reference_pin`) for the port budgets; an
   integrator who times the Liberty view adds the stated mean arrival in its place
   (integration notes, section 9).
@@ -171,13 +187,22 @@ make ci
 
 It runs the reference model's tests, the sign-off checks of the testbenches (lock, design,
 bench, coverage, mutants) at both levels, the lane through placement with its floorplan and
-scan check and its equivalence proof, the early sign-off of both levels, and the macro,
-latency and four-state reset checks. CI runs it through `.ci/run` in about 24 minutes.
+scan check and its equivalence proof, the early sign-off of both levels, the macro,
+latency and four-state reset checks, and revision 2's bench on its patched copy in the
+four-state simulator. CI (`.ci/run`) passed from an empty environment in a fresh clone
+of commit a251abb in 31 minutes, with two sign-off runs beside it on the machine. The
+later commits change only documents, run records, sign-off excerpts and pictures, which
+`make ci` does not use.
 
 `make signoff` builds both levels from the committed files to GDS, writes the lane's
 hand-off views, runs the full sign-off of the lane and then of the cluster, writes the
-cluster's hand-off views from its sign-off extraction, and runs the project's own checks. It took 109 minutes on 4 threads in R18, most of it in the cluster's sign-off and the
-port-class check's flat sessions.
+cluster's hand-off views from its sign-off extraction, and runs the project's own checks.
+It then maps revision 2 onto the spare cells of both final layouts, runs the full
+sign-off of both revision 2 configurations, runs revision 2's cases on its netlists,
+and writes the hand-off views and runs the checks of revision 2 in `build/rev2`. Revision
+1 alone took 109 minutes on 4 threads in R18. In R19 the two revision 2 sign-offs took
+another 120 minutes, 91 of them in the top's DRC, which shared the machine with another
+sign-off run.
 `SIGNOFF_FLAGS=--release` adds the release bars.
 
 ## Build
@@ -195,15 +220,18 @@ port-class check's flat sessions.
 | `make cluster-final` | cluster GDS merged with the lanes, in `build/digest_cluster/final/` |
 | `make cluster-bumps` | the bump list of the cluster's sign-off configuration |
 | `make handoff-lane`, `make handoff-cluster` (`make views` for both) | hand-off views in `build/<level>/views/`, each read back; the cluster's need its sign-off extraction |
-| `make eco`, `make eco-signoff` | functional ECO of the lane from the patches in `eco/` (see `eco/README.rst`) |
+| `make eco`, `make eco-signoff` | functional ECO of the lane from the patches in `eco/` (see `eco/README.rst`), judged by `signoff/digest_lane_functional.toml` |
 | `make checks` | the project's own checks, reports in `build/checks/` |
 | `make check-selftest` | each own check fed a corrupted input, each expected to fail |
 | `make insertion-table` | `doc/insertion_delay.rst` from the clock-tree check |
 | `make spare-table` | `doc/spare_cells.rst` from the final DEFs |
 | `make check-port-classes` | worst slack of each class of cluster port at SS, TT and FF, top with lane views, flat, and the cluster view; fails over 5 ps |
-| `make rev2-tree`, `rev2-model`, `rev2-synth`, `rev2-bench` | revision 2's patched copy, model tests, synthesis and bench (no release target builds them) |
+| `make rev2-tree`, `rev2-model`, `rev2-synth`, `rev2-bench` | revision 2's patched copy, model tests, synthesis and bench |
+| `make rev2-lane`, `rev2-lane-views`, `rev2-cluster` (`rev2-layouts` for all) | revision 2 mapped onto the spare cells of each final layout, routed, with its views, in `build/rev2/<level>/` |
+| `make rev2-paths`, `rev2-map-selftest` | slack at the changed cone ends before and after; spoiled recipes on which the mapping must stop |
+| `make rev2-signoff`, `rev2-netlist-bench`, `rev2-handoff`, `rev2-checks` (`rev2-judge` for all) | revision 2's sign-off, its cases on its netlists, its hand-off views and the project's checks on `build/rev2` |
 | `make views-selftest` | the lane's views read back with one file spoiled at a time, each expected to fail |
-| `make signoff` | every level to GDS, views, full sign-off of both, own checks |
+| `make signoff` | every level of both revisions to GDS, views, full sign-off of all four configurations, own checks on both revisions |
 
 `build/` may be a link to a cache folder. Each stage reruns when the content of its inputs
 changes.
@@ -220,8 +248,8 @@ changes.
 | `sdc/` | constraints of each level, both modes |
 | `flow/` | flow settings, floorplan, grid and hook scripts by level |
 | `scripts/` | testbench runner, floorplan check, the project's own checks |
-| `signoff/` | sign-off configuration, locked limits, pending items |
-| `eco/` | functional-ECO method and its scripts, patches when an ECO is taken |
+| `signoff/` | sign-off configurations of both levels and both revisions, locked limits, pending items |
+| `eco/` | functional-ECO method and its scripts; revision 2's patches and spare-cell recipes (`eco/revision2/`), its mapping and routing scripts |
 | `tools/` | the team tools' make include, synthesis script and notes |
 | `runs/` | run table, run records and layout pictures |
 | `doc/` | specification, design review record, integration notes |
