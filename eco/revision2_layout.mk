@@ -51,11 +51,16 @@ REV2_LANE_MAKE     = $(LANE_FLOW_MAKE) WORK_HOME=$(abspath $(REV2_LANE_FLOW)) \
                      LANE_OUTLINE=$(abspath $(LANE_DIR)/floorplan/outline.mk) \
                      LANE_NETLIST=$(abspath $(REV2_SYNTH)/digest_lane/digest_lane.v)
 
-$(REV2_LANE)/final/digest_lane.odb: $(REV2_LANE)/metal/digest_lane.odb
+$(REV2_LANE)/final/inputs.sha256: | $(REV2_LANE)/metal/digest_lane.odb
+$(REV2_LANE)/final/inputs.sha256: FORCE
+	$(call stamp,$(REV2_LANE)/metal/digest_lane.odb $(REV2_LANE)/metal/digest_lane.sdc $(LANE_CONFIG) \
+	  $(LANE_DIR)/floorplan/outline.mk $(LANE_DIR)/floorplan/digest_lane.def,)
+
+$(REV2_LANE)/final/digest_lane.odb: $(REV2_LANE)/final/inputs.sha256
 	@echo "final revision 2 lane, log in $(REV2_LANE_FLOW)/final.log"
 	@rm -rf $(REV2_LANE_FLOW)
 	@mkdir -p $(REV2_LANE_RESULTS) $(@D)
-	@cp $< $(REV2_LANE_RESULTS)/5_route.odb
+	@cp $(REV2_LANE)/metal/digest_lane.odb $(REV2_LANE_RESULTS)/5_route.odb
 	@cp $(REV2_LANE)/metal/digest_lane.sdc $(REV2_LANE_RESULTS)/5_route.sdc
 	@$(REV2_LANE_MAKE) do-finish > $(REV2_LANE_FLOW)/final.log 2>&1 \
 	  || { grep -B5 -m1 "Error\|ERROR" $(REV2_LANE_FLOW)/final.log || tail -20 $(REV2_LANE_FLOW)/final.log; exit 1; }
@@ -72,11 +77,11 @@ rev2-lane: $(REV2_LANE)/final/digest_lane.odb
 
 # The lane's abstract blocks every layer that it occupies, so the revision 2
 # LEF must equal the frozen one, which the cluster's layout was built on.
-$(REV2_LANE)/abstract/inputs.sha256: | $(REV2_LANE)/final/digest_lane.odb
+$(REV2_LANE)/abstract/inputs.sha256: | $(REV2_LANE)/final/digest_lane.odb $(LANE_ABSTRACT)/digest_lane.lef
 $(REV2_LANE)/abstract/inputs.sha256: FORCE
-	$(call stamp,$(REV2_LANE)/final/digest_lane.odb $(LANE_SDC) flow/lane/abstract.tcl flow/lane/layer_rc.tcl flow/lane/supply_pieces.py,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF) final)
+	$(call stamp,$(REV2_LANE)/final/digest_lane.odb $(LANE_ABSTRACT)/digest_lane.lef $(LANE_SDC) flow/lane/abstract.tcl flow/lane/layer_rc.tcl flow/lane/supply_pieces.py,$(CELL_LIBS_SS) $(CELL_LIBS_TT) $(CELL_LIBS_FF) final)
 
-$(REV2_LANE)/abstract/digest_lane.lef: $(REV2_LANE)/abstract/inputs.sha256 $(REV2_LANE)/final/digest_lane.odb $(LANE_ABSTRACT)/digest_lane.lef
+$(REV2_LANE)/abstract/digest_lane.lef: $(REV2_LANE)/abstract/inputs.sha256
 	@echo "views of the revision 2 lane at $(LANE_CORNERS)"
 	$(call lane_views,$(REV2_LANE)/final,extracted)
 	@cmp $@ $(LANE_ABSTRACT)/digest_lane.lef \
@@ -106,11 +111,18 @@ $(REV2_CLUSTER)/metal/inputs.sha256: FORCE
 $(REV2_CLUSTER)/metal/digest_cluster.odb: $(REV2_CLUSTER)/metal/inputs.sha256
 	$(call metal_only,digest_cluster,$(CLUSTER_DIR),eco/revision2/cluster_map.toml,M2-M7,M6-M7,--block $(LANE_DIR)/final/digest_lane.v)
 
-$(REV2_CLUSTER)/final/digest_cluster.odb: $(REV2_CLUSTER)/metal/digest_cluster.odb $(REV2_LANE)/abstract/digest_lane.lef
+$(REV2_CLUSTER)/final/inputs.sha256: | $(REV2_CLUSTER)/metal/digest_cluster.odb $(REV2_LANE)/abstract/digest_lane.lef
+$(REV2_CLUSTER)/final/inputs.sha256: FORCE
+	$(call stamp,$(REV2_CLUSTER)/metal/digest_cluster.odb $(REV2_CLUSTER)/metal/digest_cluster.sdc $(CLUSTER_CONFIG) \
+	  $(CLUSTER_DIR)/floorplan/floorplan.mk $(CLUSTER_DIR)/floorplan/floorplan.tcl \
+	  $(REV2_LANE)/abstract/digest_lane.lef $(foreach corner,$(LANE_CORNERS),$(REV2_LANE)/abstract/digest_lane_$(corner).lib) \
+	  $(REV2_LANE)/final/digest_lane.gds,)
+
+$(REV2_CLUSTER)/final/digest_cluster.odb: $(REV2_CLUSTER)/final/inputs.sha256
 	@echo "final revision 2 cluster, log in $(REV2_CLUSTER_FLOW)/final.log"
 	@rm -rf $(REV2_CLUSTER_FLOW)
 	@mkdir -p $(REV2_CLUSTER_RESULTS) $(REV2_CLUSTER_OBJECTS) $(@D)
-	@cp $< $(REV2_CLUSTER_RESULTS)/5_route.odb
+	@cp $(REV2_CLUSTER)/metal/digest_cluster.odb $(REV2_CLUSTER_RESULTS)/5_route.odb
 	@cp $(REV2_CLUSTER)/metal/digest_cluster.sdc $(REV2_CLUSTER_RESULTS)/5_route.sdc
 	@cp $(CLUSTER_DIR)/floorplan/floorplan.mk $(CLUSTER_DIR)/floorplan/floorplan.tcl $(REV2_CLUSTER_OBJECTS)/
 	@$(REV2_CLUSTER_MAKE) do-finish > $(REV2_CLUSTER_FLOW)/final.log 2>&1 \
