@@ -316,8 +316,12 @@ class Mapping:
     def map_gate(self, entry, register=False):
         role, cell, group = entry["name"], entry["cell"], entry.get("group", "")
         anchor = [self.place(self.layout.register(end.rsplit("/", 1)[0])) for end in entry.get("near", [])]
+        if not anchor and not group:
+            raise SystemExit(f"spare_map: {role} names neither a group nor a register to stand near")
         if not anchor:
             centre = [self.place(name) for name in self.layout.cells if name.startswith(f"spare_{group}_")]
+            if not centre:
+                raise SystemExit(f"spare_map: {role} names group {group}, which the layout does not hold")
             anchor = [(sum(x for x, _ in centre) / len(centre), sum(y for _, y in centre) / len(centre))]
         name, worst = self.spare(role, cell, group, anchor)
         group = name.rsplit("_", 1)[0][len("spare_"):]

@@ -192,7 +192,8 @@ latency and four-state reset checks, and revision 2's bench on its patched copy 
 four-state simulator. CI (`.ci/run`) passed from an empty environment in a fresh clone
 of commit a251abb in 31 minutes, with two sign-off runs beside it on the machine. The
 later commits change documents, run records, sign-off excerpts and pictures, and the
-content stamps of revision 2's final steps, none of which `make ci` uses.
+content stamps of revision 2's final steps and two guards of its mapping, none of which
+`make ci` uses.
 
 `make signoff` builds both levels from the committed files to GDS, writes the lane's
 hand-off views, runs the full sign-off of the lane and then of the cluster, writes the
