@@ -111,6 +111,13 @@ R19, record           top rev2   f868b8f PARTIAL        record's checks only, re
 R19, full             lane rev2  f868b8f PASS           none (30 passed, record compared)
 R19, full             top rev2   f868b8f PASS           none (31 passed, record compared, levels on
                                                         the revision 2 lane's report)
+R20, release          lane       f868b8f PASS           none (29 passed, lock, release bars, record
+                                                        compared)
+R20, release          cluster    f868b8f PASS           none (30 passed, lock, release bars, record
+                                                        compared); every project check passed
+R20, release          lane rev2  f868b8f PASS           none (30 passed, lock, release bars, record
+                                                        compared)
+R20, release          top rev2   f868b8f not ended      still running at the time of writing
 ===================== ========== ======= ============== ============================================
 
 2 Records

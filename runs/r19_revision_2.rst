@@ -136,6 +136,6 @@ runs on the revision 2 netlists.
 The cluster's gate-level runs simulate the lanes as RTL, so the revision 2 lane
 netlist meets the cluster's cases only in ``make rev2-netlist-bench``, which runs 5
 cases in the four-state simulator without timing. The release run of both revisions
-in a fresh clone (R20) had passed revision 1 in full and built revision 2, with DEFs
-equal to this build's, when this record was written, and its revision 2 sign-off had
-not ended.
+in a fresh clone (R20) had passed revision 1 in full, built revision 2 with DEFs equal
+to this build's, and passed ``digest_lane_eco`` (30 checks) when this record was
+written. Its ``digest_cluster_eco`` sign-off had not ended.

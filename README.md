@@ -44,9 +44,10 @@ and all twelve of the project's checks passed on the revision 2 folder. The rele
 R20 (`make signoff NUM_CORES=4 SIGNOFF_FLAGS=--release` in a fresh clone of f868b8f,
 with the locked limits beside it) had, when this was written, passed revision 1 in full
 (`digest_lane` 29 checks with `lock`, `digest_cluster` 30, both hand-off targets, all
-twelve project checks), and built revision 2 with DEFs byte-identical to R19's. Its
-revision 2 sign-off was still running, so release 1.3 stays open until a release run
-ends with SIGNOFF PASS for all four configurations.
+twelve project checks), built revision 2 with DEFs byte-identical to R19's, and given
+SIGNOFF PASS for `digest_lane_eco` (30 checks, `lock` and the record compared). The
+sign-off of `digest_cluster_eco` was still running, so release 1.3 stays open until a
+release run ends with SIGNOFF PASS for all four configurations and every check.
 
 
 The table below gives each target of the specification against what was measured for
@@ -97,8 +98,9 @@ and the spare flops' clock power.
   too: the mapping stopped on a missing cell type, on logic that differs from the
   patched netlist, and on an inverter on a chain net.
 - The release run R20 in a fresh clone of f868b8f passed revision 1 in full, with the
-  locked limits beside the clone, and rebuilt revision 2 with the DEFs of R19. Its
-  revision 2 sign-off, hand-off views and checks had not ended when this was written.
+  locked limits beside the clone, rebuilt revision 2 with the DEFs of R19, and passed
+  `digest_lane_eco`. Its `digest_cluster_eco` sign-off, and the revision 2 netlist bench,
+  hand-off views and checks after it, had not ended when this was written.
 - The check self-test (`make check-selftest`) last ran in full on the main build folder
   at commit 94d1c55 (release 1.2). The scan check's new bad inputs (a spare buffer and a
   spare NAND2 inserted into a chain, and a released spare flop that no row of
