@@ -191,11 +191,10 @@ It runs the reference model's tests, the sign-off checks of the testbenches (loc
 bench, coverage, mutants) at both levels, the lane through placement with its floorplan and
 scan check and its equivalence proof, the early sign-off of both levels, the macro,
 latency and four-state reset checks, and revision 2's bench on its patched copy in the
-four-state simulator. CI (`.ci/run`) passed from an empty environment in a fresh clone
-of commit a251abb in 31 minutes, with two sign-off runs beside it on the machine. The
-later commits change documents, run records, sign-off excerpts and pictures, and the
-content stamps of revision 2's final steps and two guards of its mapping, none of which
-`make ci` uses.
+four-state simulator. CI (`.ci/run`) passed from an empty environment in fresh clones
+of commits a251abb (31 minutes, with two sign-off runs beside it on the machine) and
+b86d6a8 (19 minutes). The later commits change documents, run records and two guards of
+the revision 2 mapping, which `make ci` does not use.
 
 `make signoff` builds both levels from the committed files to GDS, writes the lane's
 hand-off views, runs the full sign-off of the lane and then of the cluster, writes the
