@@ -272,22 +272,29 @@ def main():
           f"{len(moved)} cone ends changed, {len(change.cells)} gates to add")
 
 
-def run(status):
-    try:
-        main()
-    except SystemExit as stop:
-        status.append(stop.code)
+def run_deep(main):
+    """Runs main in a thread of its own and passes its exit on.
 
-
-if __name__ == "__main__":
-    # Deep adder cones need a deep recursion, which only a thread's own stack
-    # can hold. An exit inside the thread is passed on by hand.
+    Deep adder cones need a deep recursion, which only a thread's own stack
+    can hold. An exit inside the thread is passed on by hand.
+    """
     sys.setrecursionlimit(1_000_000)
     threading.stack_size(512 * 1024 * 1024)
     status = []
-    worker = threading.Thread(target=run, args=(status,))
+
+    def target():
+        try:
+            main()
+        except SystemExit as stop:
+            status.append(stop.code)
+
+    worker = threading.Thread(target=target)
     worker.start()
     worker.join()
     if status and status[0]:
         print(status[0], file=sys.stderr)
         sys.exit(1)
+
+
+if __name__ == "__main__":
+    run_deep(main)

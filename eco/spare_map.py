@@ -8,10 +8,9 @@ import fnmatch
 import random
 import re
 import sys
-import threading
 import tomllib
 
-from netlist_diff import MASK, WIDTH, read_functions
+from netlist_diff import MASK, OUTPUT_PINS, WIDTH, is_block, read_functions, run_deep
 
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{.*?\}|[^(),]*?)\s*\)", re.S)
@@ -20,7 +19,6 @@ ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", re.M)
 DEF_UNITS = re.compile(r"^\s*UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", re.M)
 
-OUTPUT_PINS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "L", "H"}
 CHAIN_PASS = ("BUF", "INV", "HB")
 CHAIN_LOADS = ("NAND2", "NOR2", "AO22", "XOR2")
 
@@ -31,10 +29,6 @@ CHAIN_LOADS = ("NAND2", "NOR2", "AO22", "XOR2")
 
 def unescape(name):
     return name[1:].strip() if name.startswith("\\") else name
-
-
-def is_block(master):
-    return "_ASAP7_" not in master
 
 
 def is_register(master):
@@ -483,22 +477,5 @@ def main():
         raise SystemExit(f"spare_map: {len(differ)} cone ends differ from the patched netlist")
 
 
-def run(status):
-    try:
-        main()
-    except SystemExit as stop:
-        status.append(stop.code)
-
-
 if __name__ == "__main__":
-    # Deep adder cones need a deep recursion, which only a thread's own stack
-    # can hold. An exit inside the thread is passed on by hand.
-    sys.setrecursionlimit(1_000_000)
-    threading.stack_size(512 * 1024 * 1024)
-    status = []
-    worker = threading.Thread(target=run, args=(status,))
-    worker.start()
-    worker.join()
-    if status and status[0]:
-        print(status[0], file=sys.stderr)
-        sys.exit(1)
+    run_deep(main)

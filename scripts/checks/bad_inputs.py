@@ -143,48 +143,40 @@ def scan_enable_low(source, target):
     Path(target).write_text(text[:match.start(2)] + "1'b0" + text[match.end(2):])
 
 
+def insert_into_chain(source, target, spare_pattern, what, net, pins):
+    """A spare cell put between a scan flop's SI and the net that fed it."""
+    text = Path(source).read_text()
+    spare = re.search(spare_pattern, text)
+    if not spare:
+        raise CheckError(f"{source}: no {what} with an open output")
+    flop = re.search(r"\n\s*SDF\w+\s+\S+\s*\([^;]*?\.SI\(([^)]*)\)", text)
+    if not flop:
+        raise CheckError(f"{source}: no scan flop with an SI pin")
+    wire = re.search(r"\n\s*wire\s", text)
+    if not wire or wire.start() > min(spare.start(), flop.start()):
+        raise CheckError(f"{source}: no wire declaration ahead of the cells")
+
+    edits = sorted([(spare.start("pins"), spare.end("pins"), pins(spare, flop.group(1))),
+                    (flop.start(1), flop.end(1), net),
+                    (wire.start(), wire.start(), f"\n wire {net};")], reverse=True)
+    for start, end, new in edits:
+        text = text[:start] + new + text[end:]
+    Path(target).write_text(text)
+
+
 def spare_in_chain(source, target):
-    text = Path(source).read_text()
-    spare = re.search(r"\n\s*BUF\w+\s+spare_\w+\s*\((\s*\.A\([^)]*\)\s*)\);", text)
-    if not spare:
-        raise CheckError(f"{source}: no spare buffer with an open output")
-    flop = re.search(r"\n\s*SDF\w+\s+\S+\s*\([^;]*?\.SI\(([^)]*)\)", text)
-    if not flop:
-        raise CheckError(f"{source}: no scan flop with an SI pin")
-    wire = re.search(r"\n\s*wire\s", text)
-    if not wire or wire.start() > min(spare.start(), flop.start()):
-        raise CheckError(f"{source}: no wire declaration ahead of the cells")
-
-    # The spare buffer goes between a scan flop and the net that fed its SI
-    edits = sorted([(spare.start(1), spare.end(1), f".A({flop.group(1)}),\n    .Y(spare_in_chain)"),
-                    (flop.start(1), flop.end(1), "spare_in_chain"),
-                    (wire.start(), wire.start(), "\n wire spare_in_chain;")], reverse=True)
-    for start, end, new in edits:
-        text = text[:start] + new + text[end:]
-    Path(target).write_text(text)
+    insert_into_chain(source, target, r"\n\s*BUF\w+\s+spare_\w+\s*\((?P<pins>\s*\.A\([^)]*\)\s*)\);",
+                      "spare buffer", "spare_in_chain",
+                      lambda spare, feed: f".A({feed}),\n    .Y(spare_in_chain)")
 
 
+# With B on the tie-high net the NAND2 inverts, so the chain still shifts and
+# only the structural walk can fail it
 def gate_in_chain(source, target):
-    text = Path(source).read_text()
-    spare = re.search(r"\n\s*NAND2\w+\s+(spare_\w+)_\d+\s*\((\s*\.A\([^)]*\),\s*\.B\([^)]*\)\s*)\);", text)
-    if not spare:
-        raise CheckError(f"{source}: no spare NAND2 with an open output")
-    flop = re.search(r"\n\s*SDF\w+\s+\S+\s*\([^;]*?\.SI\(([^)]*)\)", text)
-    if not flop:
-        raise CheckError(f"{source}: no scan flop with an SI pin")
-    wire = re.search(r"\n\s*wire\s", text)
-    if not wire or wire.start() > min(spare.start(), flop.start()):
-        raise CheckError(f"{source}: no wire declaration ahead of the cells")
-
-    # With B on the tie-high net the NAND2 inverts, so the chain still shifts
-    # and only the structural walk can fail it
-    edits = sorted([(spare.start(2), spare.end(2),
-                     f".A({flop.group(1)}),\n    .B({spare.group(1)}_high),\n    .Y(gate_in_chain)"),
-                    (flop.start(1), flop.end(1), "gate_in_chain"),
-                    (wire.start(), wire.start(), "\n wire gate_in_chain;")], reverse=True)
-    for start, end, new in edits:
-        text = text[:start] + new + text[end:]
-    Path(target).write_text(text)
+    insert_into_chain(source, target,
+                      r"\n\s*NAND2\w+\s+(spare_\w+)_\d+\s*\((?P<pins>\s*\.A\([^)]*\),\s*\.B\([^)]*\)\s*)\);",
+                      "spare NAND2", "gate_in_chain",
+                      lambda spare, feed: f".A({feed}),\n    .B({spare.group(1)}_high),\n    .Y(gate_in_chain)")
 
 
 def free_spare_flop(source, target):
