@@ -103,6 +103,11 @@ R18, release          cluster    cc4c226 PASS           none (29 passed, release
                                                         own); every project check passed
 R18, record           cluster    cc4c226 PARTIAL        record's checks only, record written from
                                                         R18's build
+R19                   lane       5d985a3 PASS           none (29 passed, record compared)
+R19                   cluster    5d985a3 PASS           none (30 passed, record compared); the
+                                                        cluster's hand-off views and port-class
+                                                        check then failed on a GDS that a partial
+                                                        make call had removed (R19)
 R19                   lane rev2  36a5754 FAIL           record (no row yet); 29 passed, frozen and
                                                         equiv among them
 R19, record           lane rev2  f868b8f PARTIAL        record's checks only, record written
@@ -146,6 +151,7 @@ R20, release          top rev2   f868b8f not ended      still running at the tim
   the ring clock pin and the port-class check (R17).
 * ``r18_release_1_2.rst``: the end-to-end run of release 1.2 (R18).
 * ``r19_revision_2.rst``: revision 2 as a metal-only change of both levels (R19).
+* ``r20_release_1_3.rst``: the unfinished release run of release 1.3 (R20).
 
 Excerpts of the latest full sign-off run of each level are in ``signoff/``, and
 ``signoff.csv`` holds the figures that sign-off's record check compares, written by

@@ -10,6 +10,15 @@ and floorplan copy, and the mapping's self-test. The release layouts that it sta
 were built in the same folder by ``make signoff NUM_CORES=8``, which signed off both
 levels of revision 1 with the figures of R18.
 
+The release layouts were rebuilt with ``make signoff NUM_CORES=8`` at commit 5d985a3.
+Both revision 1 sign-offs passed (lane 29 checks, cluster 30). The cluster's hand-off
+views then failed, because a partial make call of the revision 2 work during that run
+had rerun the cluster's final step, which removes the GDS before the GDS step writes it
+again, and that call did not ask for the GDS. The port-class check failed for the
+missing views. ``make cluster-final handoff-cluster`` then wrote a GDS whose DEF
+equalled the signed-off one, and the views. The same partial call, given another
+thread count, had rebuilt the lane, whose content came out the same.
+
 1 Cone Ends
 ===========
 

@@ -42,7 +42,7 @@ kept), `equiv` against the resynthesized patched RTL, and the goals of no cell a
 removed, resized or moved. The hand-off views of revision 2 were written and read back,
 and all twelve of the project's checks passed on the revision 2 folder. The release run
 R20 (`make signoff NUM_CORES=4 SIGNOFF_FLAGS=--release` in a fresh clone of f868b8f,
-with the locked limits beside it) had, when this was written, passed revision 1 in full
+with the locked limits beside it, `runs/r20_release_1_3.rst`) had, when this was written, passed revision 1 in full
 (`digest_lane` 29 checks with `lock`, `digest_cluster` 30, both hand-off targets, all
 twelve project checks), built revision 2 with DEFs byte-identical to R19's, and given
 SIGNOFF PASS for `digest_lane_eco` (30 checks, `lock` and the record compared). The
@@ -193,8 +193,9 @@ scan check and its equivalence proof, the early sign-off of both levels, the mac
 latency and four-state reset checks, and revision 2's bench on its patched copy in the
 four-state simulator. CI (`.ci/run`) passed from an empty environment in fresh clones
 of commits a251abb (31 minutes, with two sign-off runs beside it on the machine) and
-b86d6a8 (19 minutes). The later commits change documents, run records and two guards of
-the revision 2 mapping, which `make ci` does not use.
+b86d6a8 (19 minutes). The later commits change documents, run records, two guards of
+the revision 2 mapping, and helpers that the mapping, the functional ECO and the check
+self-test now share, none of which `make ci` uses.
 
 `make signoff` builds both levels from the committed files to GDS, writes the lane's
 hand-off views, runs the full sign-off of the lane and then of the cluster, writes the
