@@ -38,6 +38,10 @@ R18  2026-12-23 cc4c226 lane           routed, GDS         +33.0   0        +15.
 R18  2026-12-23 cc4c226 cluster        ECO on routed top   n/a     n/a      n/a    0        0     2,162
 R19  2026-12-24 36a5754 lane rev. 2    metal-only, GDS     +33.0   0        +16.0  n/a      0     5,265
 R19  2026-12-24 36a5754 cluster rev. 2 metal-only, GDS     n/a     n/a      n/a    n/a      0     2,162
+R21  2026-12-24 bead299 lane           routed, GDS         +33.0   0        +15.9  0        0     5,265
+R21  2026-12-24 bead299 cluster        ECO on routed top   n/a     n/a      n/a    0        0     2,162
+R21  2026-12-24 bead299 lane rev. 2    metal-only, GDS     +33.0   0        +16.0  n/a      0     5,265
+R21  2026-12-24 bead299 cluster rev. 2 metal-only, GDS     n/a     n/a      n/a    n/a      0     2,162
 ==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
 
 From R5 on, clocks are propagated through the built tree, parasitics are extracted from
@@ -51,7 +55,10 @@ are those of the routed ECO stage, whose own report picks its reference register
 each session and reads the ring inputs' hold 5 to 14 ps below sign-off. Sign-off reads
 the two R15 tops at +20.1 / +14.6 ps and +7.0 / +14.5 ps (setup / hold). Both R15 rows
 carry the spare cells and the lane of 4b054fe. The stage figures of R17 and R18's top
-were not taken from the flow's reports; sign-off reads R18's top at +15.2 / +15.0 ps.
+were not taken from the flow's reports; sign-off reads R18's top at +15.2 / +15.0 ps. R21's
+layouts are byte-identical to those of the main build folder, R19's revision 2 among
+them; sign-off reads its tops at +15.2 / +15.0 ps (revision 1) and +15.6 / +15.0 ps
+(revision 2).
 
 R2 and R3 ran on a working tree whose flow scripts were committed later, in dc2557b,
 with ``BYTES_PER_CYCLE`` at 4. R4 is the first run wholly from committed files.
@@ -122,7 +129,19 @@ R20, release          cluster    f868b8f PASS           none (30 passed, lock, r
                                                         compared); every project check passed
 R20, release          lane rev2  f868b8f PASS           none (30 passed, lock, release bars, record
                                                         compared)
-R20, release          top rev2   f868b8f not ended      still running at the time of writing
+R20, release          top rev2   f868b8f stopped        still running when the session's stop ended
+                                                        it
+R21, release          lane       bead299 PASS           none (29 passed, lock, release bars, record
+                                                        compared)
+R21, release          cluster    bead299 PASS           none (30 passed, lock, release bars, record
+                                                        compared); every project check passed
+R21, release          lane rev2  bead299 PASS           none (30 passed, lock, release bars, record
+                                                        compared)
+R21, release          top rev2   bead299 PASS           none (31 passed, lock, release bars, record
+                                                        compared); every project check passed on
+                                                        both revisions
+R21, record           all four   bead299 PARTIAL        record's checks only, from R21's build;
+                                                        every row unchanged
 ===================== ========== ======= ============== ============================================
 
 2 Records
@@ -152,6 +171,7 @@ R20, release          top rev2   f868b8f not ended      still running at the tim
 * ``r18_release_1_2.rst``: the end-to-end run of release 1.2 (R18).
 * ``r19_revision_2.rst``: revision 2 as a metal-only change of both levels (R19).
 * ``r20_release_1_3.rst``: the unfinished release run of release 1.3 (R20).
+* ``r21_release_1_3.rst``: the release run of release 1.3, both revisions (R21).
 
 Excerpts of the latest full sign-off run of each level are in ``signoff/``, and
 ``signoff.csv`` holds the figures that sign-off's record check compares, written by

@@ -32,3 +32,7 @@ revision 2 layouts                  both DEFs byte-identical to R19's, lane LEF 
 The revision 2 top's DRC took 91 minutes in R19 while another sign-off shared the
 machine, so the whole run needs about four hours on this machine. A session's stop
 ends the run, so it must be started again from a fresh clone of the final commit.
+
+The stop ended the run before the sign-off of the revision 2 top had finished. The
+release run R21 (``runs/r21_release_1_3.rst``) repeated the command in a fresh clone of
+commit bead299.
