@@ -27,37 +27,30 @@ revision 1's layouts (plan, section 12). Revision 1 still builds: `make` builds 
 | 1.0 | 1 | e79ebf1 | R12: `make signoff` with the release bars in a fresh clone, 64 minutes | first release |
 | 1.1 | 1 | 1ff0038 | R16: the same command in a fresh clone, 78 minutes | cluster pins inside the die, views read back their DEF and database, LVT clock cells and a slew-aware balance at the top, ring inputs with a -10 ps hold bound, hold repaired on the extracted top, spare cells in both levels |
 | 1.2 | 1 | cc4c226 | R18: the same command in a fresh clone, 109 minutes | cluster timing views that agree with flat timing (per-corner and per-mode views from sign-off's extraction, stated mean clock arrival), a buffer at the `ring_clk` pin, ring and core branch roots sized on the extracted top, the port-class comparison as a project check |
+| 1.3 | 1 and 2 | bead299 | R21: the same command in a fresh clone, with the locked limits beside it, 216 minutes | revision 2 as a metal-only change of both levels on their spare cells, its two sign-off configurations, benches and checks; the scan check judges only scan paths and accounts for every unscanned flop |
 
-Release 1.2 (commit cc4c226) is the latest signed-off release, and it is revision 1.
-Both levels of revision 1 still build and pass: in the main build folder at commit
-5d985a3, `make signoff NUM_CORES=8` rebuilt them with the figures of R18 and gave
-SIGNOFF PASS for `digest_lane` (29 checks) and `digest_cluster` (30).
-
-Release 1.3, which adds revision 2, is not signed off yet. Revision 2 is built and
-judged by `make signoff` (commit f868b8f on), and in the main build folder (run R19,
-`runs/r19_revision_2.rst`) both of its configurations gave SIGNOFF PASS, in full runs
-with the recorded figures compared: `digest_lane_eco` 30 checks, `digest_cluster_eco`
-31, among them `frozen` (base layers, ports, pins, pin order, outline and clock tree
-kept), `equiv` against the resynthesized patched RTL, and the goals of no cell added,
-removed, resized or moved. The hand-off views of revision 2 were written and read back,
-and all twelve of the project's checks passed on the revision 2 folder. The release run
-R20 (`make signoff NUM_CORES=4 SIGNOFF_FLAGS=--release` in a fresh clone of f868b8f,
-with the locked limits beside it, `runs/r20_release_1_3.rst`) had, when this was written, passed revision 1 in full
-(`digest_lane` 29 checks with `lock`, `digest_cluster` 30, both hand-off targets, all
-twelve project checks), built revision 2 with DEFs byte-identical to R19's, and given
-SIGNOFF PASS for `digest_lane_eco` (30 checks, `lock` and the record compared). The
-sign-off of `digest_cluster_eco` was still running, so release 1.3 stays open until a
-release run ends with SIGNOFF PASS for all four configurations and every check.
-
+Release 1.3 (commit bead299) is the latest signed-off release. It holds both
+revisions. Its release run R21 (`make signoff NUM_CORES=4 SIGNOFF_FLAGS=--release` in a
+fresh clone of bead299 with an empty build folder and the locked limits beside it,
+`runs/r21_release_1_3.rst`) ended with exit status 0 after 216 minutes. It gave SIGNOFF
+PASS, with `lock`, the release bars and the record compared, for `digest_lane` (29
+checks), `digest_cluster` (30), `digest_lane_eco` (30) and `digest_cluster_eco` (31,
+`levels` on the revision 2 lane's report). Among revision 2's checks are `frozen` (base
+layers, ports, pins, pin order, outline and clock tree kept), `equiv` against the
+resynthesized patched RTL, and the goals of no cell added, removed, resized or moved.
+Both revisions' hand-off views were written and read back, the revision 2 netlist bench
+passed 5 of 5 cases, and all twelve of the project's checks passed on each revision.
+`runs/signoff.csv` was written again from R21's build with the record's checks, and
+came out unchanged.
 
 The table below gives each target of the specification against what was measured for
-revision 2 in run R19 (main build, commits 36a5754 to 6283757) and for revision 1 in
-the release run R18 (commit cc4c226), which the revision 1 part of R20 repeated. Flat figures come from the
+both revisions in the release run R21 (commit bead299). Revision 1's figures equal
+those of release 1.2 (R18), and revision 2's those of its first build (R19). Flat figures come from the
 project's flat-timing check with sign-off's extraction. Sign-off figures come from its
 full runs, whose excerpts are in `runs/signoff/`, and the project's checks from
 `runs/checks.txt`.
 
-| Target | Limit | Revision 2 (R19) | Revision 1 (R18) | Check |
+| Target | Limit | Revision 2 (R21) | Revision 1 (R21) | Check |
 |---|---|---|---|---|
 | Setup at SS with OCV and uncertainty, `func` | slack >= 0 | lane +43.2 ps, cluster +15.6 ps | lane +43.2 ps, cluster +15.2 ps | sign-off slack |
 | Hold at SS and FF, both modes | slack >= 0 | lane +16.1 ps (FF), cluster +15.0 ps (FF) | lane +16.1 ps, cluster +15.0 ps | sign-off slack |
@@ -92,21 +85,20 @@ and the spare flops' clock power.
 
 ## What was run and what was not
 
-- Revision 2 was mapped, routed and judged in the main build folder (R19): both of its
-  sign-off configurations in full, its cases on its netlists, its hand-off views and
-  every project check. The mapping's self-test (`make rev2-map-selftest`) ran there
-  too: the mapping stopped on a missing cell type, on logic that differs from the
-  patched netlist, and on an inverter on a chain net.
-- The release run R20 in a fresh clone of f868b8f passed revision 1 in full, with the
-  locked limits beside the clone, rebuilt revision 2 with the DEFs of R19, and passed
-  `digest_lane_eco`. Its `digest_cluster_eco` sign-off, and the revision 2 netlist bench,
-  hand-off views and checks after it, had not ended when this was written.
-- The check self-test (`make check-selftest`) last ran in full on the main build folder
-  at commit 94d1c55 (release 1.2). The scan check's new bad inputs (a spare buffer and a
-  spare NAND2 inserted into a chain, and a released spare flop that no row of
-  `tests/scan/unscanned.txt` takes) were run with the self-test's own make command and
-  patterns, each on its own, and each failed as it must. The full self-test was not run
-  again.
+- The release run R21 in a fresh clone of bead299 built and judged both revisions in
+  full: four sign-off configurations, both revisions' hand-off views, the revision 2
+  netlist bench and every project check on each revision. Its revision 1 and revision 2
+  DEFs are byte-identical to those of the main build folder (8 threads), where revision
+  2 was first mapped and judged (R19). An earlier release run of f868b8f (R20) was
+  ended by a stop during its last sign-off.
+- The mapping's self-test (`make rev2-map-selftest`) ran on the main build folder (R19):
+  the mapping stopped on a missing cell type, on logic that differs from the patched
+  netlist, and on an inverter on a chain net. It is not part of `make signoff`.
+- The check self-test (`make check-selftest NUM_CORES=8`) ran in full on the main build
+  folder at commit bead299 and passed: every check failed on its corrupted input for the
+  reason that the corruption causes, the scan check on four (chains that do not shift, a
+  spare buffer and a spare NAND2 inserted into a chain, and a released spare flop that no
+  row of `tests/scan/unscanned.txt` takes). It runs on revision 1's layouts only.
 - Revision 2's bench runs on its patched copy in CI, in the four-state simulator only.
   Sign-off's bench and gate-level checks run it in Verilator on the patched RTL, its
   synthesized netlist and each level's revision 2 netlist, the lane's cases on the
@@ -191,21 +183,17 @@ It runs the reference model's tests, the sign-off checks of the testbenches (loc
 bench, coverage, mutants) at both levels, the lane through placement with its floorplan and
 scan check and its equivalence proof, the early sign-off of both levels, the macro,
 latency and four-state reset checks, and revision 2's bench on its patched copy in the
-four-state simulator. CI (`.ci/run`) passed from an empty environment in fresh clones
-of commits a251abb (31 minutes, with two sign-off runs beside it on the machine) and
-b86d6a8 (19 minutes). The later commits change documents, run records, two guards of
-the revision 2 mapping, and helpers that the mapping, the functional ECO and the check
-self-test now share, none of which `make ci` uses.
+four-state simulator. CI (`.ci/run`) passed from an empty environment in a fresh clone
+of commit bead299 in 20 minutes, beside the release run R21 on the machine. The later
+commits change only run records and documents, which `make ci` does not read.
 
 `make signoff` builds both levels from the committed files to GDS, writes the lane's
 hand-off views, runs the full sign-off of the lane and then of the cluster, writes the
 cluster's hand-off views from its sign-off extraction, and runs the project's own checks.
 It then maps revision 2 onto the spare cells of both final layouts, runs the full
 sign-off of both revision 2 configurations, runs revision 2's cases on its netlists,
-and writes the hand-off views and runs the checks of revision 2 in `build/rev2`. Revision
-1 alone took 109 minutes on 4 threads in R18. In R19 the two revision 2 sign-offs took
-another 120 minutes, 91 of them in the top's DRC, which shared the machine with another
-sign-off run.
+and writes the hand-off views and runs the checks of revision 2 in `build/rev2`. It took
+216 minutes on 4 threads in R21, of which the four DRC runs took 140.
 `SIGNOFF_FLAGS=--release` adds the release bars.
 
 ## Build
