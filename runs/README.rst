@@ -173,7 +173,9 @@ R21, record           all four   bead299 PARTIAL        record's checks only, fr
 * ``r20_release_1_3.rst``: the unfinished release run of release 1.3 (R20).
 * ``r21_release_1_3.rst``: the release run of release 1.3, both revisions (R21).
 
-Excerpts of the latest full sign-off run of each level are in ``signoff/``, and
+Excerpts of the latest full sign-off run of each level are in ``signoff/``, written by
+``scripts/signoff_excerpt.py`` from each run's log and report (``checks.txt`` by
+``scripts/checks_record.sh``), and
 ``signoff.csv`` holds the figures that sign-off's record check compares, written by
 ``signoff run --record``.
 

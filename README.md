@@ -184,8 +184,9 @@ bench, coverage, mutants) at both levels, the lane through placement with its fl
 scan check and its equivalence proof, the early sign-off of both levels, the macro,
 latency and four-state reset checks, and revision 2's bench on its patched copy in the
 four-state simulator. CI (`.ci/run`) passed from an empty environment in a fresh clone
-of commit bead299 in 20 minutes, beside the release run R21 on the machine. The later
-commits change only run records and documents, which `make ci` does not read.
+of commit bead299 in 20 minutes, beside the release run R21 on the machine, and of
+bcf95e6 in 18 minutes. The later commits change only run records, documents and the
+scripts that write the run records' excerpts, none of which `make ci` uses.
 
 `make signoff` builds both levels from the committed files to GDS, writes the lane's
 hand-off views, runs the full sign-off of the lane and then of the cluster, writes the
