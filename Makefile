@@ -22,7 +22,7 @@ LANE_RTL    ?= $(call rtl_files,designs/digest_lane.json)
 CLUSTER_RTL ?= $(call rtl_files,design.json)
 
 .PHONY: all
-all: synth-lane synth-cluster lane-place lane-check lane-equiv lane-final lane-views cluster-final rev2-layouts
+all: synth-lane synth-cluster lane-place lane-check lane-equiv lane-final lane-views cluster-final
 
 # =============================================================================
 # Content stamps
@@ -48,8 +48,6 @@ include flow/cluster/cluster.mk
 include flow/common/views.mk
 include eco/eco.mk
 include tools/eco.mk
-include eco/revision2.mk
-include eco/revision2_layout.mk
 include scripts/checks.mk
 include flow/common/stage_order.mk
 
@@ -74,11 +72,6 @@ synth-cluster: $(CLUSTER_SYNTH)/digest_cluster.v
 # to the floorplan and scan targets and proves it against the RTL. The top is
 # judged early on its synthesized netlist.
 
-# Revision 2's bench runs on its patched copy in the four-state simulator
-# only. The bench script's Verilator build of the cluster testbench took 21
-# and 29 minutes on 4 threads, against under a minute for every run of both
-# benches in the four-state simulator.
-
 .PHONY: ci
 ci:
 	python3 -m pytest -q model
@@ -88,7 +81,6 @@ ci:
 	signoff run signoff/digest_lane.toml --early $(LANE_DIR)/place/digest_lane.def --out $(BUILD)/signoff/ci_lane_early
 	signoff run signoff/digest_cluster.toml --early $(CLUSTER_SYNTH)/digest_cluster.v --out $(BUILD)/signoff/ci_cluster_early
 	$(MAKE) check-macros check-latency check-xprop
-	$(MAKE) rev2-bench REV2_SIMULATORS=four_state
 
 # =============================================================================
 # Sign-off
@@ -97,9 +89,8 @@ ci:
 # levels check reads the lane's verdict. The cluster's timing views are
 # written from its sign-off extraction, so they follow its sign-off run. A
 # lane ECO, where eco/ holds a patch, is built on the frozen lane and judged
-# by its own configuration. Revision 2 is then built on the frozen layouts of
-# both levels and judged in the same way. Every step runs, and the target
-# fails at the end if any of them failed.
+# by its own configuration. Every step runs, and the target fails at the end
+# if any of them failed.
 
 # SIGNOFF_FLAGS=--release judges the release bars as well. The judging
 # line calls make through a copy of its name, so that make -n only prints it.
@@ -120,8 +111,6 @@ signoff:
 	  signoff run signoff/digest_cluster.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR)/digest_cluster || status=1; \
 	  $(JUDGE_MAKE) handoff-cluster || status=1; \
 	  $(JUDGE_MAKE) checks || status=1; \
-	  $(JUDGE_MAKE) rev2-layouts || status=1; \
-	  $(JUDGE_MAKE) rev2-judge || status=1; \
 	  exit $$status
 
 .PHONY: clean

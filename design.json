@@ -67,13 +67,13 @@
       "+test=segments",
       "+test=halving",
       "+test=protocol",
-      "+test=backpressure",
+      "+test=backpressure,level_full",
       "+test=ring",
-      "+test=core_reset",
+      "+test=core_reset,level_core_reset",
       "+test=egress_reset",
-      "+test=ring_reset",
+      "+test=ring_reset,level_ring_reset",
       "+test=ring_counts",
-      "+test=ring_ready"
+      "+test=ring_ready,ident"
     ]
   },
   "spec": "doc/interface.rst",

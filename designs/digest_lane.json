@@ -66,7 +66,7 @@
       "+test=grant",
       "+test=ring",
       "+test=resets",
-      "+test=fetch",
+      "+test=fetch,level_edge",
       "+test=empty_close",
       "+test=ring_pass"
     ]

@@ -446,6 +446,46 @@ class LaneBuffer:
 
 
 # -----------------------------------------------------------------------------
+# Ring identity and LEVEL
+# -----------------------------------------------------------------------------
+
+REVISION = 2
+IDENT_TOP = {1: 0x44430001, 2: 0x44430002}
+IDENT_LANE = {1: 0x444C0100, 2: 0x444C0200}
+LEVEL_FULL_BIT = 31
+
+
+def ident(station, revision=REVISION):
+    """IDENT of a ring station: 0 is the top, k + 1 is lane k."""
+    if station == 0:
+        return IDENT_TOP[revision]
+    return IDENT_LANE[revision] + station - 1
+
+
+class LevelRegister:
+    """LEVEL of one lane, clock edge by clock edge, from its buffer's entry count."""
+
+    def __init__(self, revision=REVISION):
+        self.revision = revision
+        self.seen = 0
+        self.filled = False
+
+    def value(self):
+        """What a fetch that samples in the current cycle reads."""
+        full = self.revision >= 2 and (self.filled or self.seen == BUFFER_ENTRIES)
+        return int(full) << LEVEL_FULL_BIT | self.seen
+
+    def clock(self, entries, core_reset=False):
+        """One core clock edge. entries is the buffer count in the cycle before it."""
+        if core_reset:
+            self.seen = 0
+            self.filled = False
+            return
+        self.filled = self.filled or self.seen == BUFFER_ENTRIES
+        self.seen = entries
+
+
+# -----------------------------------------------------------------------------
 # Hex files
 # -----------------------------------------------------------------------------
 

@@ -61,7 +61,7 @@ package digest_pkg;
   localparam logic [5:0] REG_LANE_CUT        = 6'h06;
   localparam logic [5:0] REG_LANE_LEVEL      = 6'h07;
 
-  localparam logic [31:0] IDENT_TOP  = 32'h4443_0001;
-  localparam logic [31:0] IDENT_LANE = 32'h444C_0100;
+  localparam logic [31:0] IDENT_TOP  = 32'h4443_0002;
+  localparam logic [31:0] IDENT_LANE = 32'h444C_0200;
 
 endpackage

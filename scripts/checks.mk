@@ -209,15 +209,13 @@ insertion-table: check-clock-tree
 # Spare-cell table
 # =============================================================================
 # The integration notes include doc/spare_cells.rst, written from the final
-# DEF of each level and the spares that revision 2 connects.
+# DEF of each level.
 
 .PHONY: spare-table
 spare-table:
 	python3 -B scripts/spare_table.py \
 	  --level digest_lane=$(BUILD)/digest_lane/final/digest_lane.def \
 	  --level digest_cluster=$(BUILD)/digest_cluster/final/digest_cluster.def \
-	  --used digest_lane=$(BUILD)/rev2/digest_lane/metal/map.txt \
-	  --used digest_cluster=$(BUILD)/rev2/digest_cluster/metal/map.txt \
 	  $(addprefix --lef ,$(CELL_LEFS)) --output doc/spare_cells.rst
 
 # =============================================================================

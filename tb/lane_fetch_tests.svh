@@ -64,3 +64,92 @@
     wait_idle("fetch");
     check_status("fetch");
   endtask
+
+  // ===========================================================================
+  // Buffer-full flag around the first fill
+  // ===========================================================================
+  real core_edge_ns = 0.0;
+
+  always @(posedge clk) core_edge_ns = $realtime;
+
+  // With the lane stalled at 127 entries, the 128th beat is sent a set number
+  // of core cycles after the frame that starts a LEVEL fetch, one cycle later
+  // in each round, and a core reset clears the flag between rounds. Every
+  // frame starts on the same phase of the core clock, so exactly one round
+  // samples the first cycle of 128 entries, where bit 31 must already be set.
+  task automatic run_level_edge();
+    localparam int FIRST_OFFSET = 10;
+    localparam int ROUNDS       = 18;
+
+    logic [31:0] value;
+    real         phase;
+    int          missed;
+    int          counted;
+
+    missed  = 0;
+    counted = 0;
+    for (int round = 0; round < ROUNDS; round++) begin
+      if (round > 0) core_reset(RESET_CYCLES);
+      send_pause = 0;
+      wait_idle("level edge round");
+
+      // Records held back, so the lane stops hashing
+      grants_stopped = 1;
+      for (int i = 0; i < 3; i++) queue_segment(8'(70 + i), random_bytes(16), 1);
+      wait_cycles(400);
+      if (rec_req !== 1'b1) fail("rec_req low with three records queued");
+
+      // 127 entries
+      queue_segment(8'd80, random_bytes(16 * 160), 1);
+      while (credits > 1) @(posedge clk);
+      send_pause = 1;
+      wait_cycles(40);
+      if (credits != 1) fail($sformatf("lane returned credits while stalled, sender holds %0d", credits));
+      ring_read(digest_pkg::REG_LANE_LEVEL, value);
+      if (value !== BUFFER_CREDITS - 1) fail($sformatf("LEVEL reads %08h at 127 entries", value));
+
+      do begin
+        @(posedge ring_clk);
+        phase = ($realtime - core_edge_ns) / period_ns;
+      end while (phase < 0.1 || phase > 0.4);
+      fork
+        ring_read(digest_pkg::REG_LANE_LEVEL, value);
+        begin
+          do @(posedge ring_clk); while (ring_in_valid !== 1'b1);
+          repeat (FIRST_OFFSET + round) @(posedge clk);
+          send_one_beat();
+        end
+      join
+      $display("level edge: beat %0d core cycles after the frame, LEVEL reads %08h", FIRST_OFFSET + round, value);
+      if (value === BUFFER_CREDITS - 1) begin
+        missed++;
+      end else if (value === LEVEL_FLAG + BUFFER_CREDITS) begin
+        counted++;
+        if (missed > 0) fail("a later beat was counted after an earlier one was not");
+      end else begin
+        fail($sformatf("LEVEL reads %08h around the 128th entry", value));
+      end
+    end
+    if (missed == 0 || counted == 0) fail($sformatf("the rounds missed the sample: %0d beats not counted, %0d counted", missed, counted));
+
+    // Drained, across a ring reset, then cleared by a core reset
+    send_pause     = 0;
+    grants_stopped = 0;
+    wait_idle("level edge");
+    ring_read(digest_pkg::REG_LANE_LEVEL, value);
+    if (value !== LEVEL_FLAG) fail($sformatf("idle LEVEL reads %08h after a fill", value));
+    ring_reset(16);
+    ring_read(digest_pkg::REG_LANE_LEVEL, value);
+    if (value !== LEVEL_FLAG) fail($sformatf("LEVEL reads %08h first after a ring reset", value));
+    check_status("level edge");
+    fork
+      core_reset(RESET_CYCLES);
+      begin
+        repeat (3) @(negedge ring_clk);
+        ring_read(digest_pkg::REG_LANE_LEVEL, value);
+        if (value !== 0) fail($sformatf("LEVEL reads %08h first after a core reset", value));
+      end
+    join
+    wait_idle("level edge reset");
+    check_status("level edge reset");
+  endtask

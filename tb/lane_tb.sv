@@ -95,7 +95,16 @@ module lane_tb;
   localparam int STATION         = LANE_ID + 1;
   localparam int PIPELINE_CYCLES = 48;
 
-  localparam logic [31:0] IDENT_VALUE = 32'h444C_0100 + LANE_ID;
+  localparam logic [31:0] IDENT_VALUE = 32'h444C_0200 + LANE_ID;
+  localparam logic [31:0] LEVEL_FLAG  = 32'h8000_0000;
+
+  // The buffer can hold 128 entries only after the sender has had no credit,
+  // and seen none come back, for the shortest way in and out (two flops in,
+  // one out). The converse does not hold, because a stalled lane returns no
+  // credit. LEVEL reads within LEVEL_SETTLE ring cycles of a core reset may
+  // carry a sample from before it.
+  localparam int FULL_POSSIBLE_RUN = 3;
+  localparam int LEVEL_SETTLE      = 16;
 
   string        test_name  = "records";
   int unsigned  seed       = 1;
@@ -119,6 +128,15 @@ module lane_tb;
   int unsigned  lane_records;
   int unsigned  lane_halvings;
   int unsigned  lane_cut;
+
+  // Buffer-full flag since the last core reset
+  bit           credit_seen     = 0;
+  int           empty_run       = 0;
+  bit           full_possible   = 0;
+  bit           full_read       = 0;
+  longint       reset_rise_ring = 0;
+  int           level_reads     = 0;
+  int           level_undecided = 0;
 
   // Core reset
   int           reset_hold  = RESET_CYCLES;
@@ -149,6 +167,7 @@ module lane_tb;
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0) begin
       $display("checked %0d records, %0d core resets", records_checked, core_resets);
+      $display("checked %0d LEVEL reads, %0d undecided flags", level_reads, level_undecided);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL %0d errors", errors);
@@ -206,6 +225,10 @@ module lane_tb;
     lane_records  = 0;
     lane_halvings = 0;
     lane_cut      = 0;
+    credit_seen   = 0;
+    empty_run     = 0;
+    full_possible = 0;
+    full_read     = 0;
     foreach (files[s]) files[s].clear();
   endfunction
 
@@ -225,8 +248,9 @@ module lane_tb;
       end
       reset_hold--;
     end else if (!rst_n) begin
-      rst_n       = 1'b1;
-      quiet_until = cycle + SWEEP_CYCLES;
+      rst_n           = 1'b1;
+      quiet_until     = cycle + SWEEP_CYCLES;
+      reset_rise_ring = ring_cycle;
     end
 
     // A record cut by the reset is forgotten once rec_valid has gone quiet
@@ -274,6 +298,18 @@ module lane_tb;
         if (credits > BUFFER_CREDITS) fail($sformatf("lane holds %0d credits", credits));
       end
     end
+    track_full(in_credit === 1'b1);
+  endfunction
+
+  function automatic void track_full(bit returned);
+    if (!rst_n) return;
+    if (returned) credit_seen = 1;
+    if (!credit_seen || returned || credits > 0) begin
+      empty_run = 0;
+      return;
+    end
+    empty_run++;
+    if (empty_run >= FULL_POSSIBLE_RUN) full_possible = 1;
   endfunction
 
   function automatic void check_record(record_t value);
@@ -369,9 +405,30 @@ module lane_tb;
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
   always @(negedge ring_clk) begin
-    if (ring_rst_n && ring_out_valid === 1'b1) arrivals.push_back('{frame: ring_out_data, stamp: ring_cycle});
+    if (ring_rst_n && ring_out_valid === 1'b1) begin
+      arrivals.push_back('{frame: ring_out_data, stamp: ring_cycle});
+      check_level(ring_out_data);
+    end
     if (ring_cycle >= 4 && ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) fail("ring_out_valid unknown");
   end
+
+  // Every acknowledged LEVEL read
+  function automatic void check_level(logic [43:0] frame);
+    logic [31:0] value;
+
+    if ($isunknown(frame[43:32]) || frame[43] || !frame[42] || frame[41:38] != STATION ||
+        frame[37:32] != digest_pkg::REG_LANE_LEVEL) return;
+    value = frame[31:0];
+    level_reads++;
+    if ($isunknown(value) || value[30:8] != 0 || value[7:0] > BUFFER_CREDITS) begin
+      fail($sformatf("LEVEL reads %08h", value));
+    end else if (value[7:0] == BUFFER_CREDITS && !value[31]) begin
+      fail("LEVEL reads 128 entries without the full flag");
+    end else if (value[31] && rst_n && ring_cycle >= reset_rise_ring + LEVEL_SETTLE) begin
+      if (!full_possible) fail($sformatf("LEVEL reads %08h, but the buffer was never full", value));
+      full_read = 1;
+    end
+  endfunction
 
   task automatic ring_reset(int low_cycles);
     @(negedge ring_clk);
@@ -523,12 +580,24 @@ module lane_tb;
     end
   endtask
 
+  // A flag once read must stay until the next core reset, and a buffer that
+  // cannot have been full must read 0. Otherwise either is taken.
+  function automatic logic [31:0] idle_level(logic [31:0] value, bit known);
+    if (known) return LEVEL_FLAG;
+    if (!full_possible) return 0;
+    level_undecided++;
+    $display("LEVEL flag undecided, reads %08h", value);
+    return value === LEVEL_FLAG ? LEVEL_FLAG : 0;
+  endfunction
+
   task automatic check_status(string where);
     int          addresses [$];
     logic [31:0] values [$];
     logic [31:0] wanted;
+    bit          known;
 
     addresses = '{2, 3, 4, 5, 6, 7};
+    known     = full_read;
     ring_reads(addresses, values);
     foreach (addresses[i]) begin
       case (addresses[i])
@@ -537,7 +606,7 @@ module lane_tb;
         4:       wanted = lane_records;
         5:       wanted = lane_halvings;
         6:       wanted = lane_cut;
-        default: wanted = 0;
+        default: wanted = idle_level(values[i], known);
       endcase
       if (values[i] !== wanted) begin
         fail($sformatf("%s: register %0d reads %0d, expected %0d", where, addresses[i], values[i], wanted));
@@ -1126,18 +1195,51 @@ module lane_tb;
   `include "lane_fetch_tests.svh"
 
   // ===========================================================================
+  // Cases of one run
+  // ===========================================================================
+  // A run can name several cases, separated by commas. Each case after the
+  // first starts from the settings of power-up, with the traffic drained and
+  // both resets applied together.
+  function automatic void split_cases(string list, output string cases [$]);
+    int start;
+
+    start = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list.getc(i) == ",") begin
+        cases.push_back(list.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+  endfunction
+
+  task automatic next_case(string name);
+    gap_percent    = 0;
+    send_pause     = 0;
+    grant_percent  = 100;
+    grants_stopped = 0;
+    wait_idle($sformatf("before %s", name));
+    fork
+      core_reset(RESET_CYCLES);
+      ring_reset(17);
+    join
+    $display("case %s from cycle %0d", name, cycle);
+  endtask
+
+  // ===========================================================================
   // Main
   // ===========================================================================
   initial begin
     longint limit_cycles;
+    string  cases [$];
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
+    split_cases(test_name, cases);
     foreach (files[s]) files[s] = new();
     clear_model();
 
-    limit_cycles = 100000;
+    limit_cycles = 100000 * cases.size();
     fork
       begin
         #(real'(limit_cycles) * period_ns);
@@ -1149,21 +1251,25 @@ module lane_tb;
     ring_rst_n   = 1'b1;
     ring_release = ring_cycle;
 
-    case (test_name)
-      "credits":    run_credits();
-      "records":    run_records();
-      "halving":    run_halving();
-      "reuse":      run_reuse();
-      "cut":        run_cut();
-      "throughput": run_throughput();
-      "grant":      run_grant();
-      "ring":       run_ring();
-      "resets":     run_resets();
-      "fetch":      run_fetch();
-      "empty_close": run_empty_close();
-      "ring_pass":  run_ring_pass();
-      default:      abort($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (cases[i]) begin
+      if (i > 0) next_case(cases[i]);
+      case (cases[i])
+        "credits":     run_credits();
+        "records":     run_records();
+        "halving":     run_halving();
+        "reuse":       run_reuse();
+        "cut":         run_cut();
+        "throughput":  run_throughput();
+        "grant":       run_grant();
+        "ring":        run_ring();
+        "resets":      run_resets();
+        "fetch":       run_fetch();
+        "empty_close": run_empty_close();
+        "ring_pass":   run_ring_pass();
+        "level_edge":  run_level_edge();
+        default:       abort($sformatf("unknown test %s", cases[i]));
+      endcase
+    end
     finish_run();
   end
 
