@@ -462,12 +462,10 @@ the final DEF of each level.
 11 Revision 2
 =============
 
-Revision 2 is a metal-only change of both levels on the release layouts (Design Plan,
-section 12). No cell is added, removed, moved or resized, and the outline, the pins and
-the lane's LEF are those of revision 1. A chip floorplan, pin assignment and supply
-connection made for revision 1 therefore take revision 2 unchanged. Software tells the
-revisions apart by ``IDENT`` alone. What changes for an integrator is given in the
-following table.
+Release 1.4 is revision 2, laid out anew at both levels from its own RTL. Release 1.3
+made revision 2 as a change of the metal layers alone on the layouts of revision 1.
+Those steps stay in ``eco/`` and run at commit bead299, which built release 1.3. What changes for an integrator from revision 1 is given in the following
+table.
 
 =========================== ================================ ================================
 Item                        Revision 1                       Revision 2
@@ -476,20 +474,6 @@ Item                        Revision 1                       Revision 2
 ``IDENT`` of lane k         0x444C0100 + k                   0x444C0200 + k
 ``LEVEL`` bit 31            0                                buffer-full flag (Interface
                                                              Specification, section 5.5)
-masks                       every layer                      metal and via layers only
-LEF of the lane             as built                         equal to revision 1's
-GDS, DEF, netlists, SPEF    ``build/digest_*/views``         ``build/rev2/digest_*/views``
-timing views                written from revision 1          written again from revision 2,
-                                                             in the same way
-unscanned flops             spares only                      one functional flop a lane
 =========================== ================================ ================================
 
-The flag register of each lane (``spare_top_0_21``) is outside the scan chains, whose
-order and lengths are as in section 7. After a scan test it holds an arbitrary value
-until the next core reset, so software that reads ``LEVEL`` after a scan test must issue
-a core reset first. Its cone is the only logic that the chains' stuck-at tests do not
-reach.
-
-``make`` builds both revisions: revision 1 from the frozen sources, and revision 2 from
-a patched copy of them under ``build/rev2``, on revision 1's final layouts. The spares
-that revision 2 connects are listed in section 10.
+The flag register of each lane is on a scan chain like every other functional flop.

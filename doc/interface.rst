@@ -407,10 +407,11 @@ Address Name             Type  Content
 5.5 Revisions
 -------------
 
-Revision 2 is made from the layouts of revision 1 by a change of the metal layers alone.
-It adds a buffer-full flag to ``LEVEL`` of every lane and changes ``IDENT``, by which
-alone the ring master tells the two revisions apart. Every other port, register and
-timing of this document holds for both. ``IDENT`` reads as given in the following table.
+Revision 2 adds a buffer-full flag to ``LEVEL`` of every lane and changes ``IDENT``, by
+which alone the ring master tells the two revisions apart. Every other port, register and
+timing of this document holds for both. Releases up to 1.3 differ from this document
+where the Design Review Record lists a repair made in release 1.4. ``IDENT`` reads as
+given in the following table.
 
 ================ ================= =================
 Station          Revision 1        Revision 2

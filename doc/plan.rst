@@ -594,17 +594,15 @@ sign-off                       each level and the cluster, with the targets of t
 The cluster testbench is written from the Interface Specification, independently of the
 RTL. Records of one lane are compared in order, and the order between lanes is free.
 
-12 Revision 2: Metal-Only ECO
-=============================
+12 Revision 2
+=============
 
 12.1 Change
 -----------
 
 Revision 2 adds a buffer-full flag to ``LEVEL`` of every lane and changes ``IDENT`` of
-every station. Both are specified in the Interface Specification, section 5.5. The
-change is made on the signed-off layouts of release 1.1 without a new mask for the base
-layers. No cell is added, removed, moved or resized, fill included. Only wires and vias
-change, and spare cells of section 5.5 are connected.
+every station. Both are specified in the Interface Specification, section 5.5. Both are in
+the RTL, and both levels are laid out from it.
 
 The flag is a core-domain register, ``buffer_filled``. It is set from ``level_seen``,
 the buffer count registered one cycle late for the status path, when ``level_seen``
@@ -613,189 +611,13 @@ most 128 entries, so ``level_seen[7]`` is 1 exactly at 128. Bit 31 of ``LEVEL`` 
 ``buffer_filled | level_seen[7]``, so a fetch that samples 128 in bits 7:0 samples bit
 31 set from the same cycle.
 
-12.2 Method
------------
+12.2 Layouts
+------------
 
-The frozen RTL, model and scripts stay as released, so make still rebuilds release 1.1.
-The RTL and model changes are patches in ``eco/revision2``, kept apart from the
-functional ECO's folder, and ``make rev2-tree`` applies them in name order to a copy of
-the sources. The targets of revision 2 are listed in the following table.
-
-================ ======================================================================
-Target           Work
-================ ======================================================================
-``rev2-tree``    copy of the RTL, testbenches, tests, constraints, design files and
-                 model, with the patches applied
-``rev2-model``   tests of the patched reference model
-``rev2-synth``   synthesis of the patched lane and top with their own scripts
-``rev2-bench``   every run of the lane and cluster testbenches on the patched copy
-================ ======================================================================
-
-The synthesized netlists of the patched copy are the references of the equivalence
-proof. They are not laid out. A metal-only step maps each changed cone onto the spare
-cells of its level, on the final database of the release that make rebuilds. Release
-1.2 changed the cluster's layout and kept the lane's, so both levels start from release
-1.2. The step never creates, moves or resizes a cell. The functional ECO step, which
-adds cells, stays for changes that need a new cell. The targets of the step are listed
-in the following table.
-
-====================== ==================================================================
-Target                 Work
-====================== ==================================================================
-``rev2-lane``          mapping, routing and final steps of the lane
-``rev2-lane-views``    LEF and timing views of the revision 2 lane, whose LEF must equal
-                       the frozen lane's
-``rev2-cluster``       mapping, routing and final steps of the top, with the revision 2
-                       lane's views and GDS
-``rev2-paths``         slack at the changed cone ends before and after, at SS and FF
-``rev2-map-selftest``  recipes that need a missing cell type, that differ from the
-                       patched netlist, or that hang an inverter on a chain net, on each
-                       of which the mapping must stop
-``rev2-judge``         sign-off of both levels, the revision 2 cases on the revision 2
-                       netlists, the hand-off views and the project's checks on the
-                       revision 2 folder
-====================== ==================================================================
-
-Each level's change is written as a recipe (``eco/revision2/lane_map.toml`` and
-``cluster_map.toml``). It names each gate by function, cell type and spare group, and
-each input as another gate of the recipe, a tie of the group, the net at a register pin,
-or a signal that the layout already carries. A signal is given as a function of the
-layout's registers and ports. ``eco/spare_map.py`` simulates the final netlist on random
-values at its registers and ports and takes the copy of each signal that lies nearest
-the spare it feeds. It takes the free spare of each type in the group nearest the pins
-that it joins, and stops with a message when none is free within 40 um, or when a chain
-net would feed anything but a NAND2, NOR2, AO22 or XOR2 input. It then simulates the
-changed netlist against the resynthesized patched netlist at every register input and
-output port, and stops on any difference. ``eco/metal_only.tcl`` moves only the pins
-that the recipe names, removes the wires of every touched net, and routes them again in
-an incremental route on M2 to M6 in the lane and M2 to M7 in the top, with the rest of
-the routing kept. It stops if any cell was added, removed, moved or resized. A gate that
-a change leaves without a load becomes a spare of the nearest group, with its inputs on
-that group's tie-low net.
-
-The lane's abstract blocks every layer that it occupies, so the LEF of the revision 2
-lane must equal the frozen one in size, pins and obstructions, which the views step
-compares. The cluster then takes the revision 2 lane's GDS, LEF and Liberty views, and
-its flat timing runs with the lane's new netlist and parasitics in all eight placed
-contexts.
-
-Each level has its own sign-off configuration for revision 2
-(``signoff/digest_lane_eco.toml`` and ``signoff/digest_cluster_eco.toml``), with the
-locked limits of the level and a ``[frozen]`` table whose start is the final DEF that
-make rebuilds. The table keeps base layers, ports, pins, pin order, outline and clock
-tree, and goals hold the cells added, removed, resized and moved to zero. ``make
-signoff`` builds and judges revision 1 and then revision 2.
-
-12.3 Lane flag
---------------
-
-The flag changes two cone ends of the lane: the D input of the new register and the D
-input of ``u_ring.holding[31]``, the core-domain register that captures the status word
-for the ring half. In release 1.1 the address decode, the capture enable and the
-selection of bit 31 are folded into the D logic of ``u_ring.holding[31]``. At address
-0x07 that bit was 0, so the new term is added to that D input with an OR, and nothing
-else in the cone changes. The net that decodes an address other than 0x07 and the
-capture enable already exist, because they load ``level_seen`` into bits 7:0.
-
-Every scan flop of the kit has only a QN output, whose net also carries the chain. The
-project's scan check judges only the cells on the path from each QN to the next scan
-input, so a spare that loads a chain net passes it, and a spare inserted into that path
-fails it. The mapping still lets a net reached from a QN through buffers and inverters
-(``level_seen[7]`` QN, every copy of the core reset and the address flops) feed only
-NAND2, NOR2, AO22 or XOR2 inputs of spares, so that no chain net gains a buffer's or
-inverter's delay. The flag maps onto group ``top_0`` as given in the following table.
-``full`` is ``buffer_filled | level_seen[7]``.
-
-================ ================= =========================================================
-Function         Spare cell        Inputs
-================ ================= =========================================================
-``full``         ``NAND2x1``       QN of the flag flop, QN of ``level_seen[7]``
-``full`` low     ``INVx2``         ``full``
-flag D           ``NOR2x1``        active-high core reset from its buffer tree, ``full`` low
-flag register    ``DFFASRHQNx1``   D as above, ``CLK`` as placed, ``RESETN`` and ``SETN`` on
-                                   the group's tie-high net
-bit 31 term      ``NOR2x1``        address not 0x07, ``full`` low
-holding D        ``AO22x1``        bit 31 term and capture enable, old D input and tie-high
-================ ================= =========================================================
-
-The spare script ties every spare input but ``SETN`` and ``CLK`` to the group's tie-low
-net, so each spare flop is held in reset as placed. The change therefore moves
-``RESETN`` of the flag flop to the tie-high net, and ``SETN`` stays there. The flop then
-acts as a plain D flop, and the synchronous core reset is the NOR2 in its D logic. Its
-inverted output is absorbed by the NAND2. When the capture enable is low, the AO22 passes
-the old D input, which holds the register.
-
-Group ``top_0`` is used because its flops hang on the lane's core tree, on the same leaf
-as ``u_ring.holding[31]``. Group ``ring_0`` lies 10.7 um away, but its flops are on
-``ring_clk``. A flag there would sample the core level once every 8.9 core cycles with
-no synchronizer, miss a fill shorter than a ring cycle, and form a crossing that the
-constraints do not list. In the release 1.1 layout the group's flops stand about 4 um
-from ``u_ring.holding[31]`` and 24 um from ``level_seen[7]``, and an active-high copy of
-the core reset has a load within 2 um of the group.
-
-``level_seen[7]`` and the flag flop hang on different branches of the lane tree, whose
-flop arrivals spread over about 38 ps at FF. A spare ``BUFx4`` of the group (18 to 20 ps
-at FF) was held ready for the flag flop's D pin in case the fast corner showed a hold
-violation. The routed change leaves 36.3 ps of hold slack there at FF with the flow's
-extraction (``make rev2-paths``), so the buffer is not used.
-
-12.4 Identity
--------------
-
-In lane k, ``IDENT`` goes from 0x444C0100 + k to 0x444C0200 + k, so bit 8 changes from 1
-to 0 and bit 9 from 0 to 1. Bits 2:0 come from ``lane_id`` and are not changed. In
-station 0, ``IDENT`` goes from 0x44430001 to 0x44430002, so bit 0 changes from 1 to 0 and
-bit 1 from 0 to 1. ``IDENT`` is served in the ring half through the response logic into
-``frame_out``, the station's output register, which in the lane drives
-``ring_out_data``.
-
-Synthesis folded the constants into the response logic, so no tie cell carries an
-``IDENT`` bit. A 1 is the case in which no other term of the response drives the bit
-low, and a 0 is the absence of a term. Each changed bit therefore needs a gate. Let S be
-the select of an ``IDENT`` response (frame valid, station addressed, read, address 0).
-For each changed bit b the new D input of ``frame_out[b]`` is the old one XOR S. S is 1
-only when that D input carries the ``IDENT`` bit, so exactly the changed bits of exactly
-that response are inverted. The addressed read and the decode of address bits 37:33 as
-zero already exist as nets of the response logic. In the lane the decode of all six
-address bits as zero exists too, and in the top bit 32 of the frame exists as a net of
-its own, so S takes two gates at each level. The mapping is given in the following
-table.
-
-============ =============================== ===========================================
-Level        Group                           Spare cells
-============ =============================== ===========================================
-lane         ``ring_0`` (bits 8 and 9)       ``NAND2x1`` (addressed read, address 0)
-                                             and ``INVx2`` (S), two ``XOR2x1``
-top          ``foot_1`` (bits 0 and 1)       ``NAND2x1`` (addressed read, bits 37:33
-                                             zero) and ``NOR2x1`` (with bit 32, S), two
-                                             ``XOR2x1``
-============ =============================== ===========================================
-
-Only the gates of ``ring_0`` are used, so its ring clock does not matter here. In the
-release 1.1 layouts ``ring_0`` stands within 10 um of ``frame_out[8]`` and
-``frame_out[9]`` of the lane, and ``foot_1`` within 18 um and 32 um of ``frame_out[0]``
-and ``frame_out[1]`` of ``u_ring_top``. The frame bit 32 net reaches the NOR2 from a QN
-through an inverter, which the mapping allows for a NOR2 input.
-
-12.5 Timing and test
---------------------
-
-The new wires are not buffered, so each new path is timed at SS and FF with extracted
-parasitics in sign-off. The flag's paths are core-domain paths within the lane and its
-register feeds only ``u_ring.holding[31]``, so the crossings of the lane are as before.
-The ``IDENT`` paths lie within the ring domain.
-
-The flag flop is outside the scan chains, which stay as they are. Its cone is the only
-logic whose stuck-at faults the chains do not reach, and after a scan test the flag holds
-an arbitrary value until the next core reset. The scan check must list it as an
-unscanned functional flop with that reason.
-
-Equivalence pairs the flag flop with ``buffer_filled`` of the patched RTL by name, since
-the spare keeps its own name.
-
-Both testbenches read ``IDENT`` and expect ``LEVEL`` to read 0 in an idle lane. Many of
-their runs fill a lane's buffer at some point, and on revision 2 that lane then reads
-0x80000000 when idle. The revision 2 benches therefore take the new ``IDENT`` values,
-track for each lane whether its buffer has held 128 entries since the last core reset,
-and add the cases of the Interface Specification, section 5.5. The revision 1 benches stay as
-they are and still run on the frozen sources.
+Release 1.3 made revision 2 on the layouts of release 1.2 by a change of the metal layers
+alone. Its patches, recipes and scripts stay in ``eco/`` (``eco/revision2``,
+``revision2.mk``, ``revision2_layout.mk``, ``spare_map.py`` and ``metal_only.tcl``) and
+run at commit bead299, where this section describes them. They are not part of make.
+Release 1.4 lays out both levels anew from the RTL of revision 2 with the repairs of the
+Design Review Record, so the flag register is a scan flop like the others and the spare
+cells of section 5.5 are all free.

@@ -76,3 +76,15 @@ the frozen lane's GDS and views.
 
 An ECO that changes nothing writes a final layout equal to the frozen one, and the
 ``frozen`` check of sign-off then refuses to compare the layout with itself.
+
+5 Revision 2 Metal-Only Steps
+=============================
+
+Release 1.3 made revision 2 on the spare cells of both levels' final layouts, with the
+patches and recipes in ``revision2/``, the targets of ``revision2.mk`` and
+``revision2_layout.mk``, and the scripts ``spare_map.py``, ``metal_only.tcl`` and
+``path_timing.tcl``. The sources now hold revision 2, so the
+patches no longer apply to them, and the Makefile does not include these targets. They
+run at commit bead299, whose Design Plan, section 12, describes them, and whose
+configurations ``signoff/digest_lane_eco.toml`` and ``signoff/digest_cluster_eco.toml``
+judge their result.
