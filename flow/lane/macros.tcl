@@ -68,8 +68,30 @@ foreach {name part} $::env(LANE_COLUMN_SHARES) {
 set x [expr {$core_lx + $column(input) + $halo}]
 set y_low  [expr {$core_ly + $halo}]
 set y_high [expr {$core_uy - $halo - $entry_height}]
-place_macro -macro_name [$entry_ram_0 getName] -location [list $x $y_low]  -orientation R0
-place_macro -macro_name [$entry_ram_1 getName] -location [list $x $y_high] -orientation R0
+
+# The entry RAMs' M4 pins lie in a 48 nm gap beside their own M4 supply
+# stripes. Where an M5 track crosses a pin, the router drops its via there
+# and cannot clear the stripe (606 violations in one build). The RAMs are
+# therefore moved east by up to seven sites until the nearest M5 track west
+# of their pin edge lies 20 nm from it, as in the layouts of release 1.3,
+# which routed clean. The hash column gives up the width.
+set m5_grid   [$block findTrackGrid [[$block getTech] findLayer M5]]
+set m5_origin [ord::dbu_to_microns [lindex [$m5_grid getGridX] 0]]
+set m5_pitch  0.048
+set pin_gap   0.020
+set best {}
+for {set step 0} {$step < 8} {incr step} {
+  set trial [expr {$x + $step * $site}]
+  set offset [expr {fmod($trial - $m5_origin + 1000 * $m5_pitch, $m5_pitch)}]
+  set error [expr {abs($offset - $pin_gap)}]
+  if {$best eq {} || $error < [lindex $best 1] - 1e-6} {
+    set best [list $trial $error]
+  }
+}
+set entry_x [lindex $best 0]
+puts "macros.tcl: entry RAMs at x $entry_x um, [format %.3f [expr {[lindex $best 1]}]] um from the planned M5 offset"
+place_macro -macro_name [$entry_ram_0 getName] -location [list $entry_x $y_low]  -orientation R0
+place_macro -macro_name [$entry_ram_1 getName] -location [list $entry_x $y_high] -orientation R0
 
 set x [expr {$x + $entry_width + $halo + $column(hash) + $halo}]
 place_macro -macro_name [$state_ram getName] -location [list $x $y_low] -orientation R0

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# outline.py : lane core and die sized from the synthesized area
+# outline.py : lane outline and column shares from the synthesized area
 # -----------------------------------------------------------------------------
 import argparse
 import math
@@ -8,6 +8,9 @@ import re
 from pathlib import Path
 
 UTILIZATION = 0.52
+
+# Core width of the outline frozen with the RTL of release 1.0 (272.43 um die)
+FROZEN_CORE_WIDTH = 270.270
 ROW_HEIGHT = 0.27
 SITE_WIDTH = 0.054
 MACRO_HALO = 2.0
@@ -119,6 +122,13 @@ def main():
         tap_area = taps * TAP_WIDTH * ROW_HEIGHT
         needed = (cell_area + scan_area + tap_area + macro_area) / UTILIZATION
         core_width = snap(needed / core_height, SITE_WIDTH)
+    sized_width = core_width
+
+    # The outline was frozen with the RTL, so later RTL fills the frozen core
+    # and the utilization moves instead
+    core_width = FROZEN_CORE_WIDTH
+    taps = rows * (math.ceil(core_width / TAP_PITCH) + 2)
+    tap_area = taps * TAP_WIDTH * ROW_HEIGHT
 
     die_width = core_width + 2 * CORE_MARGIN
     die_height = core_height + 2 * CORE_MARGIN
@@ -127,7 +137,8 @@ def main():
     lines = [
         f"# cells {cell_area:.1f} um2, scan growth {scan_area:.1f} um2 ({flops} flops),"
         f" taps {tap_area:.1f} um2, macros {macro_area:.1f} um2",
-        f"# core {core_width:.3f} x {core_height:.3f} um ({rows} rows) at {100 * utilization:.1f}%",
+        f"# core {core_width:.3f} x {core_height:.3f} um ({rows} rows) at {100 * utilization:.1f}%,"
+        f" {sized_width:.3f} um wide at {100 * UTILIZATION:.0f}%",
         f"export CORE_AREA = {CORE_MARGIN:.3f} {CORE_MARGIN:.3f}"
         f" {CORE_MARGIN + core_width:.3f} {CORE_MARGIN + core_height:.3f}",
         f"export DIE_AREA  = 0 0 {die_width:.3f} {die_height:.3f}",
