@@ -33,6 +33,9 @@ ring_clk   100 MHz      register ring (ring domain)
 
 In shift mode the scan shift clock (100 MHz) is applied on ``clk`` with ``scan_en`` at 1.
 
+Cycles after an event are counted from the first rising edge of their clock after the
+event, which begins the first cycle.
+
 2.2 Core reset
 --------------
 
@@ -53,17 +56,18 @@ A core reset alone has the following effect:
 * a beat sampled after that and before the first credit of its lane is checked as any
   other (section 4.1), so it is dropped under rule 1 and counted in ``DROP_CREDIT``;
 * no credit is returned before the sweep of the lane has ended;
-* each lane then returns its 128 initial credits, one pulse a cycle;
+* each lane then returns its 128 initial credits, one pulse a cycle except while a
+  close stops the lane (section 4.4);
 * the status counters of the top and of each lane return to 0;
 * in revision 2, the buffer-full flag of every lane is cleared (section 5.5);
 * every ring station refuses the frames addressed to it and forwards all others
   (section 2.4).
 
-``in_credit`` is low from the fourth ``clk`` cycle after ``rst_n`` falls until the
-sweep has ended. The sender must clear its credit counters when it asserts ``rst_n``,
-and hold them at zero, ignoring ``in_credit``, while ``rst_n`` is low and for 32 cycles
-after it rises. The first credit after a reset arrives at least 320 cycles after
-``rst_n`` rises.
+``in_credit`` is low from the fourth ``clk`` cycle after ``rst_n`` falls (the fifth when
+``rst_n`` falls within a setup time of an edge) until the sweep has ended. The sender
+must clear its credit counters when it asserts ``rst_n``, and hold them at zero,
+ignoring ``in_credit``, while ``rst_n`` is low and for 32 cycles after it rises. The
+first credit after a reset arrives at least 320 cycles after ``rst_n`` rises.
 
 2.3 Ring reset
 --------------
@@ -71,18 +75,21 @@ after it rises. The first credit after a reset arrives at least 320 cycles after
 ``ring_rst_n`` is asynchronous and active low, with a minimum low time of two
 ``ring_clk`` cycles. The foot synchronizes it in two stages and holds the internal ring
 reset for 16 ring cycles after the synchronized ``ring_rst_n`` has risen. A ring reset
-alone returns ``SCRATCH`` and the fetch state of every station to their defaults and
-loses every frame in flight. Hashing, credits and records are not disturbed, and in
-revision 2 the buffer-full flag of each lane keeps its value. The status
-counters are core-domain registers and keep counting through a ring reset, so a status
-register read after ``ring_ready`` rises gives the count since the last core reset,
-with the beats accepted during the ring reset included.
+alone returns ``SCRATCH`` and the fetch state of every station to their defaults. A
+frame in flight when ``ring_rst_n`` falls is lost or returns whole, with the outcome of
+its access. Hashing, credits and records are not disturbed, and in revision 2 the
+buffer-full flag of each lane keeps its value. The status counters are core-domain
+registers and keep counting through a ring reset, so a status register read after
+``ring_ready`` rises gives the count since the last core reset, with the beats accepted
+during the ring reset included.
 
 ``ring_ready`` falls at the second rising ``ring_clk`` edge after ``ring_rst_n`` falls,
 or at the third when the first synchronizer stage misses a fall close to an edge, so it
 is low at most three ring periods (30 ns) after the fall. It stays low until the last
-station has left reset. The ring master sends frames only while ``ring_ready`` is
-high. A frame sent while it is low may be lost.
+station has left reset, and rises at the 22nd rising ``ring_clk`` edge after
+``ring_rst_n`` rises, or at the 23rd when the first synchronizer stage misses the rise.
+The ring master sends frames only while ``ring_ready`` is high. A frame sent while it is
+low may be lost.
 
 2.4 Resets across the two domains
 ---------------------------------
@@ -95,8 +102,11 @@ counters keep counting through a ring reset, and every station forwards frames t
 stations through a core reset, so no such frame is lost or changed while ``ring_ready``
 stays high. The core reset is held for 64 ``clk`` cycles (57 ns) because the ring half
 needs up to three ring cycles (30 ns) to see it. The ring half therefore sees every core
-reset before the core half leaves it. Only status values cross between the halves, so no
-reset of one side can cause a register write to be repeated or invented.
+reset before the core half leaves it. A status read answered before the station's ring
+half has seen a core reset returns the value fetched before it. From then on the fetched
+value is discarded, and a read sent again after the reset fetches afresh. Only status
+values cross between the halves, so no reset of one side can cause a register write to
+be repeated or invented.
 
 3 Ports
 =======
@@ -300,12 +310,15 @@ order and no other record's beat comes between them.
 
 The records of one lane leave in the order in which their files closed. Records of
 different lanes leave in grant order, which is round robin over the lanes that have a
-record. The order of files that close in different lanes is therefore free.
+record. The order of files that close in different lanes is therefore free. The rate at
+which records leave is free.
 
-After a core reset of the cluster alone, a record may be cut short on the egress: the
-receiver discards every beat since the last ``out_last`` that it saw. ``out_valid`` is
-low from the eighth ``clk`` cycle after ``rst_n`` falls, while the core reset is asserted,
-and until a whole record is ready to send.
+After a core reset of the cluster alone, a record may be cut short on the egress, and
+the receiver then discards every beat since the last ``out_last`` that it saw. It does so
+at any time after the seventh ``clk`` cycle after ``rst_n`` falls and before it takes the
+first beat after the reset. ``out_valid`` is low from the seventh ``clk`` cycle after
+``rst_n`` falls (the eighth when ``rst_n`` falls within a setup time of an edge), while
+the core reset is asserted, and until a whole record is ready to send.
 
 4.4 Lane throughput and stalls
 ------------------------------
@@ -315,9 +328,18 @@ segment starts a new cycle, so a segment of ``n`` bytes takes ``n / BYTES_PER_CY
 cycles rounded up, and one cycle when ``n`` is 0. An empty end beat after full beats
 may add one cycle. When a segment follows directly on another segment of the
 same context, hashing continues with no lost cycle. A segment of another context costs at
-most two cycles. While the quartile unit or the record queue of a lane is full, the lane
-stops hashing and returns no credit, so backpressure reaches the sender only through
-credits.
+most two cycles. A lone beat of 1 to 3 bytes sent to an idle lane, with an empty buffer
+and no close under way, has its credit returned on ``in_credit[k]`` in the 11th ``clk``
+cycle after the edge that samples the beat in lanes 0 to 3, and in the 13th in lanes 4
+to 7. It comes two cycles earlier when the beat needs no context swap, and each further
+``BYTES_PER_CYCLE`` bytes of the beat delay it by one cycle.
+
+While the quartile unit or the record queue of a lane is full, the lane stops hashing and
+returns no credit, so backpressure reaches the sender only through credits. Each close
+keeps the quartile unit full for 9 cycles, and longer while the record queue is full. A
+lane takes at most one close in 15 cycles. A stopped lane holds back the credits of
+entries that it has freed, and ``LEVEL`` no longer counts them. The foot returns the
+credits of dropped beats meanwhile.
 
 5 Register Ring
 ===============
