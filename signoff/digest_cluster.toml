@@ -74,209 +74,102 @@ stage  = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
 
 # Supply bumps
-# Written by flow/cluster/bumps.py from the cluster DEF. Each rail has a
-# bump array on a 50 um pitch, each bump where an M9 strap of its rail
-# crosses an M8 strap of the same rail, VDD from about 10 um and VSS from
-# about 35 um in both ways, so that the two arrays interleave. A bump lands
-# on its 1.6 um strap over about 12 um, given as three points 6 um apart.
+# Written by flow/cluster/bumps.py from the cluster DEF. One array on a
+# 50 um pitch, 11 by 8 sites centred on the outline, is shared out
+# between the rails as a checkerboard with VDD on the south-west site.
+# Each bump stands on the crossing of its rail's M9 and M8 straps nearest
+# to its site, and lands on its 1.6 um M9 strap over about 12 um, given as
+# three points 6 um apart.
 [power]
 sources.VDD = [
-  ["M9",   11.252,    5.4], ["M9",   11.252,   11.4], ["M9",   11.252,   17.4],
-  ["M9",   61.252,    5.4], ["M9",   61.252,   11.4], ["M9",   61.252,   17.4],
-  ["M9",  111.252,    5.4], ["M9",  111.252,   11.4], ["M9",  111.252,   17.4],
-  ["M9",  161.252,    5.4], ["M9",  161.252,   11.4], ["M9",  161.252,   17.4],
-  ["M9",  211.252,    5.4], ["M9",  211.252,   11.4], ["M9",  211.252,   17.4],
-  ["M9",  261.252,    5.4], ["M9",  261.252,   11.4], ["M9",  261.252,   17.4],
-  ["M9",  311.252,    5.4], ["M9",  311.252,   11.4], ["M9",  311.252,   17.4],
-  ["M9",  361.252,    5.4], ["M9",  361.252,   11.4], ["M9",  361.252,   17.4],
-  ["M9",  411.252,    5.4], ["M9",  411.252,   11.4], ["M9",  411.252,   17.4],
-  ["M9",  461.252,    5.4], ["M9",  461.252,   11.4], ["M9",  461.252,   17.4],
-  ["M9",  511.252,    5.4], ["M9",  511.252,   11.4], ["M9",  511.252,   17.4],
-  ["M9",  561.252,    5.4], ["M9",  561.252,   11.4], ["M9",  561.252,   17.4],
-  ["M9",   11.252,   55.4], ["M9",   11.252,   61.4], ["M9",   11.252,   67.4],
-  ["M9",   61.252,   55.4], ["M9",   61.252,   61.4], ["M9",   61.252,   67.4],
-  ["M9",  111.252,   55.4], ["M9",  111.252,   61.4], ["M9",  111.252,   67.4],
-  ["M9",  161.252,   55.4], ["M9",  161.252,   61.4], ["M9",  161.252,   67.4],
-  ["M9",  211.252,   55.4], ["M9",  211.252,   61.4], ["M9",  211.252,   67.4],
-  ["M9",  261.252,   55.4], ["M9",  261.252,   61.4], ["M9",  261.252,   67.4],
-  ["M9",  311.252,   55.4], ["M9",  311.252,   61.4], ["M9",  311.252,   67.4],
-  ["M9",  361.252,   55.4], ["M9",  361.252,   61.4], ["M9",  361.252,   67.4],
-  ["M9",  411.252,   55.4], ["M9",  411.252,   61.4], ["M9",  411.252,   67.4],
-  ["M9",  461.252,   55.4], ["M9",  461.252,   61.4], ["M9",  461.252,   67.4],
-  ["M9",  511.252,   55.4], ["M9",  511.252,   61.4], ["M9",  511.252,   67.4],
-  ["M9",  561.252,   55.4], ["M9",  561.252,   61.4], ["M9",  561.252,   67.4],
-  ["M9",   11.252,  105.4], ["M9",   11.252,  111.4], ["M9",   11.252,  117.4],
-  ["M9",   61.252,  105.4], ["M9",   61.252,  111.4], ["M9",   61.252,  117.4],
-  ["M9",  111.252,  105.4], ["M9",  111.252,  111.4], ["M9",  111.252,  117.4],
-  ["M9",  161.252,  105.4], ["M9",  161.252,  111.4], ["M9",  161.252,  117.4],
-  ["M9",  211.252,  105.4], ["M9",  211.252,  111.4], ["M9",  211.252,  117.4],
-  ["M9",  261.252,  105.4], ["M9",  261.252,  111.4], ["M9",  261.252,  117.4],
-  ["M9",  311.252,  105.4], ["M9",  311.252,  111.4], ["M9",  311.252,  117.4],
-  ["M9",  361.252,  105.4], ["M9",  361.252,  111.4], ["M9",  361.252,  117.4],
-  ["M9",  411.252,  105.4], ["M9",  411.252,  111.4], ["M9",  411.252,  117.4],
-  ["M9",  461.252,  105.4], ["M9",  461.252,  111.4], ["M9",  461.252,  117.4],
-  ["M9",  511.252,  105.4], ["M9",  511.252,  111.4], ["M9",  511.252,  117.4],
-  ["M9",  561.252,  105.4], ["M9",  561.252,  111.4], ["M9",  561.252,  117.4],
-  ["M9",   11.252,  155.4], ["M9",   11.252,  161.4], ["M9",   11.252,  167.4],
-  ["M9",   61.252,  155.4], ["M9",   61.252,  161.4], ["M9",   61.252,  167.4],
-  ["M9",  111.252,  155.4], ["M9",  111.252,  161.4], ["M9",  111.252,  167.4],
-  ["M9",  161.252,  155.4], ["M9",  161.252,  161.4], ["M9",  161.252,  167.4],
-  ["M9",  211.252,  155.4], ["M9",  211.252,  161.4], ["M9",  211.252,  167.4],
-  ["M9",  261.252,  155.4], ["M9",  261.252,  161.4], ["M9",  261.252,  167.4],
-  ["M9",  311.252,  155.4], ["M9",  311.252,  161.4], ["M9",  311.252,  167.4],
-  ["M9",  361.252,  155.4], ["M9",  361.252,  161.4], ["M9",  361.252,  167.4],
-  ["M9",  411.252,  155.4], ["M9",  411.252,  161.4], ["M9",  411.252,  167.4],
-  ["M9",  461.252,  155.4], ["M9",  461.252,  161.4], ["M9",  461.252,  167.4],
-  ["M9",  511.252,  155.4], ["M9",  511.252,  161.4], ["M9",  511.252,  167.4],
-  ["M9",  561.252,  155.4], ["M9",  561.252,  161.4], ["M9",  561.252,  167.4],
-  ["M9",   11.252,  205.4], ["M9",   11.252,  211.4], ["M9",   11.252,  217.4],
-  ["M9",   61.252,  205.4], ["M9",   61.252,  211.4], ["M9",   61.252,  217.4],
-  ["M9",  111.252,  205.4], ["M9",  111.252,  211.4], ["M9",  111.252,  217.4],
-  ["M9",  161.252,  205.4], ["M9",  161.252,  211.4], ["M9",  161.252,  217.4],
-  ["M9",  211.252,  205.4], ["M9",  211.252,  211.4], ["M9",  211.252,  217.4],
-  ["M9",  261.252,  205.4], ["M9",  261.252,  211.4], ["M9",  261.252,  217.4],
-  ["M9",  311.252,  205.4], ["M9",  311.252,  211.4], ["M9",  311.252,  217.4],
-  ["M9",  361.252,  205.4], ["M9",  361.252,  211.4], ["M9",  361.252,  217.4],
-  ["M9",  411.252,  205.4], ["M9",  411.252,  211.4], ["M9",  411.252,  217.4],
-  ["M9",  461.252,  205.4], ["M9",  461.252,  211.4], ["M9",  461.252,  217.4],
-  ["M9",  511.252,  205.4], ["M9",  511.252,  211.4], ["M9",  511.252,  217.4],
-  ["M9",  561.252,  205.4], ["M9",  561.252,  211.4], ["M9",  561.252,  217.4],
-  ["M9",   11.252,  255.4], ["M9",   11.252,  261.4], ["M9",   11.252,  267.4],
-  ["M9",   61.252,  255.4], ["M9",   61.252,  261.4], ["M9",   61.252,  267.4],
-  ["M9",  111.252,  255.4], ["M9",  111.252,  261.4], ["M9",  111.252,  267.4],
-  ["M9",  161.252,  255.4], ["M9",  161.252,  261.4], ["M9",  161.252,  267.4],
-  ["M9",  211.252,  255.4], ["M9",  211.252,  261.4], ["M9",  211.252,  267.4],
-  ["M9",  261.252,  255.4], ["M9",  261.252,  261.4], ["M9",  261.252,  267.4],
-  ["M9",  311.252,  255.4], ["M9",  311.252,  261.4], ["M9",  311.252,  267.4],
-  ["M9",  361.252,  255.4], ["M9",  361.252,  261.4], ["M9",  361.252,  267.4],
-  ["M9",  411.252,  255.4], ["M9",  411.252,  261.4], ["M9",  411.252,  267.4],
-  ["M9",  461.252,  255.4], ["M9",  461.252,  261.4], ["M9",  461.252,  267.4],
-  ["M9",  511.252,  255.4], ["M9",  511.252,  261.4], ["M9",  511.252,  267.4],
-  ["M9",  561.252,  255.4], ["M9",  561.252,  261.4], ["M9",  561.252,  267.4],
-  ["M9",   11.252,  305.4], ["M9",   11.252,  311.4], ["M9",   11.252,  317.4],
-  ["M9",   61.252,  305.4], ["M9",   61.252,  311.4], ["M9",   61.252,  317.4],
-  ["M9",  111.252,  305.4], ["M9",  111.252,  311.4], ["M9",  111.252,  317.4],
-  ["M9",  161.252,  305.4], ["M9",  161.252,  311.4], ["M9",  161.252,  317.4],
-  ["M9",  211.252,  305.4], ["M9",  211.252,  311.4], ["M9",  211.252,  317.4],
-  ["M9",  261.252,  305.4], ["M9",  261.252,  311.4], ["M9",  261.252,  317.4],
-  ["M9",  311.252,  305.4], ["M9",  311.252,  311.4], ["M9",  311.252,  317.4],
-  ["M9",  361.252,  305.4], ["M9",  361.252,  311.4], ["M9",  361.252,  317.4],
-  ["M9",  411.252,  305.4], ["M9",  411.252,  311.4], ["M9",  411.252,  317.4],
-  ["M9",  461.252,  305.4], ["M9",  461.252,  311.4], ["M9",  461.252,  317.4],
-  ["M9",  511.252,  305.4], ["M9",  511.252,  311.4], ["M9",  511.252,  317.4],
-  ["M9",  561.252,  305.4], ["M9",  561.252,  311.4], ["M9",  561.252,  317.4],
-  ["M9",   11.252,  355.4], ["M9",   11.252,  361.4], ["M9",   11.252,  367.4],
-  ["M9",   61.252,  355.4], ["M9",   61.252,  361.4], ["M9",   61.252,  367.4],
-  ["M9",  111.252,  355.4], ["M9",  111.252,  361.4], ["M9",  111.252,  367.4],
-  ["M9",  161.252,  355.4], ["M9",  161.252,  361.4], ["M9",  161.252,  367.4],
-  ["M9",  211.252,  355.4], ["M9",  211.252,  361.4], ["M9",  211.252,  367.4],
-  ["M9",  261.252,  355.4], ["M9",  261.252,  361.4], ["M9",  261.252,  367.4],
-  ["M9",  311.252,  355.4], ["M9",  311.252,  361.4], ["M9",  311.252,  367.4],
-  ["M9",  361.252,  355.4], ["M9",  361.252,  361.4], ["M9",  361.252,  367.4],
-  ["M9",  411.252,  355.4], ["M9",  411.252,  361.4], ["M9",  411.252,  367.4],
-  ["M9",  461.252,  355.4], ["M9",  461.252,  361.4], ["M9",  461.252,  367.4],
-  ["M9",  511.252,  355.4], ["M9",  511.252,  361.4], ["M9",  511.252,  367.4],
-  ["M9",  561.252,  355.4], ["M9",  561.252,  361.4], ["M9",  561.252,  367.4],
-  ["M9",   11.252,  405.4], ["M9",   11.252,  411.4], ["M9",   11.252,  417.4],
-  ["M9",   61.252,  405.4], ["M9",   61.252,  411.4], ["M9",   61.252,  417.4],
-  ["M9",  111.252,  405.4], ["M9",  111.252,  411.4], ["M9",  111.252,  417.4],
-  ["M9",  161.252,  405.4], ["M9",  161.252,  411.4], ["M9",  161.252,  417.4],
-  ["M9",  211.252,  405.4], ["M9",  211.252,  411.4], ["M9",  211.252,  417.4],
-  ["M9",  261.252,  405.4], ["M9",  261.252,  411.4], ["M9",  261.252,  417.4],
-  ["M9",  311.252,  405.4], ["M9",  311.252,  411.4], ["M9",  311.252,  417.4],
-  ["M9",  361.252,  405.4], ["M9",  361.252,  411.4], ["M9",  361.252,  417.4],
-  ["M9",  411.252,  405.4], ["M9",  411.252,  411.4], ["M9",  411.252,  417.4],
-  ["M9",  461.252,  405.4], ["M9",  461.252,  411.4], ["M9",  461.252,  417.4],
-  ["M9",  511.252,  405.4], ["M9",  511.252,  411.4], ["M9",  511.252,  417.4],
-  ["M9",  561.252,  405.4], ["M9",  561.252,  411.4], ["M9",  561.252,  417.4],
+  ["M9",   36.252,   30.4], ["M9",   36.252,   36.4], ["M9",   36.252,   42.4],
+  ["M9",  136.252,   30.4], ["M9",  136.252,   36.4], ["M9",  136.252,   42.4],
+  ["M9",  236.252,   30.4], ["M9",  236.252,   36.4], ["M9",  236.252,   42.4],
+  ["M9",  336.252,   30.4], ["M9",  336.252,   36.4], ["M9",  336.252,   42.4],
+  ["M9",  436.252,   30.4], ["M9",  436.252,   36.4], ["M9",  436.252,   42.4],
+  ["M9",  536.252,   30.4], ["M9",  536.252,   36.4], ["M9",  536.252,   42.4],
+  ["M9",   86.252,   80.4], ["M9",   86.252,   86.4], ["M9",   86.252,   92.4],
+  ["M9",  186.252,   80.4], ["M9",  186.252,   86.4], ["M9",  186.252,   92.4],
+  ["M9",  286.252,   80.4], ["M9",  286.252,   86.4], ["M9",  286.252,   92.4],
+  ["M9",  386.252,   80.4], ["M9",  386.252,   86.4], ["M9",  386.252,   92.4],
+  ["M9",  486.252,   80.4], ["M9",  486.252,   86.4], ["M9",  486.252,   92.4],
+  ["M9",   36.252,  130.4], ["M9",   36.252,  136.4], ["M9",   36.252,  142.4],
+  ["M9",  136.252,  130.4], ["M9",  136.252,  136.4], ["M9",  136.252,  142.4],
+  ["M9",  236.252,  130.4], ["M9",  236.252,  136.4], ["M9",  236.252,  142.4],
+  ["M9",  336.252,  130.4], ["M9",  336.252,  136.4], ["M9",  336.252,  142.4],
+  ["M9",  436.252,  130.4], ["M9",  436.252,  136.4], ["M9",  436.252,  142.4],
+  ["M9",  536.252,  130.4], ["M9",  536.252,  136.4], ["M9",  536.252,  142.4],
+  ["M9",   86.252,  180.4], ["M9",   86.252,  186.4], ["M9",   86.252,  192.4],
+  ["M9",  186.252,  180.4], ["M9",  186.252,  186.4], ["M9",  186.252,  192.4],
+  ["M9",  286.252,  180.4], ["M9",  286.252,  186.4], ["M9",  286.252,  192.4],
+  ["M9",  386.252,  180.4], ["M9",  386.252,  186.4], ["M9",  386.252,  192.4],
+  ["M9",  486.252,  180.4], ["M9",  486.252,  186.4], ["M9",  486.252,  192.4],
+  ["M9",   36.252,  230.4], ["M9",   36.252,  236.4], ["M9",   36.252,  242.4],
+  ["M9",  136.252,  230.4], ["M9",  136.252,  236.4], ["M9",  136.252,  242.4],
+  ["M9",  236.252,  230.4], ["M9",  236.252,  236.4], ["M9",  236.252,  242.4],
+  ["M9",  336.252,  230.4], ["M9",  336.252,  236.4], ["M9",  336.252,  242.4],
+  ["M9",  436.252,  230.4], ["M9",  436.252,  236.4], ["M9",  436.252,  242.4],
+  ["M9",  536.252,  230.4], ["M9",  536.252,  236.4], ["M9",  536.252,  242.4],
+  ["M9",   86.252,  280.4], ["M9",   86.252,  286.4], ["M9",   86.252,  292.4],
+  ["M9",  186.252,  280.4], ["M9",  186.252,  286.4], ["M9",  186.252,  292.4],
+  ["M9",  286.252,  280.4], ["M9",  286.252,  286.4], ["M9",  286.252,  292.4],
+  ["M9",  386.252,  280.4], ["M9",  386.252,  286.4], ["M9",  386.252,  292.4],
+  ["M9",  486.252,  280.4], ["M9",  486.252,  286.4], ["M9",  486.252,  292.4],
+  ["M9",   36.252,  330.4], ["M9",   36.252,  336.4], ["M9",   36.252,  342.4],
+  ["M9",  136.252,  330.4], ["M9",  136.252,  336.4], ["M9",  136.252,  342.4],
+  ["M9",  236.252,  330.4], ["M9",  236.252,  336.4], ["M9",  236.252,  342.4],
+  ["M9",  336.252,  330.4], ["M9",  336.252,  336.4], ["M9",  336.252,  342.4],
+  ["M9",  436.252,  330.4], ["M9",  436.252,  336.4], ["M9",  436.252,  342.4],
+  ["M9",  536.252,  330.4], ["M9",  536.252,  336.4], ["M9",  536.252,  342.4],
+  ["M9",   86.252,  380.4], ["M9",   86.252,  386.4], ["M9",   86.252,  392.4],
+  ["M9",  186.252,  380.4], ["M9",  186.252,  386.4], ["M9",  186.252,  392.4],
+  ["M9",  286.252,  380.4], ["M9",  286.252,  386.4], ["M9",  286.252,  392.4],
+  ["M9",  386.252,  380.4], ["M9",  386.252,  386.4], ["M9",  386.252,  392.4],
+  ["M9",  486.252,  380.4], ["M9",  486.252,  386.4], ["M9",  486.252,  392.4],
 ]
 sources.VSS = [
-  ["M9",   33.052,   27.2], ["M9",   33.052,   33.2], ["M9",   33.052,   39.2],
-  ["M9",   83.052,   27.2], ["M9",   83.052,   33.2], ["M9",   83.052,   39.2],
-  ["M9",  133.052,   27.2], ["M9",  133.052,   33.2], ["M9",  133.052,   39.2],
-  ["M9",  183.052,   27.2], ["M9",  183.052,   33.2], ["M9",  183.052,   39.2],
-  ["M9",  233.052,   27.2], ["M9",  233.052,   33.2], ["M9",  233.052,   39.2],
-  ["M9",  283.052,   27.2], ["M9",  283.052,   33.2], ["M9",  283.052,   39.2],
-  ["M9",  333.052,   27.2], ["M9",  333.052,   33.2], ["M9",  333.052,   39.2],
-  ["M9",  383.052,   27.2], ["M9",  383.052,   33.2], ["M9",  383.052,   39.2],
-  ["M9",  433.052,   27.2], ["M9",  433.052,   33.2], ["M9",  433.052,   39.2],
-  ["M9",  483.052,   27.2], ["M9",  483.052,   33.2], ["M9",  483.052,   39.2],
-  ["M9",  533.052,   27.2], ["M9",  533.052,   33.2], ["M9",  533.052,   39.2],
-  ["M9",   33.052,   77.2], ["M9",   33.052,   83.2], ["M9",   33.052,   89.2],
-  ["M9",   83.052,   77.2], ["M9",   83.052,   83.2], ["M9",   83.052,   89.2],
-  ["M9",  133.052,   77.2], ["M9",  133.052,   83.2], ["M9",  133.052,   89.2],
-  ["M9",  183.052,   77.2], ["M9",  183.052,   83.2], ["M9",  183.052,   89.2],
-  ["M9",  233.052,   77.2], ["M9",  233.052,   83.2], ["M9",  233.052,   89.2],
-  ["M9",  283.052,   77.2], ["M9",  283.052,   83.2], ["M9",  283.052,   89.2],
-  ["M9",  333.052,   77.2], ["M9",  333.052,   83.2], ["M9",  333.052,   89.2],
-  ["M9",  383.052,   77.2], ["M9",  383.052,   83.2], ["M9",  383.052,   89.2],
-  ["M9",  433.052,   77.2], ["M9",  433.052,   83.2], ["M9",  433.052,   89.2],
-  ["M9",  483.052,   77.2], ["M9",  483.052,   83.2], ["M9",  483.052,   89.2],
-  ["M9",  533.052,   77.2], ["M9",  533.052,   83.2], ["M9",  533.052,   89.2],
-  ["M9",   33.052,  127.2], ["M9",   33.052,  133.2], ["M9",   33.052,  139.2],
-  ["M9",   83.052,  127.2], ["M9",   83.052,  133.2], ["M9",   83.052,  139.2],
-  ["M9",  133.052,  127.2], ["M9",  133.052,  133.2], ["M9",  133.052,  139.2],
-  ["M9",  183.052,  127.2], ["M9",  183.052,  133.2], ["M9",  183.052,  139.2],
-  ["M9",  233.052,  127.2], ["M9",  233.052,  133.2], ["M9",  233.052,  139.2],
-  ["M9",  283.052,  127.2], ["M9",  283.052,  133.2], ["M9",  283.052,  139.2],
-  ["M9",  333.052,  127.2], ["M9",  333.052,  133.2], ["M9",  333.052,  139.2],
-  ["M9",  383.052,  127.2], ["M9",  383.052,  133.2], ["M9",  383.052,  139.2],
-  ["M9",  433.052,  127.2], ["M9",  433.052,  133.2], ["M9",  433.052,  139.2],
-  ["M9",  483.052,  127.2], ["M9",  483.052,  133.2], ["M9",  483.052,  139.2],
-  ["M9",  533.052,  127.2], ["M9",  533.052,  133.2], ["M9",  533.052,  139.2],
-  ["M9",   33.052,  177.2], ["M9",   33.052,  183.2], ["M9",   33.052,  189.2],
-  ["M9",   83.052,  177.2], ["M9",   83.052,  183.2], ["M9",   83.052,  189.2],
-  ["M9",  133.052,  177.2], ["M9",  133.052,  183.2], ["M9",  133.052,  189.2],
-  ["M9",  183.052,  177.2], ["M9",  183.052,  183.2], ["M9",  183.052,  189.2],
-  ["M9",  233.052,  177.2], ["M9",  233.052,  183.2], ["M9",  233.052,  189.2],
-  ["M9",  283.052,  177.2], ["M9",  283.052,  183.2], ["M9",  283.052,  189.2],
-  ["M9",  333.052,  177.2], ["M9",  333.052,  183.2], ["M9",  333.052,  189.2],
-  ["M9",  383.052,  177.2], ["M9",  383.052,  183.2], ["M9",  383.052,  189.2],
-  ["M9",  433.052,  177.2], ["M9",  433.052,  183.2], ["M9",  433.052,  189.2],
-  ["M9",  483.052,  177.2], ["M9",  483.052,  183.2], ["M9",  483.052,  189.2],
-  ["M9",  533.052,  177.2], ["M9",  533.052,  183.2], ["M9",  533.052,  189.2],
-  ["M9",   33.052,  227.2], ["M9",   33.052,  233.2], ["M9",   33.052,  239.2],
-  ["M9",   83.052,  227.2], ["M9",   83.052,  233.2], ["M9",   83.052,  239.2],
-  ["M9",  133.052,  227.2], ["M9",  133.052,  233.2], ["M9",  133.052,  239.2],
-  ["M9",  183.052,  227.2], ["M9",  183.052,  233.2], ["M9",  183.052,  239.2],
-  ["M9",  233.052,  227.2], ["M9",  233.052,  233.2], ["M9",  233.052,  239.2],
-  ["M9",  283.052,  227.2], ["M9",  283.052,  233.2], ["M9",  283.052,  239.2],
-  ["M9",  333.052,  227.2], ["M9",  333.052,  233.2], ["M9",  333.052,  239.2],
-  ["M9",  383.052,  227.2], ["M9",  383.052,  233.2], ["M9",  383.052,  239.2],
-  ["M9",  433.052,  227.2], ["M9",  433.052,  233.2], ["M9",  433.052,  239.2],
-  ["M9",  483.052,  227.2], ["M9",  483.052,  233.2], ["M9",  483.052,  239.2],
-  ["M9",  533.052,  227.2], ["M9",  533.052,  233.2], ["M9",  533.052,  239.2],
-  ["M9",   33.052,  277.2], ["M9",   33.052,  283.2], ["M9",   33.052,  289.2],
-  ["M9",   83.052,  277.2], ["M9",   83.052,  283.2], ["M9",   83.052,  289.2],
-  ["M9",  133.052,  277.2], ["M9",  133.052,  283.2], ["M9",  133.052,  289.2],
-  ["M9",  183.052,  277.2], ["M9",  183.052,  283.2], ["M9",  183.052,  289.2],
-  ["M9",  233.052,  277.2], ["M9",  233.052,  283.2], ["M9",  233.052,  289.2],
-  ["M9",  283.052,  277.2], ["M9",  283.052,  283.2], ["M9",  283.052,  289.2],
-  ["M9",  333.052,  277.2], ["M9",  333.052,  283.2], ["M9",  333.052,  289.2],
-  ["M9",  383.052,  277.2], ["M9",  383.052,  283.2], ["M9",  383.052,  289.2],
-  ["M9",  433.052,  277.2], ["M9",  433.052,  283.2], ["M9",  433.052,  289.2],
-  ["M9",  483.052,  277.2], ["M9",  483.052,  283.2], ["M9",  483.052,  289.2],
-  ["M9",  533.052,  277.2], ["M9",  533.052,  283.2], ["M9",  533.052,  289.2],
-  ["M9",   33.052,  327.2], ["M9",   33.052,  333.2], ["M9",   33.052,  339.2],
-  ["M9",   83.052,  327.2], ["M9",   83.052,  333.2], ["M9",   83.052,  339.2],
-  ["M9",  133.052,  327.2], ["M9",  133.052,  333.2], ["M9",  133.052,  339.2],
-  ["M9",  183.052,  327.2], ["M9",  183.052,  333.2], ["M9",  183.052,  339.2],
-  ["M9",  233.052,  327.2], ["M9",  233.052,  333.2], ["M9",  233.052,  339.2],
-  ["M9",  283.052,  327.2], ["M9",  283.052,  333.2], ["M9",  283.052,  339.2],
-  ["M9",  333.052,  327.2], ["M9",  333.052,  333.2], ["M9",  333.052,  339.2],
-  ["M9",  383.052,  327.2], ["M9",  383.052,  333.2], ["M9",  383.052,  339.2],
-  ["M9",  433.052,  327.2], ["M9",  433.052,  333.2], ["M9",  433.052,  339.2],
-  ["M9",  483.052,  327.2], ["M9",  483.052,  333.2], ["M9",  483.052,  339.2],
-  ["M9",  533.052,  327.2], ["M9",  533.052,  333.2], ["M9",  533.052,  339.2],
-  ["M9",   33.052,  377.2], ["M9",   33.052,  383.2], ["M9",   33.052,  389.2],
-  ["M9",   83.052,  377.2], ["M9",   83.052,  383.2], ["M9",   83.052,  389.2],
-  ["M9",  133.052,  377.2], ["M9",  133.052,  383.2], ["M9",  133.052,  389.2],
-  ["M9",  183.052,  377.2], ["M9",  183.052,  383.2], ["M9",  183.052,  389.2],
-  ["M9",  233.052,  377.2], ["M9",  233.052,  383.2], ["M9",  233.052,  389.2],
-  ["M9",  283.052,  377.2], ["M9",  283.052,  383.2], ["M9",  283.052,  389.2],
-  ["M9",  333.052,  377.2], ["M9",  333.052,  383.2], ["M9",  333.052,  389.2],
-  ["M9",  383.052,  377.2], ["M9",  383.052,  383.2], ["M9",  383.052,  389.2],
-  ["M9",  433.052,  377.2], ["M9",  433.052,  383.2], ["M9",  433.052,  389.2],
-  ["M9",  483.052,  377.2], ["M9",  483.052,  383.2], ["M9",  483.052,  389.2],
-  ["M9",  533.052,  377.2], ["M9",  533.052,  383.2], ["M9",  533.052,  389.2],
+  ["M9",   95.552,   27.2], ["M9",   95.552,   33.2], ["M9",   95.552,   39.2],
+  ["M9",  195.552,   27.2], ["M9",  195.552,   33.2], ["M9",  195.552,   39.2],
+  ["M9",  295.552,   27.2], ["M9",  295.552,   33.2], ["M9",  295.552,   39.2],
+  ["M9",  395.552,   27.2], ["M9",  395.552,   33.2], ["M9",  395.552,   39.2],
+  ["M9",  495.552,   27.2], ["M9",  495.552,   33.2], ["M9",  495.552,   39.2],
+  ["M9",   45.552,   77.2], ["M9",   45.552,   83.2], ["M9",   45.552,   89.2],
+  ["M9",  145.552,   77.2], ["M9",  145.552,   83.2], ["M9",  145.552,   89.2],
+  ["M9",  245.552,   77.2], ["M9",  245.552,   83.2], ["M9",  245.552,   89.2],
+  ["M9",  345.552,   77.2], ["M9",  345.552,   83.2], ["M9",  345.552,   89.2],
+  ["M9",  445.552,   77.2], ["M9",  445.552,   83.2], ["M9",  445.552,   89.2],
+  ["M9",  545.552,   77.2], ["M9",  545.552,   83.2], ["M9",  545.552,   89.2],
+  ["M9",   95.552,  127.2], ["M9",   95.552,  133.2], ["M9",   95.552,  139.2],
+  ["M9",  195.552,  127.2], ["M9",  195.552,  133.2], ["M9",  195.552,  139.2],
+  ["M9",  295.552,  127.2], ["M9",  295.552,  133.2], ["M9",  295.552,  139.2],
+  ["M9",  395.552,  127.2], ["M9",  395.552,  133.2], ["M9",  395.552,  139.2],
+  ["M9",  495.552,  127.2], ["M9",  495.552,  133.2], ["M9",  495.552,  139.2],
+  ["M9",   45.552,  177.2], ["M9",   45.552,  183.2], ["M9",   45.552,  189.2],
+  ["M9",  145.552,  177.2], ["M9",  145.552,  183.2], ["M9",  145.552,  189.2],
+  ["M9",  245.552,  177.2], ["M9",  245.552,  183.2], ["M9",  245.552,  189.2],
+  ["M9",  345.552,  177.2], ["M9",  345.552,  183.2], ["M9",  345.552,  189.2],
+  ["M9",  445.552,  177.2], ["M9",  445.552,  183.2], ["M9",  445.552,  189.2],
+  ["M9",  545.552,  177.2], ["M9",  545.552,  183.2], ["M9",  545.552,  189.2],
+  ["M9",   95.552,  227.2], ["M9",   95.552,  233.2], ["M9",   95.552,  239.2],
+  ["M9",  195.552,  227.2], ["M9",  195.552,  233.2], ["M9",  195.552,  239.2],
+  ["M9",  295.552,  227.2], ["M9",  295.552,  233.2], ["M9",  295.552,  239.2],
+  ["M9",  395.552,  227.2], ["M9",  395.552,  233.2], ["M9",  395.552,  239.2],
+  ["M9",  495.552,  227.2], ["M9",  495.552,  233.2], ["M9",  495.552,  239.2],
+  ["M9",   45.552,  277.2], ["M9",   45.552,  283.2], ["M9",   45.552,  289.2],
+  ["M9",  145.552,  277.2], ["M9",  145.552,  283.2], ["M9",  145.552,  289.2],
+  ["M9",  245.552,  277.2], ["M9",  245.552,  283.2], ["M9",  245.552,  289.2],
+  ["M9",  345.552,  277.2], ["M9",  345.552,  283.2], ["M9",  345.552,  289.2],
+  ["M9",  445.552,  277.2], ["M9",  445.552,  283.2], ["M9",  445.552,  289.2],
+  ["M9",  545.552,  277.2], ["M9",  545.552,  283.2], ["M9",  545.552,  289.2],
+  ["M9",   95.552,  327.2], ["M9",   95.552,  333.2], ["M9",   95.552,  339.2],
+  ["M9",  195.552,  327.2], ["M9",  195.552,  333.2], ["M9",  195.552,  339.2],
+  ["M9",  295.552,  327.2], ["M9",  295.552,  333.2], ["M9",  295.552,  339.2],
+  ["M9",  395.552,  327.2], ["M9",  395.552,  333.2], ["M9",  395.552,  339.2],
+  ["M9",  495.552,  327.2], ["M9",  495.552,  333.2], ["M9",  495.552,  339.2],
+  ["M9",   45.552,  377.2], ["M9",   45.552,  383.2], ["M9",   45.552,  389.2],
+  ["M9",  145.552,  377.2], ["M9",  145.552,  383.2], ["M9",  145.552,  389.2],
+  ["M9",  245.552,  377.2], ["M9",  245.552,  383.2], ["M9",  245.552,  389.2],
+  ["M9",  345.552,  377.2], ["M9",  345.552,  383.2], ["M9",  345.552,  389.2],
+  ["M9",  445.552,  377.2], ["M9",  445.552,  383.2], ["M9",  445.552,  389.2],
+  ["M9",  545.552,  377.2], ["M9",  545.552,  383.2], ["M9",  545.552,  389.2],
 ]

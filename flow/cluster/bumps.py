@@ -12,13 +12,19 @@ from pathlib import Path
 # Bump array
 # =============================================================================
 
-BUMP_PITCH  = 50.0     # between bumps of one rail, both ways
-VDD_FIRST   = 10.0     # VSS bumps sit half a pitch up and across
+BUMP_PITCH  = 50.0     # one array for both rails, both ways
 POINT_STEP  = 6.0      # three points along the strap under each bump
 LAYER       = "M9"
 
 
-def straps(def_text, net, layer):
+def die_area(def_text, dbu):
+    box = re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", def_text)
+    if not box:
+        sys.exit("bumps.py: the DEF has no rectangular die area")
+    return [int(value) / dbu for value in box.groups()]
+
+
+def straps(def_text, net, layer, dbu):
     start = def_text.find("SPECIALNETS")
     end = def_text.find("END SPECIALNETS")
     if start < 0 or end < 0:
@@ -33,53 +39,66 @@ def straps(def_text, net, layer):
         y1 = y0 if y1 == "*" else y1
         # Centre line and extent: vertical straps by x, horizontal ones by y
         if x0 == x1:
-            found.append((int(x0), min(int(y0), int(y1)), max(int(y0), int(y1))))
+            found.append((int(x0) / dbu, min(int(y0), int(y1)) / dbu, max(int(y0), int(y1)) / dbu))
         elif y0 == y1:
-            found.append((int(y0), min(int(x0), int(x1)), max(int(x0), int(x1))))
+            found.append((int(y0) / dbu, min(int(x0), int(x1)) / dbu, max(int(x0), int(x1)) / dbu))
     if not found:
         sys.exit(f"bumps.py: net {net} has no {layer} straps")
     return sorted(set(found))
 
 
-def every_pitch(lines, dbu, first):
-    # Lines a bump pitch apart, from the one nearest to 'first' microns
-    start = min(range(len(lines)), key=lambda k: abs(lines[k][0] / dbu - first))
-    chosen = [lines[start]]
-    for line in lines[start + 1:]:
-        if (line[0] - chosen[-1][0]) / dbu >= BUMP_PITCH - 1e-6:
-            chosen.append(line)
-    return chosen
+def sites(die):
+    # As many whole pitches as the outline holds each way, centred on it
+    left, bottom, right, top = die
+    columns = int((right - left) // BUMP_PITCH)
+    rows = int((top - bottom) // BUMP_PITCH)
+    first_x = left + (right - left - (columns - 1) * BUMP_PITCH) / 2
+    first_y = bottom + (top - bottom - (rows - 1) * BUMP_PITCH) / 2
+    return columns, rows, [(column, row, first_x + column * BUMP_PITCH, first_y + row * BUMP_PITCH)
+                           for row in range(rows) for column in range(columns)]
 
 
-def bump_points(m9, m8, dbu, first_x, first_y):
-    # A bump stands where an M9 strap of its rail crosses an M8 strap of the
-    # same rail, so that its current reaches M8 through the via stack there.
-    points = []
-    for x, bottom, top in every_pitch(m9, dbu, first_x):
-        for y, left, right in every_pitch(m8, dbu, first_y):
-            y = y / dbu
-            if bottom / dbu <= y - POINT_STEP and y + POINT_STEP <= top / dbu:
-                points.append((x / dbu, [y - POINT_STEP, y, y + POINT_STEP]))
-    return points
+def rail_of(column, row):
+    # Checkerboard, VDD on the south-west site
+    return "VDD" if (column + row) % 2 == 0 else "VSS"
+
+
+def landing(m9, m8, x, y):
+    # The bump is moved to the nearest crossing of an M9 and an M8 strap of
+    # its own rail, so that its current reaches M8 through the via stack there.
+    best = None
+    for strap_x, bottom, top in m9:
+        for strap_y, left, right in m8:
+            if not (bottom <= strap_y - POINT_STEP and strap_y + POINT_STEP <= top):
+                continue
+            if not (left <= strap_x <= right):
+                continue
+            distance = abs(strap_x - x) + abs(strap_y - y)
+            if best is None or distance < best[0]:
+                best = (distance, strap_x, strap_y)
+    if best is None or best[0] > BUMP_PITCH / 2:
+        sys.exit(f"bumps.py: no strap crossing near the site at ({x:.1f}, {y:.1f})")
+    return best[1], [best[2] - POINT_STEP, best[2], best[2] + POINT_STEP]
 
 
 # =============================================================================
 # Configuration text
 # =============================================================================
 
-def power_block(vdd, vss):
+def power_block(columns, rows, bumps):
     lines = [
         "# Supply bumps",
-        "# Written by flow/cluster/bumps.py from the cluster DEF. Each rail has a",
-        "# bump array on a 50 um pitch, each bump where an M9 strap of its rail",
-        "# crosses an M8 strap of the same rail, VDD from about 10 um and VSS from",
-        "# about 35 um in both ways, so that the two arrays interleave. A bump lands",
-        "# on its 1.6 um strap over about 12 um, given as three points 6 um apart.",
+        "# Written by flow/cluster/bumps.py from the cluster DEF. One array on a",
+        f"# 50 um pitch, {columns} by {rows} sites centred on the outline, is shared out",
+        "# between the rails as a checkerboard with VDD on the south-west site.",
+        "# Each bump stands on the crossing of its rail's M9 and M8 straps nearest",
+        "# to its site, and lands on its 1.6 um M9 strap over about 12 um, given as",
+        "# three points 6 um apart.",
         "[power]",
     ]
-    for net, points in (("VDD", vdd), ("VSS", vss)):
+    for net in ("VDD", "VSS"):
         lines.append(f"sources.{net} = [")
-        for x, ys in sorted(points, key=lambda p: (p[1][1], p[0])):
+        for x, ys in sorted(bumps[net], key=lambda p: (p[1][1], p[0])):
             cells = ", ".join(f'["{LAYER}", {x:8.3f}, {y:6.1f}]' for y in ys)
             lines.append(f"  {cells},")
         lines.append("]")
@@ -102,15 +121,20 @@ def main():
     text = Path(args.def_file).read_text()
     units = re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text)
     dbu = int(units.group(1)) if units else 1000
-    vdd = bump_points(straps(text, "VDD", "M9"), straps(text, "VDD", "M8"), dbu, VDD_FIRST, VDD_FIRST)
-    vss = bump_points(straps(text, "VSS", "M9"), straps(text, "VSS", "M8"), dbu,
-                      VDD_FIRST + BUMP_PITCH / 2, VDD_FIRST + BUMP_PITCH / 2)
-    block = power_block(vdd, vss)
+    columns, rows, array = sites(die_area(text, dbu))
+
+    bumps = {"VDD": [], "VSS": []}
+    grid = {net: (straps(text, net, "M9", dbu), straps(text, net, "M8", dbu)) for net in bumps}
+    for column, row, x, y in array:
+        net = rail_of(column, row)
+        bumps[net].append(landing(*grid[net], x, y))
+    block = power_block(columns, rows, bumps)
 
     if args.toml:
         path = Path(args.toml)
         path.write_text(replace_block(path.read_text(), block))
-        print(f"bumps.py: {len(vdd)} VDD and {len(vss)} VSS bumps written to {path}")
+        print(f"bumps.py: {columns} x {rows} sites, {len(bumps['VDD'])} VDD and "
+              f"{len(bumps['VSS'])} VSS bumps written to {path}")
     else:
         sys.stdout.write(block)
 
