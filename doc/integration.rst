@@ -320,28 +320,31 @@ shifted in 1,979 cycles before. The other chains do not invert.
 8 Power
 =======
 
-The block is fed by a bump array of each rail on a 50 um pitch over its M9 straps. Each
-bump stands where an M9 strap of its rail crosses an M8 strap of the same rail. The
-arrays are given in the following table.
+The block is fed by one bump array on a 50 um pitch over its M9 straps, with 11 columns
+and 8 rows of sites centred on the outline. The sites are shared out between the rails
+as a checkerboard, with VDD on the south-west site. Each bump stands on the crossing of
+an M9 strap and an M8 strap of its rail that is nearest to its site, at most 6.1 um
+across and 2.7 um up or down from it. The array is given in the following table, with
+column c and row r counted from 0 at the south-west site.
 
-===== ======= ================ ====================================
-Rail  Bumps   Columns x rows   First bump (um)
-===== ======= ================ ====================================
-VDD   108     12 x 9           x 11.25, y 11.4
-VSS   88      11 x 8           x 33.05, y 33.2
-===== ======= ================ ====================================
+===== ======= =========== ============================== ======================
+Rail  Bumps   Sites       Site centres (um)              First bump (um)
+===== ======= =========== ============================== ======================
+VDD   44      c + r even  x 39.49 + 50 c, y 35.87 + 50 r x 36.25, y 36.36
+VSS   44      c + r odd   x 39.49 + 50 c, y 35.87 + 50 r x 95.55, y 33.16
+===== ======= =========== ============================== ======================
 
 Sign-off takes each bump as three ideal supply points 6 um apart along its strap, so the
 chip's grid and package up to the bumps are budgeted separately. Static IR drop is
 limited to 3% of the 0.63 V supply, of which the lane takes 1% and the top 2% because
-their drops add. The drops measured by sign-off in runs R16 (lane) and R18 (top) are
+their drops add. The drops measured by sign-off in runs R16 (lane) and R22 (top) are
 given in the following table.
 
 ========= ======== ================= =================
 Level     Limit    VDD               VSS
 ========= ======== ================= =================
 lane      1%       0.52% (3.29 mV)   0.49% (3.06 mV)
-top       2%       0.88% (5.55 mV)   0.77% (4.84 mV)
+top       2%       1.40% (8.84 mV)   1.43% (9.00 mV)
 ========= ======== ================= =================
 
 The power measured by sign-off in run R16, at SS in ``func`` mode, is given in the

@@ -441,8 +441,13 @@ of about 1,700 flops loads in about 17 us.
 Each lane has a grid on M1, M2, M5 and M6. Its M5 straps run across the macros' M4
 supply stripes, which run along the macro width because every macro stands upright. The
 top has straps on M7, M8 and M9 that join the lanes' M6 straps and the spine's own grid.
-The cluster is assumed to be fed by a bump array on a 50 um pitch over its M9 straps,
-which gives 11 by 8 sites over the outline, about 44 for each rail.
+The cluster is assumed to be fed by one bump array on a 50 um pitch over its M9 straps.
+The outline holds 11 by 8 sites, which are shared out between the rails as a
+checkerboard, 44 bumps for each rail. Inside the array every bump then has four bumps of
+the other rail as its nearest neighbours, and the bumps of one rail stand 71 um apart on
+the diagonals, so both rails are fed evenly over the whole outline. Rows or columns of
+one rail would leave 100 um between a rail's bumps across them. Each bump carries about
+1/44 of the cluster's supply current, about 18 mA.
 
 The static IR drop is limited to 3% on each rail, 18.9 mV at 0.63 V. Since the drops of
 the two levels add, the lane takes 1% (6.3 mV) and the top 2% (12.6 mV). The top's share
