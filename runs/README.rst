@@ -142,6 +142,12 @@ R21, release          top rev2   bead299 PASS           none (31 passed, lock, r
                                                         both revisions
 R21, record           all four   bead299 PARTIAL        record's checks only, from R21's build;
                                                         every row unchanged
+R22, power            lane       3bdc29f PARTIAL        power, ir, lvs only (3 passed), for the
+                                                        lane's power at the top
+R22, two arrays       cluster    3bdc29f PARTIAL        power, ir only (2 passed); VDD 0.88%,
+                                                        VSS 0.77% on 108 and 88 bumps
+R22, checkerboard     cluster    5eaba46 PARTIAL        power, ir only (2 passed); VDD 1.40%,
+                                                        VSS 1.43% on 44 bumps each
 ===================== ========== ======= ============== ============================================
 
 2 Records
@@ -172,6 +178,7 @@ R21, record           all four   bead299 PARTIAL        record's checks only, fr
 * ``r19_revision_2.rst``: revision 2 as a metal-only change of both levels (R19).
 * ``r20_release_1_3.rst``: the unfinished release run of release 1.3 (R20).
 * ``r21_release_1_3.rst``: the release run of release 1.3, both revisions (R21).
+* ``r22_bump_map.rst``: the top's IR drop on the plan's bump map (R22).
 
 Excerpts of the latest full sign-off run of each level are in ``signoff/``, written by
 ``scripts/signoff_excerpt.py`` from each run's log and report (``checks.txt`` by
