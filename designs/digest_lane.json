@@ -68,7 +68,9 @@
       "+test=resets",
       "+test=fetch,level_edge",
       "+test=empty_close",
-      "+test=ring_pass"
+      "+test=ring_pass",
+      "+test=rate_short",
+      "+test=rate_long"
     ]
   },
   "spec": "doc/interface.rst",

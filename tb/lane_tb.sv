@@ -1193,6 +1193,7 @@ module lane_tb;
   endtask
 
   `include "lane_fetch_tests.svh"
+  `include "lane_rate_tests.svh"
 
   // ===========================================================================
   // Cases of one run
@@ -1267,6 +1268,8 @@ module lane_tb;
         "empty_close": run_empty_close();
         "ring_pass":   run_ring_pass();
         "level_edge":  run_level_edge();
+        "rate_short":  run_rate_short();
+        "rate_long":   run_rate_long();
         default:       abort($sformatf("unknown test %s", cases[i]));
       endcase
     end
