@@ -40,9 +40,23 @@ module lane_align
   // Entry window
   // ===========================================================================
 
-  // Two entries are held, because a segment's bytes may run from the head
-  // entry into the following one. A cycle then has BYTES_PER_CYCLE bytes
-  // until the segment ends.
+  // Bytes are taken from the head and follow entries, because a segment's
+  // bytes may run from the head entry into the following one. A cycle then
+  // has BYTES_PER_CYCLE bytes until the segment ends.
+  typedef struct packed {
+    logic [8*BEAT_BYTES-1:0]    data;
+    logic [SLOT_BITS-1:0]       slot;
+    logic [BYTE_COUNT_BITS-1:0] bytes;
+    logic                       start;
+    logic                       last;
+    logic                       close;
+  } entry_t;
+
+  localparam int WINDOW = 4;
+
+  entry_t            window [WINDOW];
+  logic [WINDOW-1:0] window_valid;
+
   logic                       head_valid;
   logic [8*BEAT_BYTES-1:0]    head_data;
   logic [SLOT_BITS-1:0]       head_slot;
@@ -53,19 +67,36 @@ module lane_align
 
   logic                       follow_valid;
   logic [8*BEAT_BYTES-1:0]    follow_data;
-  logic [SLOT_BITS-1:0]       follow_slot;
   logic [BYTE_COUNT_BITS-1:0] follow_bytes;
   logic                       follow_start;
   logic                       follow_end;
   logic                       follow_close;
+
+  assign head_valid = window_valid[0];
+  assign head_data  = window[0].data;
+  assign head_slot  = window[0].slot;
+  assign head_bytes = window[0].bytes;
+  assign head_start = window[0].start;
+  assign head_end   = window[0].last;
+  assign head_close = window[0].close;
+
+  assign follow_valid = window_valid[1];
+  assign follow_data  = window[1].data;
+  assign follow_bytes = window[1].bytes;
+  assign follow_start = window[1].start;
+  assign follow_end   = window[1].last;
+  assign follow_close = window[1].close;
 
   logic [3:0]           offset;
   logic                 landing;
   logic                 open;
   logic [SLOT_BITS-1:0] current_slot;
 
-  // Read ahead while fewer than two entries are held or arriving
-  assign entry_read = entry_available && (2'(head_valid) + 2'(follow_valid) + 2'(landing) <= 2'd1);
+  // A read lands two cycles later, and a cycle can take the head and the
+  // follow entry together. Four entries are kept so that the next entry is
+  // still in place then. The read looks only at flops, to keep the issue
+  // logic off the buffer's read path.
+  assign entry_read = entry_available && !window_valid[3] && !(window_valid[2] && landing);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -155,38 +186,59 @@ module lane_align
 
   logic consume_head;
   logic consume_follow;
-  logic move_follow;
-  logic head_empty;
-  logic land_head;
-  logic land_follow;
 
   assign consume_head   = issue && head_done;
   assign consume_follow = issue && follow_done;
-  assign move_follow    = consume_head && follow_valid && !consume_follow;
-  assign head_empty     = !head_valid || (consume_head && !move_follow);
-  assign land_head      = landing && head_empty;
-  assign land_follow    = landing && !head_empty;
   assign entry_free     = {consume_follow, consume_head && !consume_follow};
+
+  // Held entries stay packed from the head. The arriving entry joins
+  // behind the last one, and the window moves up by the entries consumed.
+  entry_t            arriving;
+  entry_t            packed_entry [WINDOW+2];
+  logic [WINDOW+1:0] packed_valid;
+  entry_t            window_next [WINDOW];
+  logic [WINDOW-1:0] window_next_valid;
+  logic [WINDOW-1:0] window_load;
+
+  assign arriving = '{entry_data, entry_slot, entry_bytes, entry_start, entry_end, entry_close};
+
+  always_comb begin
+    for (int p = 0; p < WINDOW + 2; p++) begin
+      packed_entry[p] = arriving;
+      packed_valid[p] = 1'b0;
+    end
+    packed_valid[0] = landing;
+    for (int p = 0; p < WINDOW; p++) begin
+      if (window_valid[p]) begin
+        packed_entry[p]   = window[p];
+        packed_valid[p]   = 1'b1;
+        packed_valid[p+1] = landing;
+      end
+    end
+
+    for (int p = 0; p < WINDOW; p++) begin
+      if (consume_follow) begin
+        window_next[p]       = packed_entry[p+2];
+        window_next_valid[p] = packed_valid[p+2];
+      end else if (consume_head) begin
+        window_next[p]       = packed_entry[p+1];
+        window_next_valid[p] = packed_valid[p+1];
+      end else begin
+        window_next[p]       = packed_entry[p];
+        window_next_valid[p] = packed_valid[p];
+      end
+      window_load[p] = consume_head || (landing && !window_valid[p]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_valid   <= 1'b0;
-      follow_valid <= 1'b0;
+      window_valid <= '0;
       offset       <= '0;
       open         <= 1'b0;
       current_slot <= '0;
     end else begin
-      if (move_follow || land_head) begin
-        head_valid <= 1'b1;
-      end else if (consume_head) begin
-        head_valid <= 1'b0;
-      end
-
-      if (land_follow) begin
-        follow_valid <= 1'b1;
-      end else if (consume_head) begin
-        follow_valid <= 1'b0;
-      end
+      window_valid <= window_next_valid;
 
       if (consume_follow) begin
         offset <= '0;
@@ -208,31 +260,10 @@ module lane_align
   end
 
   always_ff @(posedge clk) begin
-    if (move_follow) begin
-      head_data  <= follow_data;
-      head_slot  <= follow_slot;
-      head_bytes <= follow_bytes;
-      head_start <= follow_start;
-      head_end   <= follow_end;
-      head_close <= follow_close;
-    end else if (land_head) begin
-      head_data  <= entry_data;
-      head_slot  <= entry_slot;
-      head_bytes <= entry_bytes;
-      head_start <= entry_start;
-      head_end   <= entry_end;
-      head_close <= entry_close;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (land_follow) begin
-      follow_data  <= entry_data;
-      follow_slot  <= entry_slot;
-      follow_bytes <= entry_bytes;
-      follow_start <= entry_start;
-      follow_end   <= entry_end;
-      follow_close <= entry_close;
+    for (int p = 0; p < WINDOW; p++) begin
+      if (window_load[p]) begin
+        window[p] <= window_next[p];
+      end
     end
   end
 
