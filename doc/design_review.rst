@@ -329,3 +329,36 @@ signoff`` on the revision 2 layouts or on the patched copy of the sources.
      - model tests of the cycles around the first fill and of every cycle of a fill at
        3 to 6 bytes a cycle (``make rev2-model``), and the revision 2 benches'
        assertion on every acknowledged ``LEVEL`` read
+
+6 Directed Cases at the Ports of Release 1.3
+============================================
+
+Release 1.3 was driven with directed cases at its ports and checked against the
+Interface Specification. The faults of the RTL are listed in the following table. A
+lane testbench run is marked as such.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - An idle lane takes 60 back-to-back segments of one context. Segments of 1 to 3
+       bytes took 96 cycles from the first beat to the last credit against 67, those of
+       17 and 18 bytes took 486 against 368, and those of 33, 50 and 99 bytes took 59 to
+       118 cycles more than section 4.4 of the Interface Specification allows. Eight
+       480-byte files that end in an empty close beat took 15 cycles more than with the
+       close on the last full beat, against 8. The aligner read the next entry only
+       while at most one was held or arriving, so a cycle that used up its entries left
+       it idle while the next ones were read.
+     - medium
+     - The aligner keeps four entries and reads while at most three are held or
+       arriving. The read depends only on flops.
+     - lane ``+test=rate_short`` and ``+test=rate_long`` (every length from 1 to 99
+       bytes, 17, 18 and 33-byte segments alternating with short ones, random lengths,
+       and closed files with and without an empty close beat, each held to the stated
+       cost)

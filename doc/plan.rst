@@ -106,6 +106,11 @@ byte. At 3, 5 or 6 bytes a cycle two entries can be freed in one cycle, so the b
 counts freed entries that are not yet returned and pulses ``in_credit`` once a cycle
 while the count is not zero.
 
+The aligner takes a cycle's bytes from its first two entries and holds four. An entry
+read from the buffer reaches it two cycles later, and a cycle can use up two entries,
+so it reads the next entry while at most three are held or arriving. Its read depends
+only on flops, not on the cycle's issue.
+
 Each byte of a file from the fourth onward gives two triplets, which are hashed to two
 bucket indices. The window tail of the last three bytes belongs to the context, so
 triplets span segments. With 3 bytes a cycle, six indices a cycle are matched against
@@ -584,7 +589,8 @@ sustained workload             segments of 64 to 1,460 bytes over all lanes, the
                                a queue for each lane and sending round robin among lanes with
                                credit, ``FIGURE ingress_bytes_per_cycle`` at least 15.0, and the
                                activity for power
-lane testbench                 credit return at the built ``BYTES_PER_CYCLE``, macro wrappers
+lane testbench                 credit return at the built ``BYTES_PER_CYCLE``, macro wrappers,
+                               hashing cycles of every segment length from 1 to 99 bytes
 four-state reset simulation    no control output unknown after reset
 scan shift simulation          every chain of both levels
 flat timing                    lane budgets in all eight placed contexts
