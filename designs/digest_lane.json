@@ -62,15 +62,13 @@
       "+test=halving",
       "+test=reuse",
       "+test=cut",
-      "+test=throughput",
+      "+test=throughput,rate_short,rate_long",
       "+test=grant",
       "+test=ring",
       "+test=resets",
       "+test=fetch,level_edge",
       "+test=empty_close",
-      "+test=ring_pass",
-      "+test=rate_short",
-      "+test=rate_long"
+      "+test=ring_pass"
     ]
   },
   "spec": "doc/interface.rst",

@@ -358,7 +358,7 @@ lane testbench run is marked as such.
      - medium
      - The aligner keeps four entries and reads while at most three are held or
        arriving. The read depends only on flops.
-     - lane ``+test=rate_short`` and ``+test=rate_long`` (every length from 1 to 99
-       bytes, 17, 18 and 33-byte segments alternating with short ones, random lengths,
-       and closed files with and without an empty close beat, each held to the stated
-       cost)
+     - cases ``rate_short`` and ``rate_long`` of the lane run
+       ``throughput,rate_short,rate_long`` (every length from 1 to 99 bytes, 17, 18 and
+       33-byte segments alternating with short ones, random lengths, and closed files
+       with and without an empty close beat, each held to the stated cost)

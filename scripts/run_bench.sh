@@ -13,7 +13,7 @@ case $bench in
   cluster) top=cluster_tb
            runs=(workload vectors segments halving protocol backpressure ring core_reset egress_reset ring_reset ring_counts ring_ready) ;;
   lane)    top=lane_tb
-           runs=(credits records halving reuse cut throughput grant ring resets fetch empty_close ring_pass rate_short rate_long) ;;
+           runs=(credits records halving reuse cut throughput,rate_short,rate_long grant ring resets fetch empty_close ring_pass) ;;
   *)       echo "usage: scripts/run_bench.sh [cluster|lane] [verilator|four_state|both] [run ...]"
            exit 2 ;;
 esac
