@@ -62,7 +62,7 @@
       "+test=halving",
       "+test=reuse",
       "+test=cut",
-      "+test=throughput",
+      "+test=throughput,rate_short,rate_long",
       "+test=grant",
       "+test=ring",
       "+test=resets",
