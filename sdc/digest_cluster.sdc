@@ -12,6 +12,13 @@ if {$mode ni {func shift}} {
     error "digest_cluster.sdc: MODE must be func or shift, not '$mode'"
 }
 
+# The layout leaves scan_en free in func mode too, so that its tree is
+# buffered and its hold repaired.
+set scan_enable_free 0
+if {[info exists ::SCAN_ENABLE_FREE]} {
+    set scan_enable_free $::SCAN_ENABLE_FREE
+}
+
 # =============================================================================
 # Clocks
 # =============================================================================
@@ -35,9 +42,18 @@ set_clock_uncertainty -hold  8.0  [all_clocks]
 # Mode
 # =============================================================================
 
-# Scan enable is constant in each mode: 0 for functional timing, 1 while the
-# chains shift, so the capture and shift paths are timed in separate modes.
-set_case_analysis [expr {$mode eq "shift" ? 1 : 0}] [get_ports scan_en]
+# Func mode holds scan_en at 0, so the chains are timed only in shift mode.
+# Shift mode leaves it free, so that its edges into the scan muxes and clock
+# gates of both levels are timed against its input delay below.
+if {$mode eq "func" && !$scan_enable_free} {
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# Where func mode leaves scan_en free, only its hold is checked there. Its
+# setup belongs to shift mode.
+if {$mode eq "func" && $scan_enable_free} {
+    set_false_path -setup -from [get_ports scan_en]
+}
 
 # =============================================================================
 # Variation
@@ -92,7 +108,7 @@ set_output_delay {*}$core_clock -min 0.0           $egress_out_ports
 set_input_delay {*}$core_clock -max $egress_delay [get_ports out_ready]
 set_input_delay {*}$core_clock -min 0.0           [get_ports out_ready]
 
-# Scan enable
+# Scan enable, held at 0 in func mode, where its delays constrain nothing
 set_input_delay {*}$core_clock -max $core_half [get_ports scan_en]
 set_input_delay {*}$core_clock -min 0.0        [get_ports scan_en]
 

@@ -19,8 +19,8 @@ if {$mode ni {func shift}} {
   error "digest_lane.sdc: unknown mode $mode"
 }
 
-# Layout leaves scan_en free after the clock tree, so that its tree is
-# buffered. Timing views leave out the port drivers.
+# Layout leaves scan_en free in func mode too, so that its tree is buffered
+# and its hold repaired. Timing views leave out the port drivers.
 set scan_enable_free [lane_switch SCAN_ENABLE_FREE 0]
 set port_drivers     [lane_switch PORT_DRIVERS 1]
 
@@ -42,16 +42,15 @@ set_clock_uncertainty -hold  8  [all_clocks]
 # Mode
 # =============================================================================
 
-# Shift mode applies the scan clock on clk with every scan flop in shift, and
-# func mode keeps scan_en low, so the chains are timed only in their own mode.
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-} elseif {!$scan_enable_free} {
+# Func mode keeps scan_en low, so the chains are timed only in shift mode.
+# Shift mode leaves scan_en free, so that its edges into the scan muxes and
+# clock gates are timed against the core input budget below.
+if {$mode eq "func" && !$scan_enable_free} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
-# With scan_en free, its setup to the scan muxes and clock gates belongs to
-# shift mode, where it has the whole 10 ns period.
+# Where func mode leaves scan_en free, only its hold is checked there. Its
+# setup belongs to shift mode, which times it against 6 ns.
 if {$mode eq "func" && $scan_enable_free} {
   set_false_path -setup -from [get_ports scan_en]
 }
