@@ -43,10 +43,18 @@ detailed_placement
 # =============================================================================
 
 # Port budgets follow the tree from here on, so the constraints are read again.
+# scan_en is left free from here on, so that its net gets a buffer tree and
+# its hold into the scan muxes, clock gates and lane pins is repaired.
 set ::clock_tree_built 1
+set ::SCAN_ENABLE_FREE 1
 source $::env(CLUSTER_SDC)
 set_propagated_clock [all_clocks]
+
+# The constraints of placement held scan_en at 0, which would leave its paths
+# untimed and its net unrepaired here, so the case is taken off.
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+repair_design_helper
 
 # Hold is repaired with the kit's delay cells too, which the platform bars
 # with every cell below x1 drive. Each gives up to three times the delay of a

@@ -107,5 +107,6 @@ detailed_placement
 # the constraints are read. The trim has moved the branches since, so they
 # are read again before the flow repairs timing on global routes.
 set ::clock_tree_built 1
+set ::SCAN_ENABLE_FREE 1
 source $::env(CLUSTER_SDC)
 set_propagated_clock [all_clocks]

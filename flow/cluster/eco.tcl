@@ -32,6 +32,7 @@ read_spef -corner fast $::env(ECO_SPEF)
 # is picked when the constraints are read, so they are read on the extracted
 # tree.
 set ::MODE func
+set ::SCAN_ENABLE_FREE 1
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]

@@ -12,7 +12,13 @@ set routed [expr {$env(LANE_PARASITICS) eq "extracted"}]
 set ::MODE func
 set ::PORT_DRIVERS 0
 set ::clock_tree_built $routed
+set ::SCAN_ENABLE_FREE 1
 read_sdc $env(PROJECT_SDC)
+
+# The view carries the arcs of scan_en for the top's shift mode, and the top
+# holds the pin at 0 in func mode. The func-mode setup exception on scan_en
+# serves only the layout's repair, so it is taken off here.
+unset_path_exceptions -setup -from [get_ports scan_en]
 source [file join [file dirname [info script]] layer_rc.tcl]
 
 if {$routed} {
