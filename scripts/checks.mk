@@ -166,9 +166,12 @@ check-flat-timing: $(FLAT_SESSIONS)
 	$(CHECK_IGNORE)@$(CHECK_RUN) flat_timing 3600 $(FLAT_INPUTS) -- \
 	  $(call flat_check,flat_timing.py --data $(abspath $(FLAT_DATA)))
 
+# The self-test gives a spoiled copy of the lane constraints
+PORT_BUDGET_SDC ?= sdc/digest_lane.sdc
+
 check-port-budgets: $(FLAT_SESSIONS)
-	$(CHECK_IGNORE)@$(CHECK_RUN) port_budgets 3600 $(FLAT_INPUTS) sdc/digest_lane.sdc -- \
-	  $(call flat_check,port_budgets.py --data $(abspath $(FLAT_DATA)) --sdc $(abspath sdc/digest_lane.sdc))
+	$(CHECK_IGNORE)@$(CHECK_RUN) port_budgets 3600 $(FLAT_INPUTS) $(PORT_BUDGET_SDC) -- \
+	  $(call flat_check,port_budgets.py --data $(abspath $(FLAT_DATA)) --sdc $(abspath $(PORT_BUDGET_SDC)))
 
 # =============================================================================
 # Port classes

@@ -104,6 +104,21 @@ def flat_sessions(source, target):
 
 
 # =============================================================================
+# Lane constraints
+# =============================================================================
+
+# The lane takes scan_en only 500 ps after its mean clock arrival, which no
+# top can hold in shift mode. The line goes last, where the budget variables
+# stand.
+def scan_enable_hold(source, target):
+    text = Path(source).read_text()
+    if "scan_en" not in text or "core_outside" not in text:
+        raise CheckError(f"{source}: no scan_en budget against core_outside")
+    text += "\nset_input_delay {*}$core_outside -min 500.0 [get_ports scan_en]\n"
+    Path(target).write_text(text)
+
+
+# =============================================================================
 # Simulations
 # =============================================================================
 
@@ -202,6 +217,7 @@ def main():
         "all_slvt":       lambda: all_slvt(arguments.source, arguments.target),
         "hold_buffers":   lambda: hold_buffers(arguments.source, arguments.target, arguments.extra[0], 0.3),
         "flat_sessions":  lambda: flat_sessions(arguments.source, arguments.target),
+        "scan_enable_hold": lambda: scan_enable_hold(arguments.source, arguments.target),
         "late_credit":    lambda: late_credit(arguments.source, arguments.target),
         "or_write":       lambda: or_write(arguments.source, arguments.target),
         "open_lane_id":   lambda: open_lane_id(arguments.source, arguments.target),

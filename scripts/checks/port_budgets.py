@@ -11,9 +11,9 @@ from pathlib import Path
 from flat_data import MODES, finite, read_all
 from layout import CheckError
 
-# Constant in the flat design: lane_id is tied at the top and scan_en is set
-# by case analysis in each mode
-CONSTANT = {"lane_id", "scan_en"}
+# Constant in the flat design: lane_id is tied at the top, and scan_en is held
+# at 0 by case analysis in func mode. Shift mode times scan_en.
+CONSTANT = {"func": {"lane_id", "scan_en"}, "shift": {"lane_id"}}
 
 
 def lane_budgets(sdc, mode):
@@ -70,7 +70,7 @@ def main():
         for record in session["ports"]:
             lane, port, direction = record["lane"], record["port"], record["direction"]
             base = port.split("[")[0]
-            if base in CONSTANT:
+            if base in CONSTANT[mode]:
                 continue
             budget = budget_of(budgets, direction, port)
             if budget is None:

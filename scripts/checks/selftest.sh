@@ -65,6 +65,9 @@ $bad hold_buffers "$lane_def" "$out/hold_buffers/digest_lane/final/digest_lane.d
 # Flat sessions
 $bad flat_sessions "$CHECKS_DIR/flat" "$out/flat" || exit 1
 
+# Lane constraints
+$bad scan_enable_hold sdc/digest_lane.sdc "$out/scan_enable_hold/digest_lane.sdc" || exit 1
+
 # Simulations
 $bad late_credit rtl/digest_cluster.sv "$out/late_credit/digest_cluster.sv" || exit 1
 latency_rtl="${CLUSTER_RTL//rtl\/digest_cluster.sv/$out/late_credit/digest_cluster.sv} rtl/sim/fakeram_256x128.sv rtl/sim/fakeregfile_128x64.sv"
@@ -131,6 +134,8 @@ run hold_buffers "of cell area, limit"  CHECK_BUILD="$out/hold_buffers" CHECK_LA
 run clock_tree   "insertion"            FLAT_SESSIONS= FLAT_DATA="$out/flat"
 run flat_timing  "setup func SS -50.0"  FLAT_SESSIONS= FLAT_DATA="$out/flat"
 run port_budgets "func input hold over" FLAT_SESSIONS= FLAT_DATA="$out/flat"
+run_as port_budgets_scan port_budgets "shift input hold over budget by [0-9.]+ ps at u_lane_[0-7]/scan_en" \
+  FLAT_SESSIONS= FLAT_DATA="$CHECKS_DIR/flat" PORT_BUDGET_SDC="$out/scan_enable_hold/digest_lane.sdc"
 run port_classes "rows differ from flat timing" PORT_CLASSES_VIEWS="$out/two_corners"
 run latency      "figures over the limit" LATENCY_RTL="$latency_rtl"
 run macros       "BENCH FAIL"           MACRO_MODEL_DIR="$out/or_write"
