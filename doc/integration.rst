@@ -114,7 +114,7 @@ ingress (``in_*`` inputs), input delay                     ``clk``      578 ps  
 ``in_credit``, output delay                                ``clk``      578 ps     5 ns
 ``out_valid``, ``out_last``, ``out_data``, output delay    ``clk``      400 ps     5 ns
 ``out_ready``, input delay                                 ``clk``      400 ps     5 ns
-``scan_en``, input delay                                   ``clk``      444.4 ps   5 ns
+``scan_en``, input delay                                   ``clk``      held at 0  5 ns
 ring ports and ``ring_ready``                              ``ring_clk`` 5 ns       5 ns
 scan ports (section 7)                                     both         hold only  5 ns
 ========================================================== ============ ========== ===========
@@ -140,6 +140,17 @@ port, at SS, TT and FF and in both modes, and the cluster's timing view within 4
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each is bounded by one period of its own
 clock to the first flop of its synchronizer at the foot, and has no hold check.
 
+``scan_en`` is held at 0 by case analysis in ``func`` mode. In ``shift`` mode it is timed
+from the pin to the scan input select (``SE``) of every scan flop and the test enable of
+every clock gate of both levels, 3,392 pins at the top, of which 8 are lane pins, and
+6,176 in each lane. Because the lanes take ``scan_en`` up to 6 ns after their mean clock
+arrival (section 3.2), the top's own tree has 1 ns from the cluster pin to every lane pin.
+The ring-domain chains shift on ``ring_clk``, which is asynchronous to
+``clk``, so their ``SE`` pins are bounded by the clock-crossing limit of one core period
+and have no hold check. The test program must therefore change ``scan_en`` while
+``ring_clk`` is stopped. The layout leaves ``scan_en`` free in ``func`` mode too, with
+its setup check removed there, so that its net is buffered and its hold repaired.
+
 3.2 Lane budgets
 ----------------
 
@@ -150,8 +161,9 @@ each mode, and the minimum delay holds in both.
 ============ ======================================================= ============ ========= ========= ======= =======
 Group        Ports                                                   Clock        ``func``  ``shift`` Minimum Share
 ============ ======================================================= ============ ========= ========= ======= =======
-core inputs  ``rst_n``, ``in_*``, ``rec_grant``, ``scan_en``,        ``clk``      533.28 ps 6 ns      -10 ps  60%
-             ``scan_in[2:0]`` (input delay)
+core inputs  ``rst_n``, ``in_*``, ``rec_grant``, ``scan_in[2:0]``    ``clk``      533.28 ps 6 ns      -10 ps  60%
+             (input delay)
+scan enable  ``scan_en`` (input delay)                               ``clk``      held at 0 6 ns      -10 ps  60%
 core outputs ``in_credit``, ``rec_req``, ``rec_valid``,              ``clk``      533.28 ps 6 ns      0       60%
              ``rec_data``, ``scan_out[2:0]`` (output delay)
 ring inputs  ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``     ``ring_clk`` 5 ns      5 ns      -10 ps  50%
@@ -161,9 +173,9 @@ ring chain   ``scan_in[3]``, ``scan_out[3]`` (input and output)      ``ring_clk`
 identity     ``lane_id`` (maximum delay, no hold check)              none         888.8 ps  10 ns     none    static
 ============ ======================================================= ============ ========= ========= ======= =======
 
-Every lane input is captured by a flop next to its pin and every lane output is driven
-by one, so the lane's side of a port path is a clock-to-output or a setup, one port
-buffer and a few um of wire (about 100 ps at SS). The top's side is a spine-station flop
+Every lane input except ``scan_en`` is captured by a flop next to its pin and every lane
+output is driven by one, so the lane's side of a port path is a clock-to-output or a
+setup, one port buffer and a few um of wire (about 100 ps at SS). The top's side is a spine-station flop
 15 to 130 um away, with up to 130 ps of buffered wire and up to 100 ps of skew across the
 boundary (about 300 ps). The top therefore gets 60% of the period and the lane 40%. The
 ring ports take half the ring period, as at the cluster pins. The ring chain's scan

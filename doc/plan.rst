@@ -50,10 +50,12 @@ core       ``clk``      888.8 ps         10 ns
 ring       ``ring_clk`` 10 ns            10 ns
 ========== ============ ================ ===============
 
-In ``shift`` mode the scan shift clock is applied on ``clk`` and ``scan_en`` is held at
-1 by case analysis. In ``func`` mode ``scan_en`` is held at 0. Every clock has an
-uncertainty of 27 ps for setup and 8 ps for hold. Setup is timed at SS (0.63 V, 100 C),
-and hold at SS and FF, with 5% OCV and extracted parasitics.
+In ``shift`` mode the scan shift clock is applied on ``clk`` and ``scan_en`` is timed as
+a core input, so that its edges reach every scan flop and clock gate within its budget
+(integration notes, sections 3.1 and 3.2). In ``func`` mode ``scan_en`` is held at 0 by
+case analysis. Every clock has an uncertainty of 27 ps for setup and 8 ps for hold.
+Setup is timed at SS (0.63 V, 100 C), and hold at SS and FF, with 5% OCV and extracted
+parasitics.
 
 2.2 Resets
 ----------
