@@ -42,6 +42,8 @@ R21  2026-12-24 bead299 lane           routed, GDS         +33.0   0        +15.
 R21  2026-12-24 bead299 cluster        ECO on routed top   n/a     n/a      n/a    0        0     2,162
 R21  2026-12-24 bead299 lane rev. 2    metal-only, GDS     +33.0   0        +16.0  n/a      0     5,265
 R21  2026-12-24 bead299 cluster rev. 2 metal-only, GDS     n/a     n/a      n/a    n/a      0     2,162
+R22  2026-12-24 6a35ce6 lane           routed, GDS         +30.6   0        +18.7  0        0     5,383
+R22  2026-12-24 6a35ce6 cluster        ECO on routed top   +23.2   0        +14.2  0        0     2,340
 ==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
 
 From R5 on, clocks are propagated through the built tree, parasitics are extracted from
@@ -172,6 +174,7 @@ R21, record           all four   bead299 PARTIAL        record's checks only, fr
 * ``r19_revision_2.rst``: revision 2 as a metal-only change of both levels (R19).
 * ``r20_release_1_3.rst``: the unfinished release run of release 1.3 (R20).
 * ``r21_release_1_3.rst``: the release run of release 1.3, both revisions (R21).
+* ``r22_scan_enable.rst``: ``scan_en`` timed in ``shift`` mode at both levels (R22).
 
 Excerpts of the latest full sign-off run of each level are in ``signoff/``, written by
 ``scripts/signoff_excerpt.py`` from each run's log and report (``checks.txt`` by
