@@ -99,6 +99,12 @@ The check was run once more with a copy of the lane constraints in which the lan
   CHECK port_budgets FAIL: shift input setup over budget by 179.4 ps at u_lane_4/scan_en SS;
   shift input hold over budget by 391.3 ps at u_lane_3/scan_en FF
 
+The flat-timing check passed on both levels linked flat, with each lane's parasitics.
+In ``shift`` mode at SS its worst setup path now runs from ``scan_en`` across both levels
+to the ``SE`` pins of ``u_lane_4``::
+
+  shift SS  setup   2590.3 ps  scan_en -> u_lane_4/u_counts.working[458]$_SDFFE_PP0P_/SE
+
 3 Not Run
 =========
 
