@@ -73,7 +73,8 @@
       "+test=egress_reset",
       "+test=ring_reset,level_ring_reset",
       "+test=ring_counts",
-      "+test=ring_ready,ident"
+      "+test=ring_ready,ident",
+      "+test=first_credit"
     ]
   },
   "spec": "doc/interface.rst",

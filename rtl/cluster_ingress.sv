@@ -187,13 +187,15 @@ module cluster_ingress
   end
 
   // Credits held by the sender
+  // A pulse counts from the edge that ends its cycle on in_credit, because
+  // the beat sampled at the edge that drives it out was sent without it.
   always_ff @(posedge clk) begin
     for (int k = 0; k < LANES; k++) begin
       if (!rst_n) begin
         credit_held[k] <= '0;
-      end else if (taken && lane_hit[k] && !credit_send[k]) begin
+      end else if (taken && lane_hit[k] && !in_credit[k]) begin
         credit_held[k] <= credit_held[k] - 1'b1;
-      end else if (!(taken && lane_hit[k]) && credit_send[k]) begin
+      end else if (!(taken && lane_hit[k]) && in_credit[k]) begin
         credit_held[k] <= credit_held[k] + 1'b1;
       end
     end

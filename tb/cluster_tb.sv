@@ -1802,6 +1802,65 @@ module cluster_tb;
     check_status("early beats");
   endtask
 
+  // A beat of a lane sampled at the clk edge that drives the lane's first
+  // credit after a core reset is sent without credit, so it is dropped under
+  // rule 1, and the lane still returns exactly 128 credits.
+  task automatic run_first_credit();
+    localparam int LANE = 5;
+
+    logic [31:0] value;
+    int          waited;
+    int          pulses;
+
+    wait_credits();
+    send_pause = 1;
+    core_reset(4);
+
+    // The beat goes out at the falling edge before the first pulse
+    waited = 0;
+    while (!(dut.u_ingress.credit_send[LANE] === 1'b1 && in_credit[LANE] === 1'b0)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 4000) abort("first credit: no credit after reset");
+    end
+    #(period_ns / 4.0);
+    in_valid = 1'b1;
+    in_ctx   = context_of(LANE, 12);
+    in_bytes = 5'd16;
+    in_start = 1'b1;
+    in_end   = 1'b1;
+    in_close = 1'b0;
+    in_data  = {$urandom, $urandom, $urandom, $urandom};
+    top_drop_credit++;
+    @(posedge clk);
+    #(period_ns / 8.0);
+    if (in_credit[LANE] !== 1'b1) fail("first credit: beat not sampled at the edge of the first pulse");
+
+    // Pulses of the lane until it is quiet again
+    pulses = 0;
+    waited = 0;
+    while (waited < 400) begin
+      if (in_credit[LANE] === 1'b1) begin
+        pulses++;
+        waited = 0;
+      end else begin
+        waited++;
+      end
+      @(posedge clk);
+      #(period_ns / 8.0);
+    end
+    if (pulses != BUFFER_CREDITS) fail($sformatf("first credit: lane %0d returned %0d credits, expected %0d", LANE, pulses, BUFFER_CREDITS));
+
+    ring_read(0, 4, value);
+    if (value !== 1) fail($sformatf("first credit: DROP_CREDIT reads %0d, expected 1", value));
+    ring_read(0, 2, value);
+    if (value !== 0) fail($sformatf("first credit: BEATS reads %0d, expected 0", value));
+    send_pause = 0;
+    random_traffic(30, 1, 200, 4);
+    wait_idle("first credit");
+    check_status("first credit");
+  endtask
+
   // ring_ready falls at the second ring_clk edge after ring_rst_n falls,
   // whatever the phase of the fall against ring_clk
   task automatic run_ring_ready();
@@ -2223,6 +2282,7 @@ module cluster_tb;
         "ring_reset":       run_ring_reset();
         "ring_counts":      run_ring_counts();
         "ring_ready":       run_ring_ready();
+        "first_credit":     run_first_credit();
         "level_full":       run_level_full();
         "level_core_reset": run_level_core_reset();
         "level_ring_reset": run_level_ring_reset();
