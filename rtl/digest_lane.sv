@@ -458,7 +458,7 @@ module digest_lane
   // Ring station
   // ===========================================================================
 
-  ring_station u_ring (
+  ring_station #(.LAST_STATUS(REG_LANE_LEVEL)) u_ring (
     .ring_clk        (ring_clk),
     .ring_rst_n      (!ring_reset),
     .clk             (clk),
