@@ -153,6 +153,8 @@ module ring_station
   logic                   owner_found;
   logic [INDEX_BITS-1:0]  owner_index;
   logic [5:0]             owner_addr;
+  logic                   owner_is_back;
+  logic [4:0]             back_class;
   logic [INDEX_BITS-1:0]  tail_index;
 
   always_comb begin
@@ -163,27 +165,31 @@ module ring_station
 
   // First entry back, first status read (the owner of the fetch), tail
   always_comb begin
-    back_found  = 1'b0;
-    back_index  = '0;
-    owner_found = 1'b0;
-    owner_index = '0;
-    tail_index  = INDEX_BITS'(OUTSTANDING);
+    back_found    = 1'b0;
+    back_index    = '0;
+    back_class    = '0;
+    owner_found   = 1'b0;
+    owner_index   = '0;
+    owner_addr    = '0;
+    owner_is_back = 1'b0;
+    tail_index    = INDEX_BITS'(OUTSTANDING);
     for (int i = OUTSTANDING - 1; i >= 0; i--) begin
       if (entry_back[i]) begin
         back_found = 1'b1;
         back_index = INDEX_BITS'(i);
+        back_class = entry_class[i];
       end
       if (entry_valid[i] && entry_class[i][4]) begin
-        owner_found = 1'b1;
-        owner_index = INDEX_BITS'(i);
+        owner_found   = 1'b1;
+        owner_index   = INDEX_BITS'(i);
+        owner_addr    = {2'b00, entry_class[i][3:0]};
+        owner_is_back = entry_back[i];
       end
       if (!entry_valid[i]) begin
         tail_index = INDEX_BITS'(i);
       end
     end
   end
-
-  assign owner_addr = {2'b00, entry_class[owner_index][3:0]};
 
   // Fetch state
   logic        raise;
@@ -195,7 +201,7 @@ module ring_station
   logic        owner_back;
 
   assign fetch_idle = !raise && !request && !acknowledge_ring;
-  assign identified = addressed && back_found && (entry_class[back_index] == frame_class);
+  assign identified = addressed && back_found && (back_class == frame_class);
   assign owner_back = owner_found && (back_index == owner_index);
 
   // Access decode
@@ -304,7 +310,7 @@ module ring_station
   logic       held_stale;
 
   assign new_owner    = append && frame_status && !owner_found;
-  assign owner_flying = owner_found && !entry_back[owner_index];
+  assign owner_flying = owner_found && !owner_is_back;
   assign start_fetch  = core_ready && fetch_idle && !held_valid && (owner_flying || new_owner);
   assign start_addr   = owner_found ? owner_addr : frame_addr;
   assign held_stale   = !owner_found || (owner_addr != fetch_addr);
