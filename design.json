@@ -74,7 +74,8 @@
       "+test=ring_reset,level_ring_reset",
       "+test=ring_counts",
       "+test=ring_ready,ident",
-      "+test=first_credit"
+      "+test=first_credit",
+      "+test=ring_pair,ring_random"
     ]
   },
   "spec": "doc/interface.rst",

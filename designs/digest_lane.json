@@ -68,7 +68,8 @@
       "+test=resets",
       "+test=fetch,level_edge",
       "+test=empty_close",
-      "+test=ring_pass"
+      "+test=ring_pass",
+      "+test=ring_pair,ring_random"
     ]
   },
   "spec": "doc/interface.rst",

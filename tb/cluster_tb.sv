@@ -2208,6 +2208,49 @@ module cluster_tb;
     check_status("ident");
   endtask
 
+  // Value of a register while the ingress is idle, or unknown
+  task automatic ring_expected(int station, int address, output logic [31:0] value, output bit known);
+    known = 1;
+    value = 0;
+    if (address == 0) begin
+      value = station == 0 ? IDENT_TOP_VALUE : IDENT_LANE_VALUE + station - 1;
+    end else if (station == 0) begin
+      case (address)
+        2:       value = top_beats;
+        3:       value = top_bytes;
+        4:       value = top_drop_credit;
+        5:       value = top_drop_frame;
+        6:       value = top_drop_count;
+        7:       value = top_cut;
+        8:       value = top_records;
+        default: value = 0;
+      endcase
+    end else begin
+      case (address)
+        2:       value = lane_segments[station - 1];
+        3:       value = lane_bytes[station - 1];
+        4:       value = lane_records[station - 1];
+        5:       value = lane_halvings[station - 1];
+        6:       value = lane_cut[station - 1];
+        7:       known = !full_possible[station - 1];
+        default: value = 0;
+      endcase
+    end
+  endtask
+
+  function automatic int ring_order_station(int station);
+    return station;
+  endfunction
+
+  `include "ring_order_tests.svh"
+
+  // Counts to read, then the ingress left idle
+  task automatic ring_order_setup();
+    wait_credits();
+    random_traffic(60, 1, 300, 6);
+    wait_idle("ring order traffic");
+  endtask
+
   // ===========================================================================
   // Cases of one run
   // ===========================================================================
@@ -2283,6 +2326,8 @@ module cluster_tb;
         "ring_counts":      run_ring_counts();
         "ring_ready":       run_ring_ready();
         "first_credit":     run_first_credit();
+        "ring_pair":        run_ring_pair();
+        "ring_random":      run_ring_random();
         "level_full":       run_level_full();
         "level_core_reset": run_level_core_reset();
         "level_ring_reset": run_level_ring_reset();

@@ -91,7 +91,8 @@ module lane_tb;
   localparam int SWEEP_CYCLES    = 256;
   localparam int RESET_CYCLES    = 64;
   localparam int GRANT_TO_BEAT   = 2;
-  localparam int RING_LATENCY    = 2;
+  localparam int LANE_LATENCY    = 2;
+  localparam int RING_LATENCY    = 19;
   localparam int STATION         = LANE_ID + 1;
   localparam int PIPELINE_CYCLES = 48;
 
@@ -404,11 +405,18 @@ module lane_tb;
 
   always @(posedge ring_clk) ring_cycle <= ring_cycle + 1;
 
+  // The rest of the cluster ring, so that a frame comes back to the master
+  // after the cluster's latency, as the station's fetch order expects
+  arrival_t     returning [$];
+
   always @(negedge ring_clk) begin
-    if (ring_rst_n && ring_out_valid === 1'b1) begin
-      arrivals.push_back('{frame: ring_out_data, stamp: ring_cycle});
+    if (!ring_rst_n) begin
+      returning.delete();
+    end else if (ring_out_valid === 1'b1) begin
+      returning.push_back('{frame: ring_out_data, stamp: ring_cycle + RING_LATENCY - LANE_LATENCY});
       check_level(ring_out_data);
     end
+    while (returning.size() > 0 && returning[0].stamp <= ring_cycle) arrivals.push_back(returning.pop_front());
     if (ring_cycle >= 4 && ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1) fail("ring_out_valid unknown");
   end
 
@@ -1192,6 +1200,40 @@ module lane_tb;
     check_status("ring pass");
   endtask
 
+  // ===========================================================================
+  // Frames in flight together
+  // ===========================================================================
+  function automatic int ring_order_station(int station);
+    return STATION;
+  endfunction
+
+  // Value of a register while the lane is idle, or unknown
+  task automatic ring_expected(int station, int address, output logic [31:0] value, output bit known);
+    known = 1;
+    case (address)
+      0:       value = IDENT_VALUE;
+      2:       value = lane_segments;
+      3:       value = lane_bytes;
+      4:       value = lane_records;
+      5:       value = lane_halvings;
+      6:       value = lane_cut;
+      7: begin
+        value = 0;
+        known = !full_possible;
+      end
+      default: value = 0;
+    endcase
+  endtask
+
+  // Counts to read, then the lane left idle
+  task automatic ring_order_setup();
+    wait_credits();
+    random_traffic(30, 1, 300, 6);
+    wait_idle("ring order traffic");
+  endtask
+
+  `include "ring_order_tests.svh"
+
   `include "lane_fetch_tests.svh"
 
   // ===========================================================================
@@ -1266,6 +1308,8 @@ module lane_tb;
         "fetch":       run_fetch();
         "empty_close": run_empty_close();
         "ring_pass":   run_ring_pass();
+        "ring_pair":   run_ring_pair();
+        "ring_random": run_ring_random();
         "level_edge":  run_level_edge();
         default:       abort($sformatf("unknown test %s", cases[i]));
       endcase
