@@ -329,3 +329,44 @@ signoff`` on the revision 2 layouts or on the patched copy of the sources.
      - model tests of the cycles around the first fill and of every cycle of a fill at
        3 to 6 bytes a cycle (``make rev2-model``), and the revision 2 benches'
        assertion on every acknowledged ``LEVEL`` read
+
+6 Faults Found in Directed Cases of Release 1.3
+===============================================
+
+Directed cases at the cluster's ports of release 1.3, worked against the Interface
+Specification, showed the faults in the following table. Each test failed on the sources
+of release 1.3 and passes on the mended ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-30
+     - A read of ``BYTES`` and a read of ``DROP_CREDIT`` of station 0, sent 12 ring
+       cycles apart and each sent again as it came back, were refused on every pass.
+       Each read cleared the other's fetched value and started its own fetch. Any two
+       status reads, or a status read and an unused address, 5 to 13 cycles apart did
+       the same, and a later read could take a free fetch ahead of an earlier one.
+     - high
+     - The station keeps its refused frames in the order first received, tells a frame
+       sent again from a new one by the master's rules, and fetches for its oldest
+       status read alone. A read with ``k`` earlier status reads outstanding is answered
+       by pass 2k + 2 (Interface Specification, section 5.2).
+     - ``+test=ring_pair`` (the case above, every spacing from 1 to 18 cycles, a status
+       read with an unused address, three reads of one register, two lanes) and
+       ``+test=ring_random`` (random frames to three stations with random delays, bound
+       and values checked), in the cluster and the lane testbench
+   * - DR-31
+     - A beat without credit sampled at the edge that drove its lane's first credit
+       after a core reset was hashed. ``BEATS`` read 1, ``DROP_CREDIT`` 0, and the
+       sender received 129 pulses of the lane.
+     - medium
+     - The foot counts a credit as held from the edge that ends its pulse on
+       ``in_credit`` (Interface Specification, section 4.1).
+     - ``+test=first_credit``, and the ingress and credit latency check (``make
+       check-latency``)

@@ -230,7 +230,10 @@ the entry returns the credit. This includes an end beat with no bytes, which the
 takes in at most one hashing cycle. A dropped beat that had a credit has its credit
 returned by the foot, through a count of pending returns for each lane that is merged
 with the lane's own returns. ``in_credit[k]`` pulses at most once a cycle, so credits
-that meet are sent in later cycles. No credit is lost or created while neither reset is
+that meet are sent in later cycles. A pulse on ``in_credit[k]`` can be spent by a beat
+sampled at the end of its cycle or later. A beat sampled at the edge that starts the pulse
+was sent without it, so it is checked as if the pulse had not come, and rule 1 drops it
+when the lane has no other credit. No credit is lost or created while neither reset is
 asserted: after the sender has sent its last beat, the credits that it holds reach 128
 for every lane.
 
@@ -344,26 +347,70 @@ on the way out, station 0 holds it one ring cycle, and each lane two (its input 
 flops), so the latency from ``ring_in`` to ``ring_out`` is fixed at 19 ring cycles.
 
 The station named by the frame executes the access and sets the acknowledge bit, unless
-its core half is in reset or, for a status register, its value has not yet been fetched.
-A frame that comes back with the acknowledge bit clear had no effect, and the master sends
-it again. The master must send a refused frame again before it sends another frame to the
-same station. Where several frames to one station come back refused, the master sends
-them again in the order in which it first sent them. A frame to a station number over 8 returns unchanged.
+its core half is in reset or the access is a read that section 5.2 refuses. A frame that
+comes back with the acknowledge bit clear had no effect, and the master sends it again.
+A frame comes back in the ring cycle in which it is on ``ring_out_valid`` and
+``ring_out_data``. From that cycle on, the master must send it again before it sends any
+other frame to the same station, and it may do so in that same cycle. Where several
+frames to one station have come back refused, the master sends them again in the order in
+which it first sent them. After a ring reset, a frame counts as first sent when it is next
+sent. A frame to a station number over 8 returns unchanged.
 
 5.2 Access rules
 ----------------
 
-A read of ``IDENT`` or ``SCRATCH`` is served at once. A read of a status register fetches
-the value from the core domain: the first frame starts the fetch and returns with the
-acknowledge bit clear, and the frame sent again once the fetch is done (within 8 ring
-cycles) returns the value with the acknowledge bit set. Each acknowledged read of a status
-register uses its fetched value up, so the next read fetches afresh. A fetch samples the
-register once, two to three core cycles after the second ``ring_clk`` edge that follows
-the station's receipt of the starting frame, and the acknowledged read returns that
-sample even where the register has changed since. A write to
-``SCRATCH`` takes effect at once. A write to any other address is acknowledged and has no
-effect. A read of an unused address is acknowledged and returns 0. An acknowledged read
-replaces the data field, and an acknowledged write returns it unchanged.
+A read of ``IDENT`` or ``SCRATCH`` is served at once. A write to ``SCRATCH`` takes
+effect at once. A write to any other address is acknowledged and has no effect. An
+acknowledged read replaces the data field, and an acknowledged write returns it unchanged.
+
+A read of a status register fetches the value from the core domain. The station refuses
+the read when it first receives it and answers it when it is sent again once its fetch is
+done. Each station fetches one value at a time, always for its oldest status read not yet
+answered, so it answers its status reads in the order in which they were first sent,
+whatever their addresses. Two reads of the same register each get a fetch of their own,
+and each acknowledged read uses its fetched value up. A read of an unused address (above
+0x08 at station 0 and above 0x07 at a lane) is refused in the same way when first received.
+It is answered with 0 when it is sent again, with no fetch and in any order.
+
+A fetch delivers its value 4 ring cycles after it starts. It samples the register once,
+2 to 3 core cycles after the ``ring_clk`` edge that follows its start, and the
+acknowledged read returns that sample even where the register has changed since. A read
+that finds no earlier status read outstanding at its station, and the crossing idle,
+starts its fetch at the edge at which the station receives it. For station ``s`` that is the (2s + 1)th rising
+``ring_clk`` edge after the one at which the frame is sampled at ``ring_in``, so the
+sample follows the (2s + 2)th. A read that waits behind an earlier one starts its fetch 1
+to 3 ring cycles after the earlier read is answered, since the crossing must first return
+to idle. When the waiting read is itself back at the master at that moment, its fetch
+starts in the ring cycle after the station receives it again.
+
+The station tells a frame sent again from a new one by the rules of section 5.1. It keeps
+the frames that it has refused, at most 19, in the order first received, with the ring
+cycles since each was last refused. A frame comes again at the earliest 19 ring cycles
+after it was refused, and while any refused frame is back, the next frame to the station
+must be the first of them. A frame that does not fit that order shows that the master left
+frames unsent, and the station then discards its record of refused frames. The record is
+also kept empty while the core half is in reset, so a frame refused then is not recorded.
+In both cases the frame counts as first sent when it is next sent.
+
+The bound on the passes of a status read ``R`` follows from this. Let ``k`` be the number
+of status reads to the same station that were first sent before ``R`` and are not yet
+answered when the station first receives ``R``. Then ``R`` is answered at the latest on
+pass 2k + 2, counting its first sending as pass 1, so a read with none before it is
+answered on pass 2. A read of an unused address is answered on pass 2, and every other
+access on pass 1. The bound holds for a master that keeps the rules of section 5.1, while
+neither reset is asserted and once every frame refused during a core reset has been
+answered. The argument is as follows.
+
+* A read that has become the oldest is answered at the latest on its second arrival after
+  that. If it is in flight, its value comes within 7 ring cycles, 3 for the crossing to
+  return to idle and 4 for the fetch, which is less than the 19 cycles before it can arrive
+  again. If it is back at the master, its next arrival starts the fetch and the one after
+  finds the value.
+* Between two arrivals of an earlier read that is refused, ``R`` arrives at most once.
+  Its arrivals are at least 19 ring cycles apart, and once the earlier read has come back,
+  ``R`` may not be sent until the earlier read has been sent again.
+* ``R`` therefore arrives at most twice while each earlier read is the oldest, and at most
+  twice once it is the oldest itself.
 
 5.3 Station 0 registers
 -----------------------
@@ -484,8 +531,14 @@ Credit return from the lane and from the    both are sent, one pulse a cycle
 foot's drop count in one cycle
 A ring access while the station's core      acknowledge bit clear, no effect
 half is in reset
-A ring read of a status register while a    acknowledge bit clear until the new fetch is done
-fetch of another address is pending
+A ring read of a status register while a    refused, and the station answers its status
+fetch of another address is pending         reads in the order first sent, one fetch at a
+                                            time (section 5.2)
+Two reads of one status register in flight  each gets a fetch of its own and is answered in
+                                            the order first sent (section 5.2)
+A status read and a read of an unused       the unused read returns 0 when sent again, in any
+address in flight to one station            order, and the status read in its own turn
+                                            (section 5.2)
 Core reset while a record is on the egress  the record is cut (section 4.3)
 Core reset with credits in flight           no credit reaches ``in_credit`` (section 2.2)
 A frame to another station passes a         forwarded unchanged (section 2.4)
@@ -495,4 +548,6 @@ A ``LEVEL`` fetch in the cycle in which     bit 31 and bits 7:0 come from the sa
 bits 7:0 first read 128 (revision 2)        (section 5.5)
 A beat after the foot leaves reset and      dropped under rule 1, counted in ``DROP_CREDIT``
 before the lane's first credit              (section 2.2)
+A beat sampled at the edge that starts a    checked without that credit, so dropped under
+credit pulse of its lane                    rule 1 when no other is held (section 4.1)
 =========================================== ==================================================
