@@ -68,14 +68,12 @@
       "+test=halving",
       "+test=protocol",
       "+test=backpressure,level_full",
-      "+test=ring",
+      "+test=ring,ring_pair",
       "+test=core_reset,level_core_reset",
-      "+test=egress_reset",
+      "+test=egress_reset,first_credit",
       "+test=ring_reset,level_ring_reset",
-      "+test=ring_counts",
-      "+test=ring_ready,ident",
-      "+test=first_credit",
-      "+test=ring_pair,ring_random"
+      "+test=ring_counts,ring_random",
+      "+test=ring_ready,ident"
     ]
   },
   "spec": "doc/interface.rst",

@@ -64,12 +64,11 @@
       "+test=cut",
       "+test=throughput",
       "+test=grant",
-      "+test=ring",
+      "+test=ring,ring_pair",
       "+test=resets",
       "+test=fetch,level_edge",
       "+test=empty_close",
-      "+test=ring_pass",
-      "+test=ring_pair,ring_random"
+      "+test=ring_pass,ring_random"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1804,25 +1804,36 @@ module cluster_tb;
 
   // A beat of a lane sampled at the clk edge that drives the lane's first
   // credit after a core reset is sent without credit, so it is dropped under
-  // rule 1, and the lane still returns exactly 128 credits.
+  // rule 1, and the lane still returns exactly 128 credits. A first reset
+  // finds that edge, counted from the rise of rst_n, and a second one of the
+  // same length puts the beat on it.
   task automatic run_first_credit();
     localparam int LANE = 5;
 
     logic [31:0] value;
+    int          first_edge;
+    int          edges;
     int          waited;
     int          pulses;
 
     wait_credits();
     send_pause = 1;
-    core_reset(4);
 
-    // The beat goes out at the falling edge before the first pulse
-    waited = 0;
-    while (!(dut.u_ingress.credit_send[LANE] === 1'b1 && in_credit[LANE] === 1'b0)) begin
-      @(negedge clk);
-      waited++;
-      if (waited > 4000) abort("first credit: no credit after reset");
+    // Edge of the first pulse
+    core_reset(4);
+    first_edge = 0;
+    while (in_credit[LANE] !== 1'b1) begin
+      @(posedge clk);
+      #(period_ns / 8.0);
+      first_edge++;
+      if (first_edge > 4000) abort("first credit: no credit after reset");
     end
+    wait_cycles(400);
+
+    // The beat, sampled at that edge after the next reset
+    core_reset(4);
+    for (edges = 1; edges < first_edge; edges++) @(posedge clk);
+    @(negedge clk);
     #(period_ns / 4.0);
     in_valid = 1'b1;
     in_ctx   = context_of(LANE, 12);
