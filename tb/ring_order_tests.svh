@@ -216,21 +216,21 @@
     ring_order_setup();
     worst = 1000;
     for (int round = 0; round < ROUNDS; round++) begin
-      stations = '{0, 1 + $urandom % 8, 1 + $urandom % 8};
+      stations = '{0, $urandom_range(8, 1), $urandom_range(8, 1)};
       flights.delete();
       start = 0;
       for (int i = 0; i < FRAMES; i++) begin
-        start += $urandom % 4;
-        one = flight(stations[$urandom % 3], 0, start, $urandom % (round < 3 ? 3 : 40));
-        case ($urandom % 10)
-          0:       one.address = $urandom % 2;
-          1:       one.address = 9 + $urandom % 55;
+        start += $urandom_range(3, 0);
+        one = flight(stations[$urandom_range(2, 0)], 0, start, $urandom_range(round < 3 ? 2 : 39, 0));
+        case ($urandom_range(9, 0))
+          0:       one.address = $urandom_range(1, 0);
+          1:       one.address = $urandom_range(63, 9);
           2: begin
             one.write   = 1'b1;
-            one.address = $urandom % 2 == 0 ? 1 : 9 + $urandom % 55;
+            one.address = $urandom_range(1, 0) == 0 ? 1 : $urandom_range(63, 9);
           end
           3, 4:    one.address = 3;
-          default: one.address = 2 + $urandom % (one.station == 0 ? 7 : 6);
+          default: one.address = $urandom_range(one.station == 0 ? 8 : 7, 2);
         endcase
         flights.push_back(one);
       end
