@@ -151,7 +151,6 @@ module ring_station
   logic                   back_found;
   logic [INDEX_BITS-1:0]  back_index;
   logic                   owner_found;
-  logic [INDEX_BITS-1:0]  owner_index;
   logic [5:0]             owner_addr;
   logic                   owner_is_back;
   logic [4:0]             back_class;
@@ -169,7 +168,6 @@ module ring_station
     back_index    = '0;
     back_class    = '0;
     owner_found   = 1'b0;
-    owner_index   = '0;
     owner_addr    = '0;
     owner_is_back = 1'b0;
     tail_index    = INDEX_BITS'(OUTSTANDING);
@@ -181,7 +179,6 @@ module ring_station
       end
       if (entry_valid[i] && entry_class[i][4]) begin
         owner_found   = 1'b1;
-        owner_index   = INDEX_BITS'(i);
         owner_addr    = {2'b00, entry_class[i][3:0]};
         owner_is_back = entry_back[i];
       end
@@ -198,11 +195,15 @@ module ring_station
   logic [31:0] scratch;
   logic        fetch_idle;
   logic        identified;
-  logic        owner_back;
+  logic        head_back;
 
   assign fetch_idle = !raise && !request && !acknowledge_ring;
   assign identified = addressed && back_found && (back_class == frame_class);
-  assign owner_back = owner_found && (back_index == owner_index);
+  // A status read is answered only from the head of the list. The oldest
+  // status read is always there when it comes again, because every frame
+  // first sent before it has been sent again first, and only status reads
+  // are refused twice.
+  assign head_back  = (back_index == '0);
 
   // Access decode
   logic                       served;
@@ -223,7 +224,7 @@ module ring_station
       end else if (frame_unused && identified) begin
         served          = 1'b1;
         response[31:0]  = 32'd0;
-      end else if (identified && owner_back && held_valid && (fetch_addr == frame_addr)) begin
+      end else if (identified && head_back && held_valid && (fetch_addr == frame_addr)) begin
         served          = 1'b1;
         response[31:0]  = held_data;
       end
