@@ -73,7 +73,7 @@
       "+test=egress_reset,first_credit",
       "+test=ring_reset,level_ring_reset",
       "+test=ring_counts,ring_random",
-      "+test=ring_ready,ident"
+      "+test=ring_ready,ident,ring_deep"
     ]
   },
   "spec": "doc/interface.rst",

@@ -66,7 +66,7 @@
       "+test=grant",
       "+test=ring,ring_pair",
       "+test=resets",
-      "+test=fetch,level_edge",
+      "+test=fetch,level_edge,ring_deep",
       "+test=empty_close",
       "+test=ring_pass,ring_random"
     ]

@@ -2339,6 +2339,7 @@ module cluster_tb;
         "first_credit":     run_first_credit();
         "ring_pair":        run_ring_pair();
         "ring_random":      run_ring_random();
+        "ring_deep":        run_ring_deep();
         "level_full":       run_level_full();
         "level_core_reset": run_level_core_reset();
         "level_ring_reset": run_level_ring_reset();

@@ -1310,6 +1310,7 @@ module lane_tb;
         "ring_pass":   run_ring_pass();
         "ring_pair":   run_ring_pair();
         "ring_random": run_ring_random();
+        "ring_deep":   run_ring_deep();
         "level_edge":  run_level_edge();
         default:       abort($sformatf("unknown test %s", cases[i]));
       endcase

@@ -240,3 +240,29 @@
     $display("random rounds: least margin to the bound %0d passes", worst);
     check_status("ring random");
   endtask
+
+  // Bursts that fill a station's record of refused frames: reads of unused
+  // addresses ahead of a few status reads, so that the oldest status read
+  // sits deep in the record, at every station in turn
+  task automatic run_ring_deep();
+    localparam int LEADS [2] = '{16, 3};
+
+    flight_t flights [$];
+    flight_t one;
+    int      margin;
+
+    ring_order_setup();
+    for (int station = 0; station < 9; station++) begin
+      foreach (LEADS[l]) begin
+        flights.delete();
+        for (int i = 0; i < LEADS[l]; i++) flights.push_back(flight(station, $urandom_range(63, 9), i, $urandom_range(2, 0)));
+        for (int i = 0; i < (l == 0 ? 3 : 6); i++) begin
+          one = flight(station, 0, LEADS[l] + i, $urandom_range(2, 0));
+          one.address = $urandom_range(one.station == 0 ? 8 : 7, 2);
+          flights.push_back(one);
+        end
+        ring_flights($sformatf("deep station %0d lead %0d", station, LEADS[l]), flights, margin);
+      end
+    end
+    check_status("ring deep");
+  endtask
