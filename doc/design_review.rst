@@ -358,9 +358,10 @@ of release 1.3 and passes on the mended ones.
        status read alone. A read with ``k`` earlier status reads outstanding is answered
        by pass 2k + 2 (Interface Specification, section 5.2).
      - ``+test=ring_pair`` (the case above, every spacing from 1 to 18 cycles, a status
-       read with an unused address, three reads of one register, two lanes) and
-       ``+test=ring_random`` (random frames to three stations with random delays, bound
-       and values checked), in the cluster and the lane testbench
+       read with an unused address, three reads of one register, two lanes),
+       ``+test=ring_random`` (random frames to three stations with random delays) and
+       ``+test=ring_deep`` (a full record of refused frames at every station), with the
+       bound and the values checked, in the cluster and the lane testbench
    * - DR-31
      - A beat without credit sampled at the edge that drove its lane's first credit
        after a core reset was hashed. ``BEATS`` read 1, ``DROP_CREDIT`` 0, and the
