@@ -64,11 +64,11 @@
       "+test=cut",
       "+test=throughput,rate_short,rate_long",
       "+test=grant",
-      "+test=ring",
+      "+test=ring,ring_pair",
       "+test=resets",
-      "+test=fetch,level_edge",
+      "+test=fetch,level_edge,ring_deep",
       "+test=empty_close",
-      "+test=ring_pass"
+      "+test=ring_pass,ring_random"
     ]
   },
   "spec": "doc/interface.rst",

@@ -330,12 +330,12 @@ signoff`` on the revision 2 layouts or on the patched copy of the sources.
        3 to 6 bytes a cycle (``make rev2-model``), and the revision 2 benches'
        assertion on every acknowledged ``LEVEL`` read
 
-6 Directed Cases at the Ports of Release 1.3
-============================================
+6 Faults Found in Directed Cases of Release 1.3
+===============================================
 
-Release 1.3 was driven with directed cases at its ports and checked against the
-Interface Specification. The faults of the RTL are listed in the following table. A
-lane testbench run is marked as such.
+Directed cases at the ports of release 1.3, worked against the Interface Specification,
+showed the faults in the following table. Each test failed on the sources of release 1.3
+and passes on the mended ones. A lane testbench run is marked as such.
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +347,31 @@ lane testbench run is marked as such.
      - Fix
      - Covered by
    * - DR-30
+     - A read of ``BYTES`` and a read of ``DROP_CREDIT`` of station 0, sent 12 ring
+       cycles apart and each sent again as it came back, were refused on every pass.
+       Each read cleared the other's fetched value and started its own fetch. Any two
+       status reads, or a status read and an unused address, 5 to 13 cycles apart did
+       the same, and a later read could take a free fetch ahead of an earlier one.
+     - high
+     - The station keeps its refused frames in the order first received, tells a frame
+       sent again from a new one by the master's rules, and fetches for its oldest
+       status read alone. A read with ``k`` earlier status reads outstanding is answered
+       by pass 2k + 2 (Interface Specification, section 5.2).
+     - ``+test=ring_pair`` (the case above, every spacing from 1 to 18 cycles, a status
+       read with an unused address, three reads of one register, two lanes),
+       ``+test=ring_random`` (random frames to three stations with random delays) and
+       ``+test=ring_deep`` (a full record of refused frames at every station), with the
+       bound and the values checked, in the cluster and the lane testbench
+   * - DR-31
+     - A beat without credit sampled at the edge that drove its lane's first credit
+       after a core reset was hashed. ``BEATS`` read 1, ``DROP_CREDIT`` 0, and the
+       sender received 129 pulses of the lane.
+     - medium
+     - The foot counts a credit as held from the edge that ends its pulse on
+       ``in_credit`` (Interface Specification, section 4.1).
+     - ``+test=first_credit``, and the ingress and credit latency check (``make
+       check-latency``)
+   * - DR-32
      - An idle lane takes 60 back-to-back segments of one context. Segments of 1 to 3
        bytes took 96 cycles from the first beat to the last credit against 67, those of
        17 and 18 bytes took 486 against 368, and those of 33, 50 and 99 bytes took 59 to

@@ -1802,6 +1802,76 @@ module cluster_tb;
     check_status("early beats");
   endtask
 
+  // A beat of a lane sampled at the clk edge that drives the lane's first
+  // credit after a core reset is sent without credit, so it is dropped under
+  // rule 1, and the lane still returns exactly 128 credits. A first reset
+  // finds that edge, counted from the rise of rst_n, and a second one of the
+  // same length puts the beat on it.
+  task automatic run_first_credit();
+    localparam int LANE = 5;
+
+    logic [31:0] value;
+    int          first_edge;
+    int          edges;
+    int          waited;
+    int          pulses;
+
+    wait_credits();
+    send_pause = 1;
+
+    // Edge of the first pulse
+    core_reset(4);
+    first_edge = 0;
+    while (in_credit[LANE] !== 1'b1) begin
+      @(posedge clk);
+      #(period_ns / 8.0);
+      first_edge++;
+      if (first_edge > 4000) abort("first credit: no credit after reset");
+    end
+    wait_cycles(400);
+
+    // The beat, sampled at that edge after the next reset
+    core_reset(4);
+    for (edges = 1; edges < first_edge; edges++) @(posedge clk);
+    @(negedge clk);
+    #(period_ns / 4.0);
+    in_valid = 1'b1;
+    in_ctx   = context_of(LANE, 12);
+    in_bytes = 5'd16;
+    in_start = 1'b1;
+    in_end   = 1'b1;
+    in_close = 1'b0;
+    in_data  = {$urandom, $urandom, $urandom, $urandom};
+    top_drop_credit++;
+    @(posedge clk);
+    #(period_ns / 8.0);
+    if (in_credit[LANE] !== 1'b1) fail("first credit: beat not sampled at the edge of the first pulse");
+
+    // Pulses of the lane until it is quiet again
+    pulses = 0;
+    waited = 0;
+    while (waited < 400) begin
+      if (in_credit[LANE] === 1'b1) begin
+        pulses++;
+        waited = 0;
+      end else begin
+        waited++;
+      end
+      @(posedge clk);
+      #(period_ns / 8.0);
+    end
+    if (pulses != BUFFER_CREDITS) fail($sformatf("first credit: lane %0d returned %0d credits, expected %0d", LANE, pulses, BUFFER_CREDITS));
+
+    ring_read(0, 4, value);
+    if (value !== 1) fail($sformatf("first credit: DROP_CREDIT reads %0d, expected 1", value));
+    ring_read(0, 2, value);
+    if (value !== 0) fail($sformatf("first credit: BEATS reads %0d, expected 0", value));
+    send_pause = 0;
+    random_traffic(30, 1, 200, 4);
+    wait_idle("first credit");
+    check_status("first credit");
+  endtask
+
   // ring_ready falls at the second ring_clk edge after ring_rst_n falls,
   // whatever the phase of the fall against ring_clk
   task automatic run_ring_ready();
@@ -2149,6 +2219,49 @@ module cluster_tb;
     check_status("ident");
   endtask
 
+  // Value of a register while the ingress is idle, or unknown
+  task automatic ring_expected(int station, int address, output logic [31:0] value, output bit known);
+    known = 1;
+    value = 0;
+    if (address == 0) begin
+      value = station == 0 ? IDENT_TOP_VALUE : IDENT_LANE_VALUE + station - 1;
+    end else if (station == 0) begin
+      case (address)
+        2:       value = top_beats;
+        3:       value = top_bytes;
+        4:       value = top_drop_credit;
+        5:       value = top_drop_frame;
+        6:       value = top_drop_count;
+        7:       value = top_cut;
+        8:       value = top_records;
+        default: value = 0;
+      endcase
+    end else begin
+      case (address)
+        2:       value = lane_segments[station - 1];
+        3:       value = lane_bytes[station - 1];
+        4:       value = lane_records[station - 1];
+        5:       value = lane_halvings[station - 1];
+        6:       value = lane_cut[station - 1];
+        7:       known = !full_possible[station - 1];
+        default: value = 0;
+      endcase
+    end
+  endtask
+
+  function automatic int ring_order_station(int station);
+    return station;
+  endfunction
+
+  `include "ring_order_tests.svh"
+
+  // Counts to read, then the ingress left idle
+  task automatic ring_order_setup();
+    wait_credits();
+    random_traffic(60, 1, 300, 6);
+    wait_idle("ring order traffic");
+  endtask
+
   // ===========================================================================
   // Cases of one run
   // ===========================================================================
@@ -2223,6 +2336,10 @@ module cluster_tb;
         "ring_reset":       run_ring_reset();
         "ring_counts":      run_ring_counts();
         "ring_ready":       run_ring_ready();
+        "first_credit":     run_first_credit();
+        "ring_pair":        run_ring_pair();
+        "ring_random":      run_ring_random();
+        "ring_deep":        run_ring_deep();
         "level_full":       run_level_full();
         "level_core_reset": run_level_core_reset();
         "level_ring_reset": run_level_ring_reset();
