@@ -53,6 +53,7 @@ set_propagated_clock [all_clocks]
 # The constraints of placement held scan_en at 0, which would leave its paths
 # untimed and its net unrepaired here, so the case is taken off.
 unset_case_analysis [get_ports scan_en]
+source [file join [file dirname [info script]] lane_scan_enable.tcl]
 estimate_parasitics -placement
 repair_design_helper
 

@@ -131,8 +131,8 @@ cluster-place: $(CLUSTER_DIR)/place/digest_cluster.odb
 # =============================================================================
 
 CLUSTER_CTS_SCRIPTS := $(CLUSTER_CONFIG) flow/cluster/layer_rc.tcl flow/cluster/clock_trunk.tcl \
-                       flow/cluster/clock_common.tcl flow/cluster/clock_balance.tcl $(CLUSTER_SDC) \
-                       tools/cluster_tools.mk
+                       flow/cluster/clock_common.tcl flow/cluster/clock_balance.tcl \
+                       flow/cluster/lane_scan_enable.tcl $(CLUSTER_SDC) tools/cluster_tools.mk
 
 $(CLUSTER_DIR)/cts/inputs.sha256: $(CLUSTER_DIR)/place/digest_cluster.odb FORCE
 	$(call stamp,$(CLUSTER_DIR)/place/digest_cluster.odb $(CLUSTER_CTS_SCRIPTS) \
