@@ -48,18 +48,33 @@ set spine_x [expr {$total / [llength $pin_x] - $width / 2}]
 # Chain
 # =============================================================================
 
-# The first buffer stands at the port on the south edge and isolates the chain
-# from the load of the top's tree.
+# The port drives two buffers at the south edge and nothing else, one for
+# the top's tree and one at the foot of the chain. Sign-off wants a buffer
+# between the port and any logic, and the repairs had left a scan flop on
+# the port's own net.
 set port_box [[lindex [$port getBPins] 0] getBBox]
-set foot     [odb::dbInst_create $block $master scan_en_spine_foot]
-set feed     [odb::dbNet_create $block scan_en_spine_foot]
+set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2 - $width / 2}]
+set port_y   [expr {[$port_box yMax] + 2 * $dbu}]
+
+set top_root [odb::dbInst_create $block $master scan_en_top]
+set top_net  [odb::dbNet_create $block scan_en_top]
+foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $top_net
+}
+[$top_root findITerm A] connect $port_net
+[$top_root findITerm Y] connect $top_net
+$top_root setLocation [expr {$port_x + 2 * $width}] $port_y
+$top_root setPlacementStatus PLACED
+
+set foot [odb::dbInst_create $block $master scan_en_spine_foot]
+set feed [odb::dbNet_create $block scan_en_spine_foot]
 [$foot findITerm A] connect $port_net
 [$foot findITerm Y] connect $feed
-$foot setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2 - $width / 2}] \
-    [expr {[$port_box yMax] + 2 * $dbu}]
+$foot setLocation $port_x $port_y
 $foot setPlacementStatus PLACED
-set chain_cells [list [$foot getName]]
-set chain_nets  [list [$feed getName]]
+set chain_cells [list $top_root $foot]
+set chain_nets  [list $port_net $feed]
 
 set row 0
 foreach y [lsort -integer [dict keys $rows]] {
@@ -74,8 +89,8 @@ foreach y [lsort -integer [dict keys $rows]] {
     $buffer setPlacementStatus PLACED
     puts [format "lane_scan_enable.tcl: %-20s at %8.3f %8.3f, %d lane pins" [$buffer getName] \
         [expr {double($spine_x) / $dbu}] [expr {double($y) / $dbu}] [llength [dict get $rows $y]]]
-    lappend chain_cells [$buffer getName]
-    lappend chain_nets  [$net getName]
+    lappend chain_cells $buffer
+    lappend chain_nets  $net
     set feed $net
     incr row
 }
@@ -108,7 +123,11 @@ foreach name [lsort -unique $old_nets] {
         set net $input
     }
 }
-puts "lane_scan_enable.tcl: [llength $chain_cells] chain buffers, $removed buffers of the old tree removed"
+puts "lane_scan_enable.tcl: [llength $chain_cells] buffers at the port and up the spine,\
+    $removed buffers of the old tree removed"
 
-set_dont_touch [concat $chain_cells $chain_nets]
+# Held from here on
+foreach object [concat $chain_cells $chain_nets] {
+    $object setDoNotTouch 1
+}
 global_connect
