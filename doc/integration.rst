@@ -144,7 +144,9 @@ clock to the first flop of its synchronizer at the foot, and has no hold check.
 from the pin to the scan input select (``SE``) of every scan flop and the test enable of
 every clock gate of both levels, 3,392 pins at the top, of which 8 are lane pins, and
 6,176 in each lane. Because the lanes take ``scan_en`` up to 6 ns after their mean clock
-arrival (section 3.2), the top's own tree has 1 ns from the cluster pin to every lane pin.
+arrival (section 3.2), the top has 1 ns from the cluster pin to every lane pin. The lane
+pins are therefore driven apart from the top's own tree, by a chain of one buffer per
+lane pair up the spine, which takes about 0.31 ns at SS to the north lanes (run R24).
 The ring-domain chains shift on ``ring_clk``, which is asynchronous to
 ``clk``, so their ``SE`` pins are bounded by the clock-crossing limit of one core period
 and have no hold check. The test program must therefore change ``scan_en`` while

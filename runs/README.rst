@@ -44,6 +44,7 @@ R21  2026-12-24 bead299 lane rev. 2    metal-only, GDS     +33.0   0        +16.
 R21  2026-12-24 bead299 cluster rev. 2 metal-only, GDS     n/a     n/a      n/a    n/a      0     2,162
 R23  2026-12-24 6a35ce6 lane           routed, GDS         +30.6   0        +18.7  0        0     5,383
 R23  2026-12-24 6a35ce6 cluster        ECO on routed top   +23.2   0        +14.2  0        0     2,340
+R24  2026-12-24 b614aaa cluster        ECO on routed top   +24.8   0        +14.5  0        0     2,369
 ==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
 
 From R5 on, clocks are propagated through the built tree, parasitics are extracted from
@@ -182,6 +183,8 @@ R22, checkerboard     cluster    5eaba46 PARTIAL        power, ir only (2 passed
 * ``r21_release_1_3.rst``: the release run of release 1.3, both revisions (R21).
 * ``r22_bump_map.rst``: the top's IR drop on the plan's bump map (R22).
 * ``r23_scan_enable.rst``: ``scan_en`` timed in ``shift`` mode at both levels (R23).
+* ``r24_lane_scan_enable.rst``: the lane ``scan_en`` pins on a buffer chain up the spine
+  (R24).
 
 Excerpts of the latest full sign-off run of each level are in ``signoff/``, written by
 ``scripts/signoff_excerpt.py`` from each run's log and report (``checks.txt`` by
