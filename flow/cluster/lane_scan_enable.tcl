@@ -56,7 +56,7 @@ set port_box [[lindex [$port getBPins] 0] getBBox]
 set port_x   [expr {([$port_box xMin] + [$port_box xMax]) / 2 - $width / 2}]
 set port_y   [expr {[$port_box yMax] + 2 * $dbu}]
 
-set top_root [odb::dbInst_create $block $master scan_en_top]
+set top_root [odb::dbInst_create $block $master scan_en_buffer_top]
 set top_net  [odb::dbNet_create $block scan_en_top]
 foreach iterm [$port_net getITerms] {
     $iterm disconnect
@@ -67,7 +67,7 @@ foreach iterm [$port_net getITerms] {
 $top_root setLocation [expr {$port_x + 2 * $width}] $port_y
 $top_root setPlacementStatus PLACED
 
-set foot [odb::dbInst_create $block $master scan_en_spine_foot]
+set foot [odb::dbInst_create $block $master scan_en_buffer_foot]
 set feed [odb::dbNet_create $block scan_en_spine_foot]
 [$foot findITerm A] connect $port_net
 [$foot findITerm Y] connect $feed
@@ -78,7 +78,7 @@ set chain_nets  [list $port_net $feed]
 
 set row 0
 foreach y [lsort -integer [dict keys $rows]] {
-    set buffer [odb::dbInst_create $block $master scan_en_spine_row$row]
+    set buffer [odb::dbInst_create $block $master scan_en_buffer_row$row]
     set net    [odb::dbNet_create $block scan_en_spine_row$row]
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
@@ -126,7 +126,8 @@ foreach name [lsort -unique $old_nets] {
 puts "lane_scan_enable.tcl: [llength $chain_cells] buffers at the port and up the spine,\
     $removed buffers of the old tree removed"
 
-# Held from here on
+# Cells and nets take different names, since a netlist reader refuses a cell
+# named as a net. Held from here on.
 foreach object [concat $chain_cells $chain_nets] {
     $object setDoNotTouch 1
 }
