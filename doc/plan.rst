@@ -304,15 +304,16 @@ following table.
 Level    Area                                  Registers    Groups
 ======== ===================================== ============ ========
 lane     ``u_buffer``                          2,120        4
-lane     ``u_counts``, ``u_quartile``          1,192, 986   2 each
-lane     the six other units and ``top``       129 to 457   1 each
+lane     ``u_counts``, ``u_align``,            1,192, 636,  2 each
+         ``u_quartile``                        986
+lane     the five other units and ``top``      129 to 457   1 each
 cluster  ``north`` (egress)                    1,253        3
 cluster  ``foot``                              945          2
 cluster  ``row0`` to ``row3``, ``mid``         219 to 248   1 each
 ======== ===================================== ============ ========
 
-The lane has 15 groups and the cluster 10. Every group contains the same 24 cells, which
-are given in the following table. The kit has no 2:1 multiplexer, so an AO22 with one of
+The lane's register counts are those of release 1.4. The lane has 16 groups and the
+cluster 10. Every group contains the same 24 cells, which are given in the following table. The kit has no 2:1 multiplexer, so an AO22 with one of
 the group's inverters on the select serves as one. ``DFFASRHQNx1`` is the kit's only flop
 with a reset (and a set), which the scan flops lack. Every cell is RVT, so the spares
 add nothing to the SLVT share.

@@ -45,6 +45,8 @@ R21  2026-12-24 bead299 cluster rev. 2 metal-only, GDS     n/a     n/a      n/a 
 R23  2026-12-24 6a35ce6 lane           routed, GDS         +30.6   0        +18.7  0        0     5,383
 R23  2026-12-24 6a35ce6 cluster        ECO on routed top   +23.2   0        +14.2  0        0     2,340
 R24  2026-12-24 b614aaa cluster        ECO on routed top   +24.8   0        +14.5  0        0     2,369
+R25  2026-12-24 03cebfe lane           routed, GDS         +24.9   0        +15.0  0        0     5,797
+R25  2026-12-24 03cebfe cluster        ECO on routed top   +15.1   0        +15.0  0        0     2,385
 ==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
 
 From R5 on, clocks are propagated through the built tree, parasitics are extracted from
@@ -151,6 +153,15 @@ R22, two arrays       cluster    3bdc29f PARTIAL        power, ir only (2 passed
                                                         VSS 0.77% on 108 and 88 bumps
 R22, checkerboard     cluster    5eaba46 PARTIAL        power, ir only (2 passed); VDD 1.40%,
                                                         VSS 1.43% on 44 bumps each
+R25, record           lane       fd2c39e PARTIAL        record's checks only (13 passed), from the
+                                                        main build folder; record written
+R25, record           cluster    006596c PARTIAL        the same (13 passed), after a first run
+                                                        whose power and ir stopped on a buffer
+                                                        named as its net (fixed in 006596c)
+R25, release          lane       03cebfe PASS           none (29 passed, lock, release bars,
+                                                        record compared)
+R25, release          cluster    03cebfe PASS           none (30 passed, the same, levels on the
+                                                        lane's report); port-class check failed
 ===================== ========== ======= ============== ============================================
 
 2 Records
@@ -185,6 +196,8 @@ R22, checkerboard     cluster    5eaba46 PARTIAL        power, ir only (2 passed
 * ``r23_scan_enable.rst``: ``scan_en`` timed in ``shift`` mode at both levels (R23).
 * ``r24_lane_scan_enable.rst``: the lane ``scan_en`` pins on a buffer chain up the spine
   (R24).
+* ``r25_release_1_4.rst``: the release run of release 1.4, sign-off passed at both
+  levels and the port-class check missed (R25).
 
 Excerpts of the latest full sign-off run of each level are in ``signoff/``, written by
 ``scripts/signoff_excerpt.py`` from each run's log and report (``checks.txt`` by
