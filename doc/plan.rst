@@ -313,8 +313,9 @@ cluster  ``row0`` to ``row3``, ``mid``         219 to 248   1 each
 ======== ===================================== ============ ========
 
 The lane's register counts are those of release 1.4. The lane has 16 groups and the
-cluster 10. Every group contains the same 24 cells, which are given in the following table. The kit has no 2:1 multiplexer, so an AO22 with one of
-the group's inverters on the select serves as one. ``DFFASRHQNx1`` is the kit's only flop
+cluster 10. Every group contains the same 24 cells, which are given in the following
+table. The kit has no 2:1 multiplexer, so an AO22 with one of the group's inverters on
+the select serves as one. ``DFFASRHQNx1`` is the kit's only flop
 with a reset (and a set), which the scan flops lack. Every cell is RVT, so the spares
 add nothing to the SLVT share.
 
