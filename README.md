@@ -96,9 +96,10 @@ It includes the spare cells' leakage and the spare flops' clock power.
   corruption causes, the port-budget check also on a `scan_en` delay made too large, and
   the scan check on four bad inputs. The port-class check fails on R25's own layouts as
   well, so its failure on the bad input shows less.
-- The new cases of the Design Review Record, section 6, each failed on the sources of
-  release 1.3 and pass on release 1.4's, in both simulators. The lane's rate cases and
-  the ring cases run in both testbenches.
+- The new cases of the Design Review Record, section 6, failed on the sources of release
+  1.3 (`ring_deep` was not run there) and pass on release 1.4's in sign-off's bench and
+  in the four-state simulator. The ring cases run in both testbenches, the rate cases in
+  the lane's.
 - The views step reads back the LEF, Liberty (the `func` views), SPEF, SDC (SS), DEF,
   database and GDS of each level, and holds each GDS to its LEF and DEF outline. The
   cluster's `shift` views are read by the port-class check only.
@@ -121,8 +122,8 @@ It includes the spare cells' leakage and the spare flops' clock power.
   (`runs/r25_release_1_4.rst`, section 2).
 - Mutants that survive in the new ring station logic have no better test yet: lane 24, 30
   and 96, and cluster 24, 96, 99, 107 and 109 of R25's draw (the search for the oldest
-  status read, the age of a removed entry, the record's reset, and the start of a fetch
-  for a new oldest read), and cluster 20 (a reset value of `level_seen`).
+  status read and for the first entry back, the age of a moved entry, the record's reset,
+  and the start of a fetch for a new oldest read), and cluster 20 (a reset value of `level_seen`).
 - Mutants that survive the benches, as in earlier releases: lane 10 (`header_error`
   inverted; the inverted register toggles and reads right at every use, so it is an
   equivalent mutant by argument and simulation, not by a finished proof), lane 16 (logic
