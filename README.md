@@ -184,7 +184,7 @@ bench, coverage, mutants) at both levels, the lane through placement with its fl
 scan check and its equivalence proof, the early sign-off of both levels, and the macro,
 latency and four-state reset checks. CI (`.ci/run`) passed from an empty environment in
 a fresh clone of commit 03cebfe in 22 minutes, beside the release run R25 on the
-machine. The later commits change only run records, documents and the project's
+machine, and of 05662a8 in 17 minutes. The later commits change only run records, documents and the project's
 pending list, none of which `make ci` uses.
 
 `make signoff` builds both levels from the committed files to GDS, writes the lane's
