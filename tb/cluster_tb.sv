@@ -768,6 +768,35 @@ module cluster_tb;
     return value === LEVEL_FLAG ? LEVEL_FLAG : 0;
   endfunction
 
+  // Model value of a counter register of a station
+  function automatic logic [31:0] model_register(int station, int address);
+    logic [31:0] value;
+
+    value = 0;
+    if (station == 0) begin
+      case (address)
+        2:       value = top_beats;
+        3:       value = top_bytes;
+        4:       value = top_drop_credit;
+        5:       value = top_drop_frame;
+        6:       value = top_drop_count;
+        7:       value = top_cut;
+        8:       value = top_records;
+        default: value = 0;
+      endcase
+    end else begin
+      case (address)
+        2:       value = lane_segments[station - 1];
+        3:       value = lane_bytes[station - 1];
+        4:       value = lane_records[station - 1];
+        5:       value = lane_halvings[station - 1];
+        6:       value = lane_cut[station - 1];
+        default: value = 0;
+      endcase
+    end
+    return value;
+  endfunction
+
   task automatic check_status(string where);
     access_t     batch [$];
     logic [31:0] results [$];
@@ -785,28 +814,17 @@ module cluster_tb;
       known = full_read;
       ring_batch(batch, results);
 
-      case (address)
-        2:       wanted = top_beats;
-        3:       wanted = top_bytes;
-        4:       wanted = top_drop_credit;
-        5:       wanted = top_drop_frame;
-        6:       wanted = top_drop_count;
-        7:       wanted = top_cut;
-        default: wanted = top_records;
-      endcase
+      wanted = model_register(0, address);
       if (results[0] !== wanted) begin
         fail($sformatf("%s: station 0 register %0d reads %0d, expected %0d", where, address, results[0], wanted));
       end
 
       for (int lane = 0; lane < LANES && address <= 7; lane++) begin
-        case (address)
-          2:       wanted = lane_segments[lane];
-          3:       wanted = lane_bytes[lane];
-          4:       wanted = lane_records[lane];
-          5:       wanted = lane_halvings[lane];
-          6:       wanted = lane_cut[lane];
-          default: wanted = idle_level(lane, results[lane + 1], known[lane]);
-        endcase
+        if (address == 7) begin
+          wanted = idle_level(lane, results[lane + 1], known[lane]);
+        end else begin
+          wanted = model_register(lane + 1, address);
+        end
         if (results[lane + 1] !== wanted) begin
           fail($sformatf("%s: lane %0d register %0d reads %0d, expected %0d", where, lane, address,
                          results[lane + 1], wanted));
@@ -2222,30 +2240,11 @@ module cluster_tb;
   // Value of a register while the ingress is idle, or unknown
   task automatic ring_expected(int station, int address, output logic [31:0] value, output bit known);
     known = 1;
-    value = 0;
+    value = model_register(station, address);
     if (address == 0) begin
       value = station == 0 ? IDENT_TOP_VALUE : IDENT_LANE_VALUE + station - 1;
-    end else if (station == 0) begin
-      case (address)
-        2:       value = top_beats;
-        3:       value = top_bytes;
-        4:       value = top_drop_credit;
-        5:       value = top_drop_frame;
-        6:       value = top_drop_count;
-        7:       value = top_cut;
-        8:       value = top_records;
-        default: value = 0;
-      endcase
-    end else begin
-      case (address)
-        2:       value = lane_segments[station - 1];
-        3:       value = lane_bytes[station - 1];
-        4:       value = lane_records[station - 1];
-        5:       value = lane_halvings[station - 1];
-        6:       value = lane_cut[station - 1];
-        7:       known = !full_possible[station - 1];
-        default: value = 0;
-      endcase
+    end else if (station != 0 && address == 7) begin
+      known = !full_possible[station - 1];
     end
   endtask
 

@@ -598,6 +598,21 @@ module lane_tb;
     return value === LEVEL_FLAG ? LEVEL_FLAG : 0;
   endfunction
 
+  // Model value of a counter register
+  function automatic logic [31:0] model_register(int address);
+    logic [31:0] value;
+
+    case (address)
+      2:       value = lane_segments;
+      3:       value = lane_bytes;
+      4:       value = lane_records;
+      5:       value = lane_halvings;
+      6:       value = lane_cut;
+      default: value = 0;
+    endcase
+    return value;
+  endfunction
+
   task automatic check_status(string where);
     int          addresses [$];
     logic [31:0] values [$];
@@ -608,14 +623,11 @@ module lane_tb;
     known     = full_read;
     ring_reads(addresses, values);
     foreach (addresses[i]) begin
-      case (addresses[i])
-        2:       wanted = lane_segments;
-        3:       wanted = lane_bytes;
-        4:       wanted = lane_records;
-        5:       wanted = lane_halvings;
-        6:       wanted = lane_cut;
-        default: wanted = idle_level(values[i], known);
-      endcase
+      if (addresses[i] == 7) begin
+        wanted = idle_level(values[i], known);
+      end else begin
+        wanted = model_register(addresses[i]);
+      end
       if (values[i] !== wanted) begin
         fail($sformatf("%s: register %0d reads %0d, expected %0d", where, addresses[i], values[i], wanted));
       end
@@ -1210,19 +1222,8 @@ module lane_tb;
   // Value of a register while the lane is idle, or unknown
   task automatic ring_expected(int station, int address, output logic [31:0] value, output bit known);
     known = 1;
-    case (address)
-      0:       value = IDENT_VALUE;
-      2:       value = lane_segments;
-      3:       value = lane_bytes;
-      4:       value = lane_records;
-      5:       value = lane_halvings;
-      6:       value = lane_cut;
-      7: begin
-        value = 0;
-        known = !full_possible;
-      end
-      default: value = 0;
-    endcase
+    value = address == 0 ? IDENT_VALUE : model_register(address);
+    if (address == 7) known = !full_possible;
   endtask
 
   // Counts to read, then the lane left idle
