@@ -45,6 +45,9 @@ R21  2026-12-24 bead299 cluster rev. 2 metal-only, GDS     n/a     n/a      n/a 
 R23  2026-12-24 6a35ce6 lane           routed, GDS         +30.6   0        +18.7  0        0     5,383
 R23  2026-12-24 6a35ce6 cluster        ECO on routed top   +23.2   0        +14.2  0        0     2,340
 R24  2026-12-24 b614aaa cluster        ECO on routed top   +24.8   0        +14.5  0        0     2,369
+R26  2026-12-24 1f1c9fe lane           detailed route      n/a     n/a      n/a    0        606   n/a
+R26  2026-12-24 18d9537 lane           routed, GDS         +37.5   0        +11.4  0        0     5,285
+R26  2026-12-24 18d9537 cluster        ECO on routed top   +11.0   0        +14.1  0        0     2,178
 R25  2026-12-24 03cebfe lane           routed, GDS         +24.9   0        +15.0  0        0     5,797
 R25  2026-12-24 03cebfe cluster        ECO on routed top   +15.1   0        +15.0  0        0     2,385
 ==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
@@ -198,6 +201,8 @@ R25, release          cluster    03cebfe PASS           none (30 passed, the sam
   (R24).
 * ``r25_release_1_4.rst``: the release run of release 1.4, sign-off passed at both
   levels and the port-class check missed (R25).
+* ``r26_new_lane_outline.rst``: the first layout of revision 2's RTL, a failed lane route
+  and the frozen lane outline (R26).
 
 Excerpts of the latest full sign-off run of each level are in ``signoff/``, written by
 ``scripts/signoff_excerpt.py`` from each run's log and report (``checks.txt`` by
