@@ -184,8 +184,10 @@ bench, coverage, mutants) at both levels, the lane through placement with its fl
 scan check and its equivalence proof, the early sign-off of both levels, and the macro,
 latency and four-state reset checks. CI (`.ci/run`) passed from an empty environment in
 a fresh clone of commit 03cebfe in 22 minutes, beside the release run R25 on the
-machine, and of 05662a8 in 17 minutes. The later commits change only run records, documents and the project's
-pending list, none of which `make ci` uses.
+machine, and of 8e8f29d in 16 minutes. Commit 8e8f29d, after R25, gives each testbench
+one model of the counter registers in place of two copies. Both benches then passed in
+both simulators with the same bench cycles. The later commits change only run records and
+documents, none of which `make ci` uses.
 
 `make signoff` builds both levels from the committed files to GDS, writes the lane's
 hand-off views, runs the full sign-off of the lane and then of the cluster, writes the
