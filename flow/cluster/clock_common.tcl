@@ -174,36 +174,6 @@ proc remove_delay {root} {
 # Ring clock
 # =============================================================================
 
-# Mean late register arrival of the lanes on a clock at SS, from the lane's
-# table of arrival against the slew at its clock pin
-proc lane_arrival {clock} {
-    set view  [lsearch -inline -glob $::env(SLOW_LIB_FILES) *digest_lane*]
-    set file  [file rootname $view].arrivals
-    if {![file exists $file]} {
-        error "clock_common.tcl: $file is missing, so the lane's register arrival is unknown"
-    }
-    set channel [open $file]
-    set table {}
-    foreach line [split [string trim [read $channel]] \n] {
-        if {[lindex $line 0] eq $clock} {
-            lappend table [list [lindex $line 1] [lindex $line 3]]
-        }
-    }
-    close $channel
-    if {[llength $table] < 2} {
-        error "clock_common.tcl: $file has no slew table of $clock"
-    }
-    set arrivals {}
-    foreach lane [get_cells -filter "ref_name == digest_lane"] {
-        set pin [get_pins [get_full_name $lane]/$clock]
-        lappend arrivals [expr {[arrival $pin] + [table_value $table [get_property $pin slew_max_rise]]}]
-    }
-    if {[llength $arrivals] != 8} {
-        error "clock_common.tcl: [llength $arrivals] lanes, not 8"
-    }
-    mean $arrivals
-}
-
 # Register clock pins and lane pins in the tree below a net
 proc tree_loads {net} {
     set registers {}

@@ -236,20 +236,32 @@ cluster-route: $(CLUSTER_DIR)/route/digest_cluster.odb
 # Hold repaired on global routes came out about 10 ps lower once routed and
 # extracted, at the ingress and ring inputs, so the ECO brings hold back to
 # 15 ps on the extracted wires. The stage fails on any router violation, and
-# the extraction of its report fails on any open net.
+# the extraction of its report fails on any open net. The top's core
+# registers are centred 2 ps after the lanes' at SS (CLUSTER_ECO_LEAD), which
+# the ECO script explains.
+
+# The routed wires are extracted for the ECO as sign-off extracts them, by
+# stock OpenROAD from the DEF.
+CLUSTER_EXTRACT_RUN  ?= openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+CLUSTER_EXTRACT_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(CELL_LEFS) $(MACRO_LEFS) \
+                        $(CLUSTER_LANE_VIEWS)/digest_lane.lef
 
 CLUSTER_ECO_SETUP ?= 5
 CLUSTER_ECO_HOLD  ?= 15
-CLUSTER_ECO_LEAD  ?= 4.0
+CLUSTER_ECO_LEAD  ?= 2.0
 
 $(CLUSTER_DIR)/eco/inputs.sha256: $(CLUSTER_DIR)/route/digest_cluster.odb FORCE
-	$(call stamp,$(CLUSTER_DIR)/route/digest_cluster.odb flow/cluster/eco.tcl flow/cluster/clock_common.tcl flow/cluster/layer_rc.tcl \
+	$(call stamp,$(CLUSTER_DIR)/route/digest_cluster.odb $(CLUSTER_DIR)/route/digest_cluster.def flow/cluster/extract.tcl flow/cluster/eco.tcl flow/cluster/clock_common.tcl flow/cluster/layer_rc.tcl \
 	  flow/cluster/route_report.tcl flow/cluster/stage_report.tcl $(CLUSTER_SDC) $(CLUSTER_LANE_FILES) \
-	  $(CLUSTER_LANE_VIEWS)/digest_lane_SS.arrivals,$(CLUSTER_ECO_SETUP) $(CLUSTER_ECO_HOLD) $(CLUSTER_ECO_LEAD) $(DONT_USE) $(NUM_CORES))
+	  $(CLUSTER_LANE_VIEWS)/digest_lane_SS.arrivals $(CLUSTER_LANE_VIEWS)/digest_lane_FF.arrivals,$(CLUSTER_ECO_SETUP) $(CLUSTER_ECO_HOLD) $(CLUSTER_ECO_LEAD) $(DONT_USE) $(NUM_CORES))
 
 $(CLUSTER_DIR)/eco/digest_cluster.odb: $(CLUSTER_DIR)/eco/inputs.sha256 $(CLUSTER_DIR)/route/digest_cluster.odb
 	mkdir -p $(@D)
-	rm -f $@ $@.new $(@D)/digest_cluster.spef
+	rm -f $@ $@.new $(@D)/digest_cluster.spef $(@D)/routed.spef
+	EXTRACT_LEFS='$(CLUSTER_EXTRACT_LEFS)' EXTRACT_DEF=$(CLUSTER_DIR)/route/digest_cluster.def \
+	  EXTRACT_SPEF=$(@D)/routed.spef PLATFORM_DIR=$(ASAP7_DIR) \
+	  $(CLUSTER_EXTRACT_RUN) flow/cluster/extract.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	grep "^extract:" $(@D)/extract.log
 	ECO_SOURCE_DB=$(CLUSTER_DIR)/route/digest_cluster.odb ECO_SDC=$(CLUSTER_SDC) \
 	  SLOW_LIBS='$(CLUSTER_TIMER_LIBS_SLOW)' FAST_LIBS='$(CLUSTER_TIMER_LIBS_FAST)' ECO_DONT_USE='$(DONT_USE)' \
 	  SLOW_LIB_FILES='$(CLUSTER_TIMER_LIBS_SLOW)' \
