@@ -3,19 +3,19 @@ digest_cluster,bench_cycles,5044
 digest_cluster,bench_ingress_bytes_per_cycle,15.85
 digest_cluster,bench_workload_window_end_ns,3502.3
 digest_cluster,bench_workload_window_start_ns,838.3
-digest_cluster,cell_area_um2,2384.75
+digest_cluster,cell_area_um2,2391.64
 digest_cluster,core_area_um2,239968
 digest_cluster,die_area_um2,244182
 digest_cluster,excepted_endpoints,1266
 digest_cluster,exceptions,13
-digest_cluster,hold_slack_ns,0.013925
+digest_cluster,hold_slack_ns,0.014665
 digest_cluster,max_delays_ns,10.8888
 digest_cluster,period_ns,0.8888
-digest_cluster,power_mw,513.714
-digest_cluster,setup_slack_ns,0.001111
+digest_cluster,power_mw,513.726
+digest_cluster,setup_slack_ns,0.01616
 digest_cluster,synth_cells,10053
 digest_cluster,timed_endpoints,21313
-digest_cluster,wire_length_um,266437
+digest_cluster,wire_length_um,266524
 digest_cluster_eco,bench_cycles,5046
 digest_cluster_eco,bench_ingress_bytes_per_cycle,15.85
 digest_cluster_eco,bench_workload_window_end_ns,3502.3
