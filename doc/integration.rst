@@ -9,12 +9,11 @@ A chip places two instances of ``digest_cluster``, one for each link direction. 
 a hard block that contains eight instances of the lane ``digest_lane``, which is laid out
 once as a hard block of its own. Each figure in this document names the run that
 measured it. The generated tables (insertion delay, scan chains and spare cells) and the
-timing, IR drop and power figures come from the release build of release 1.4, commit
-03cebfe (run R25), built from a fresh clone with an empty build folder by one ``make
+timing, IR drop and power figures come from the release build of release 1.5, commit
+11b4a58 (run R27), built from a fresh clone with an empty build folder by one ``make
 signoff`` run. Figures that name runs R16 and R18 were measured on releases 1.1 and 1.2,
-whose layouts differ. In R25 sign-off passed at both levels, and every check of the
-project but the port-class comparison of section 9 passed, so release 1.4 is not yet
-signed off.
+whose layouts differ. In R27 sign-off passed at both levels with the release bars, and
+every check of the project passed.
 
 The outlines and layers of both levels are given in the following table. The outlines
 are read from the final DEF of each level in the release build.
@@ -124,11 +123,10 @@ scan ports (section 7)                                     both         hold onl
 
 The ingress and credit budgets leave the chip 65% of the core period, because the
 reassembler is across the die. In flat timing of the block, with the parasitics
-extracted by sign-off, the ingress inputs keep the least setup slack, 3.4 ps at SS from
-``in_data[8]`` to its ingress flop, and the worst hold slack is 13.9 ps at FF, on a scan
-path between two registers of the egress (flat-timing check of run R25). The top's own
-sign-off reads the ingress setup at 1.1 ps. The ingress budget leaves the foot's capture
-flops a window of about 22 ps for setup and hold together.
+extracted by sign-off, the ingress inputs keep the least setup slack, 14.0 ps at SS from
+``in_data[14]`` to its ingress flop, and the worst hold slack is 14.9 ps at FF, on a scan
+path between two registers of the egress (flat-timing check of run R27). The top's own
+sign-off reads the ingress setup at 16.2 ps and its hold at 14.7 ps at FF.
 
 The top's own timing, with the lanes as their timing views, counts the port delays from
 the mean clock arrival at the top's registers, and flat timing counts them from the mean
@@ -138,9 +136,8 @@ of both levels is therefore LVT, and the top's branches are balanced against the
 mean register arrival at the slew that each lane's ``clk`` pin receives (section 6). In
 run R18 the top's own timing agreed with flat timing within 4.7 ps at every class of
 port, at SS, TT and FF and in both modes, and the cluster's timing view within 4.5 ps
-(section 9). In run R25 the two differed by up to 6.1 ps and the view by up to 7.0 ps,
-because the ring station's larger register count moved the top's mean ring clock arrival
-up to 11.5 ps before the lanes' at FF, and the branches were not balanced again. The constraints that the flow repairs against are those given above.
+(section 9). In run R27 they agreed within 3.7 ps and the view within 3.6 ps. The
+constraints that the flow repairs against are those given above.
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous. Each is bounded by one period of its own
 clock to the first flop of its synchronizer at the foot, and has no hold check.
@@ -199,20 +196,20 @@ on every core input. The ring inputs and the ring chain's ``scan_in[3]`` take th
 ``scripts/checks/lane_budgets.tcl``.
 
 The port-budget check times every lane pin in all eight placed contexts, at SS and FF,
-against these budgets. Its worst margins over the eight lanes in run R25, with the
+against these budgets. Its worst margins over the eight lanes in run R27, with the
 parasitics extracted by sign-off, are given in the following table.
 
 ========= ============== ========= =============================== ======
 Mode      Check          Margin    Worst pin                       Corner
 ========= ============== ========= =============================== ======
-``func``  input setup    126.0 ps  ``u_lane_7/rst_n``              SS
-``func``  input hold     30.6 ps   ``u_lane_7/in_valid``           FF
+``func``  input setup    126.1 ps  ``u_lane_7/rst_n``              SS
+``func``  input hold     29.1 ps   ``u_lane_5/in_valid``           FF
 ``func``  output setup   139.9 ps  ``u_lane_2/rec_valid``          SS
-``func``  output hold    19.1 ps   ``u_lane_4/in_credit``          FF
-``shift`` input setup    523.7 ps  ``u_lane_7/scan_in[2]``         SS
-``shift`` input hold     15.7 ps   ``u_lane_1/scan_in[0]``         FF
-``shift`` output setup   578.9 ps  ``u_lane_6/scan_out[2]``        SS
-``shift`` output hold    14.4 ps   ``u_lane_0/scan_out[3]``        FF
+``func``  output hold    17.4 ps   ``u_lane_2/in_credit``          FF
+``shift`` input setup    529.0 ps  ``u_lane_7/scan_in[2]``         SS
+``shift`` input hold     16.4 ps   ``u_lane_1/scan_in[0]``         FF
+``shift`` output setup   583.0 ps  ``u_lane_6/scan_out[2]``        SS
+``shift`` output hold    7.7 ps    ``u_lane_0/scan_out[3]``        FF
 ========= ============== ========= =============================== ======
 
 4 Sender, Receiver and Ring Master
@@ -248,16 +245,16 @@ asynchronous. In ``shift`` mode the scan shift clock of 100 MHz is applied on ``
 with ``scan_en`` high, and ``ring_clk`` must run as well to shift the ring-domain chains.
 
 The port budgets of section 3.1 count from the mean clock arrival at the port registers,
-as the top's own timing measures it in the port-class check of run R25 and given in the
+as the top's own timing measures it in the port-class check of run R27 and given in the
 following table. In run R16 the clock of every port register stood within 9.3 ps of
 that mean. That spread was not measured again later.
 
 ========= ======================== =========================
 Corner    ``clk`` mean arrival     ``ring_clk`` mean arrival
 ========= ======================== =========================
-SS        406.6 ps                 261.1 ps
-TT        313.2 ps                 195.4 ps
-FF        259.3 ps                 158.5 ps
+SS        404.0 ps                 265.8 ps
+TT        311.3 ps                 202.4 ps
+FF        257.9 ps                 167.1 ps
 ========= ======================== =========================
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous inputs. Each must stay low for at least two
@@ -280,7 +277,7 @@ to the lanes' mean register arrival, which the lane's views step measures at SS 
 the slew at its ``clk`` pin, once on global routes and again on the extracted tree in
 the routed ECO stage, where the branch roots are also sized to share the SS-to-FF
 difference between the two kinds of tree. The table of this section is generated by
-``make insertion-table`` from the clock-tree check of run R25.
+``make insertion-table`` from the clock-tree check of run R27.
 
 .. include:: insertion_delay.rst
 
@@ -292,7 +289,7 @@ lane ``k`` is on port ``4k + j``, and ports 32 to 35 carry the top's chains. Eve
 shifts at 100 MHz, either on the scan shift clock applied on ``clk`` or on ``ring_clk``,
 with ``scan_en`` high, and its ports take half of that period as input and output delay.
 The chains are given in the following table, with their lengths from the scan check of
-run R25.
+run R27.
 
 ===== ============ ===== ====== =============== =====
 Port  Level        Chain Domain Shift clock     Flops
@@ -359,17 +356,17 @@ VSS   44      c + r odd   x 39.49 + 50 c, y 35.87 + 50 r x 95.55, y 33.16
 Sign-off takes each bump as three ideal supply points 6 um apart along its strap, so the
 chip's grid and package up to the bumps are budgeted separately. Static IR drop is
 limited to 3% of the 0.63 V supply, of which the lane takes 1% and the top 2% because
-their drops add. The drops measured by sign-off in run R25 are given in the following
+their drops add. The drops measured by sign-off in run R27 are given in the following
 table.
 
 ========= ======== ================= =================
 Level     Limit    VDD               VSS
 ========= ======== ================= =================
 lane      1%       0.68% (4.26 mV)   0.75% (4.72 mV)
-top       2%       1.45% (9.11 mV)   1.40% (8.81 mV)
+top       2%       1.45% (9.11 mV)   1.41% (8.88 mV)
 ========= ======== ================= =================
 
-The power measured by sign-off in run R25, at SS in ``func`` mode, is given in the
+The power measured by sign-off in run R27, at SS in ``func`` mode, is given in the
 following table. The lane's figure comes from its own testbench's credit run, and the
 cluster counts each of its eight lanes at that figure beside its own logic from the
 sustained workload (15.85 bytes a cycle at ingress). The SRAM power is only what their
@@ -381,11 +378,11 @@ included.
 ===================== ============ ===============
 Group                 Lane (mW)    Cluster (mW)
 ===================== ============ ===============
-clock tree            2.66         1.64
+clock tree            2.66         1.65
 sequential            5.32         1.79
 combinational         2.37         1.68
 SRAMs and lanes       53.23        508.60
-total                 63.58        513.71
+total                 63.58        513.73
 ===================== ============ ===============
 
 At this power the cluster draws about 0.82 A from the 0.63 V supply.
@@ -396,7 +393,7 @@ At this power the cluster draws about 0.82 A from the 0.63 V supply.
 The Makefile writes the views of each level that chip integration receives into
 ``build/<level>/views``: ``make handoff-lane`` after the lane is built, and
 ``make handoff-cluster`` after the cluster's sign-off run, whose extraction the
-cluster's timing views read. In run R25 ``make signoff`` built every view of both levels
+cluster's timing views read. In run R27 ``make signoff`` built every view of both levels
 from the final databases. They are listed in the following table, where ``<level>`` is
 ``digest_lane`` or ``digest_cluster`` and ``<corner>`` is SS, TT or FF.
 
@@ -429,7 +426,7 @@ Check at the chip       Views                              Compared with
 ======================= ================================== =====================================================
 timing, ``func``        ``digest_cluster_<corner>.lib``    flat timing of the cluster and eight lanes, every class
                                                            of port at SS, TT and FF, within 4.5 ps in R18
-                                                           and 7.0 ps in R25, against a limit of 5 ps
+                                                           and 3.6 ps in R27, against a limit of 5 ps
                                                            (``make check-port-classes``)
 timing, ``shift``       ``digest_cluster_shift_<corner>``  the same, scan ports in ``shift`` mode
                         ``.lib``
@@ -445,10 +442,10 @@ constraints count from a register nearest the mean clock arrival. An integrator 
 applies the budgets to the view therefore adds the mean arrival that the constraints
 state at their end (for example ``# reference clk mean early 369.6 late 428.8``), late
 for ``-max`` and early for ``-min``, in place of each ``-reference_pin``. The cluster's
-mean takes in the 50,360 core and 3,560 ring registers inside the lanes (R25), from the lane's
+mean takes in the 50,360 core and 3,560 ring registers inside the lanes (R27), from the lane's
 arrival table, as flat timing sees them. The top's own sign-off cannot see those
-registers and counts from the mean of the top's registers alone, which lies up to 4 ps
-before flat timing's at FF (R18).
+registers and counts from the mean of the top's registers alone, which lies up to 3.7 ps
+before flat timing's at FF (R27).
 
 Every view except the database and DEF was read back once in the same run. The timer
 read each LEF (319 signal pins for the lane, 391 for the cluster), the Liberty views of

@@ -402,27 +402,39 @@ against the slew at its ``clk`` pin, first on global routes and again on the ext
 tree in the routed ECO stage, since global routes put the north branches 20 to 28 ps
 early.
 
-From SS to FF the lanes' registers fall behind the top's by about 5 ps (5.4 ps in R14,
-4.8 ps in R17), because the top's branches hold more cell delay, with its delay cells,
-than the lanes' trees, and cell delay shrinks more than wire delay at FF. Balanced at SS,
-the top's budgets at FF counted from a register 5.2 ps earlier than flat timing's. The
-routed ECO stage therefore sets the top's late mean at SS 4.0 ps after the lanes' in its
-own measure, by stepping the branch roots down in size, about 1 ps a step. Its measure
-takes the lanes' late arrival from their own extraction, which put the lanes 1.7 ps
-earlier against the top than flat timing did at SS (R17), so the 4.0 ps place the top
-about 2.3 ps after the lanes in flat timing at SS, half the divergence, and about 2.5 ps
-before them at FF.
+From SS to FF the lanes' registers fall behind the top's by about 4 ps, because the
+top's branches hold more cell delay, with its delay cells, than the lanes' trees, and
+cell delay shrinks more than wire delay at FF. The port budgets count from the register
+nearest the mean arrival, which is a top register in the top's own timing and a lane
+register in flat timing, and at SS a lane register's early arrival lies about 2 ps
+further below its mean than a top register's. The routed ECO stage therefore sets the
+top's late mean at SS 2.0 ps after the lanes', resizing each branch root in turn. In R27
+the top's core registers lie 0.9 ps after the lanes' at SS and 3.2 ps before them at FF
+in flat timing.
+
+The ECO stage times the routed top on parasitics extracted from its DEF as sign-off
+extracts them, with the kit's rules and via resistances. The layout tool's own
+extraction gave the wide trunk nets about a third of that resistance and ignored the via
+resistances, which put the lanes' clock pins 6 to 14 ps earlier at SS than in
+sign-off's timing against about 1 ps at the top's registers, so balances and repairs
+made on it were off by as much at sign-off (R27).
 
 The ring clock's tree builder balances the lanes' ``ring_clk`` pins with the top's ring
-registers, not with the registers behind the pins, which left the top's ring registers
-5 to 7 ps early. The ECO stage steps the roots of the ring subtrees that reach top
-registers alone down in size until the two means meet, from the lane's table of ring
-register arrival against pin slew. The ``ring_clk`` pin drives one buffer at the pin,
-since a Liberty view carries the pin's load only as one lumped capacitance (R17).
+registers, not with the registers behind the pins, which leaves the top's ring registers
+about 28 ps early at SS and 22 ps at FF. The ECO stage puts buffers in front of the roots
+of the ring subtrees that reach top registers alone. A root made weaker is no substitute,
+because its delay shrinks far more from SS to FF than the lanes' tree does: eight sizes
+weaker gave 23.8 ps at SS and 8.1 ps at FF, and a BUFx24 in front 23.9 and 14.5 ps. Of
+one BUFx12f, one BUFx24, two BUFx12f and a BUFx24 with a BUFx12f, each with the roots up
+to four sizes weaker, the stage keeps the set whose larger error at SS and FF is least,
+from the lane's tables of ring register arrival against pin slew at each corner. In R27
+the top's ring registers lie 2.3 ps after the lanes' at SS and 4.3 ps before them at FF
+in flat timing. The ``ring_clk`` pin drives one buffer at the pin, since a Liberty view
+carries the pin's load only as one lumped capacitance (R17).
 
 Timing repair keeps 15 ps of setup and 20 ps of hold on global routes. The ports' hold
 loses about 10 ps from global routes to extraction, so the routed ECO stage repairs hold
-to 15 ps on the extracted wires, which leaves about 10 ps at sign-off.
+to 15 ps on the extracted wires, which sign-off then measures on the same extraction.
 
 7 Scan
 ======

@@ -50,6 +50,9 @@ R26  2026-12-24 18d9537 lane           routed, GDS         +37.5   0        +11.
 R26  2026-12-24 18d9537 cluster        ECO on routed top   +11.0   0        +14.1  0        0     2,178
 R25  2026-12-24 03cebfe lane           routed, GDS         +24.9   0        +15.0  0        0     5,797
 R25  2026-12-24 03cebfe cluster        ECO on routed top   +15.1   0        +15.0  0        0     2,385
+R27  2026-12-25 8925207 cluster        ECO on routed top   +20.1   0        +14.4  0        0     2,392
+R27  2026-12-25 11b4a58 lane           routed, GDS         +24.9   0        +15.0  0        0     5,797
+R27  2026-12-25 11b4a58 cluster        ECO on routed top   +20.1   0        +14.4  0        0     2,392
 ==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
 
 From R5 on, clocks are propagated through the built tree, parasitics are extracted from
@@ -165,6 +168,15 @@ R25, release          lane       03cebfe PASS           none (29 passed, lock, r
                                                         record compared)
 R25, release          cluster    03cebfe PASS           none (30 passed, the same, levels on the
                                                         lane's report); port-class check failed
+R27, part             cluster    8925207 PARTIAL        timing, clocks, sdc and placement groups
+                                                        only (9 passed), on the main build, for
+                                                        the port-class check; setup +16.2 ps
+R27, record           cluster    c99f87b PARTIAL        record's checks only (13 passed), from the
+                                                        main build folder; record written
+R27, release          lane       11b4a58 PASS           none (29 passed, lock, release bars,
+                                                        record compared)
+R27, release          cluster    11b4a58 PASS           none (30 passed, the same, levels on the
+                                                        lane's report); every project check passed
 ===================== ========== ======= ============== ============================================
 
 2 Records
@@ -203,6 +215,8 @@ R25, release          cluster    03cebfe PASS           none (30 passed, the sam
   levels and the port-class check missed (R25).
 * ``r26_new_lane_outline.rst``: the first layout of revision 2's RTL, a failed lane route
   and the frozen lane outline (R26).
+* ``r27_release_1_5.rst``: the top's clock balance and ECO on sign-off's extraction, and
+  the release run of release 1.5 (R27).
 
 Excerpts of the latest full sign-off run of each level are in ``signoff/``, written by
 ``scripts/signoff_excerpt.py`` from each run's log and report (``checks.txt`` by

@@ -22,8 +22,10 @@ it off. Revision 1 is the RTL of releases 1.0 to 1.2. Revision 2 (Interface
 Specification, section 5.5) adds the buffer-full flag to `LEVEL` and new `IDENT`
 values. Release 1.3 made it as a metal-only change of revision 1's layouts. Release 1.4
 lays out both levels anew from revision 2's RTL, with the repairs of the Design Review
-Record, section 6. The metal-only steps of release 1.3 stay in `eco/` outside make and
-CI, and run at commit bead299 (Design Plan, section 12). `make` builds release 1.4.
+Record, section 6. Release 1.5 keeps release 1.4's RTL and lane, and rebalances the top's
+clock in its routed ECO stage on sign-off's extraction. The metal-only steps of release
+1.3 stay in `eco/` outside make and CI, and run at commit bead299 (Design Plan, section
+12). `make` builds release 1.5.
 
 | Release | Revision | Commit | Signed off by | What changed |
 |---|---|---|---|---|
@@ -32,96 +34,92 @@ CI, and run at commit bead299 (Design Plan, section 12). `make` builds release 1
 | 1.2 | 1 | cc4c226 | R18: the same command in a fresh clone, 109 minutes | cluster timing views that agree with flat timing (per-corner and per-mode views from sign-off's extraction, stated mean clock arrival), a buffer at the `ring_clk` pin, ring and core branch roots sized on the extracted top, the port-class comparison as a project check |
 | 1.3 | 1 and 2 | bead299 | R21: the same command in a fresh clone, with the locked limits beside it, 216 minutes | revision 2 as a metal-only change of both levels on their spare cells, its two sign-off configurations, benches and checks; the scan check judges only scan paths and accounts for every unscanned flop |
 | 1.4 | 2 | 03cebfe | R25: `make signoff NUM_CORES=8` with the release bars in a fresh clone, 64 minutes; not signed off, the port-class check missed | revision 2 laid out anew from its RTL; status reads answered within a stated bound, a beat sampled with its lane's credit pulse dropped, short segments hashed at the stated cost (Design Review Record, section 6); `scan_en` timed in `shift` mode at both levels; the top's IR drop judged on the plan's bump map |
+| 1.5 | 2 | 11b4a58 | R27: the same command in a fresh clone, 62 minutes | the top's routed ECO times and balances on sign-off's extraction; the top's ring registers balanced at SS and FF with buffers in front of their roots; core branch trim and centre in finer steps |
 
-Release 1.4 (commit 03cebfe) is the latest release, and it is not signed off. Its
-release run R25 (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of
-03cebfe with an empty build folder and the locked limits beside it,
-`runs/r25_release_1_4.rst`) gave SIGNOFF PASS, with `lock`, the release bars and the
-record compared, for `digest_lane` (29 checks) and `digest_cluster` (30, `levels` on
-the lane's report). Both levels' hand-off views were written and read back. Eleven of
-the twelve project checks passed, and the port-class comparison failed: eleven rows of
-the top's own timing or the cluster view differ from flat timing by more than 5 ps, the
-worst by 7.0 ps. That miss stands in `signoff/pending` with its cause (the ring
-station's larger register count moved the top's mean ring clock arrival, and the branch
-balance was not set again), so the run ended with exit status 2 after 64 minutes.
-Release 1.3 (commit bead299, R21) is the latest release that is signed off in full,
-and it carries the faults that release 1.4 repairs.
+Release 1.5 (commit 11b4a58) is the latest release, and it is signed off. Its release
+run R27 (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of 11b4a58
+with an empty build folder and the locked limits beside it, `runs/r27_release_1_5.rst`)
+gave SIGNOFF PASS, with `lock`, the release bars and the record compared, for
+`digest_lane` (29 checks) and `digest_cluster` (30, `levels` on the lane's report). Both
+levels' hand-off views were written and read back, and all twelve project checks passed.
+The run ended with exit status 0 after 62 minutes. `signoff/pending` is empty. Release
+1.4 (commit 03cebfe, R25) missed the port-class comparison, which release 1.5 repairs.
 
 The table below gives each target of the specification against what was measured in
-the release run R25 (commit 03cebfe), beside release 1.3's revision 2 (R21). Flat
+the release run R27 (commit 11b4a58), beside release 1.4 (R25). Flat
 figures come from the project's flat-timing check with sign-off's extraction. Sign-off
 figures come from its full runs, whose excerpts are in `runs/signoff/`, and the
 project's checks from `runs/checks.txt`.
 
-| Target | Limit | Release 1.4 (R25) | Release 1.3, revision 2 (R21) | Check |
+| Target | Limit | Release 1.5 (R27) | Release 1.4 (R25) | Check |
 |---|---|---|---|---|
-| Setup at SS with OCV and uncertainty, `func` | slack >= 0 | lane +34.1 ps, cluster +1.1 ps | lane +43.2 ps, cluster +15.6 ps | sign-off slack |
-| Hold at SS and FF, both modes | slack >= 0 | lane +14.9 ps (FF), cluster +13.9 ps (FF) | lane +16.1 ps, cluster +15.0 ps | sign-off slack |
-| Flat timing, cluster and eight lanes, extracted by sign-off | slack >= 0 | setup +3.4 ps (SS), hold +13.9 ps (FF) | +16.3 ps, +15.0 ps | check-flat-timing |
-| Top's own timing and cluster view against flat timing, every port class, SS, TT and FF, both modes | agree within 5 ps | **missed**: within 6.1 ps (top), 7.0 ps (view); 11 rows over | within 4.8 ps, 4.7 ps | check-port-classes |
-| Insertion delay, cluster `clk` pin to any flop or SRAM clock pin | <= 595 ps | 461.7 ps (SS), 311.5 ps (FF) | 468.4 ps, 315.2 ps | check-clock-tree |
-| Skew across both levels | <= 100 ps | 58.8 ps (SS), 49.1 ps (FF) | 60.5 ps, 48.5 ps | check-clock-tree |
-| Lane port budgets in all eight contexts, both modes, `scan_en` in `shift` | margin >= 0 | worst `func` output hold +19.1 ps, `shift` output hold +14.4 ps | worst `func` input hold +31.4 ps, `shift` input hold +14.8 ps (`scan_en` not timed) | check-port-budgets |
-| Static IR drop at SS | lane 1%, top 2% | lane 0.68% (VDD), 0.75% (VSS); top 1.45%, 1.40% on the plan's 44 bumps a rail | lane 0.52%, 0.49%; top 0.88%, 0.77% on 108 and 88 bumps | sign-off ir |
+| Setup at SS with OCV and uncertainty, `func` | slack >= 0 | lane +34.1 ps, cluster +16.2 ps | lane +34.1 ps, cluster +1.1 ps | sign-off slack |
+| Hold at SS and FF, both modes | slack >= 0 | lane +14.9 ps (FF), cluster +14.7 ps (FF) | lane +14.9 ps, cluster +13.9 ps | sign-off slack |
+| Flat timing, cluster and eight lanes, extracted by sign-off | slack >= 0 | setup +14.0 ps (SS), hold +14.9 ps (FF) | +3.4 ps, +13.9 ps | check-flat-timing |
+| Top's own timing and cluster view against flat timing, every port class, SS, TT and FF, both modes | agree within 5 ps | within 3.7 ps (top), 3.6 ps (view); 0 of 33 rows over | **missed**: 6.1 ps, 7.0 ps, 11 rows over | check-port-classes |
+| Insertion delay, cluster `clk` pin to any flop or SRAM clock pin | <= 595 ps | 461.7 ps (SS), 311.5 ps (FF) | 461.7 ps, 311.5 ps | check-clock-tree |
+| Skew across both levels | <= 100 ps | 58.8 ps (SS), 48.9 ps (FF) | 58.8 ps, 49.1 ps | check-clock-tree |
+| Lane port budgets in all eight contexts, both modes, `scan_en` in `shift` | margin >= 0 | worst `func` output hold +17.4 ps, `shift` output hold +7.7 ps | +19.1 ps, +14.4 ps | check-port-budgets |
+| Static IR drop at SS | lane 1%, top 2% | lane 0.68% (VDD), 0.75% (VSS); top 1.45%, 1.41% on the plan's 44 bumps a rail | lane 0.68%, 0.75%; top 1.45%, 1.40% | sign-off ir |
 | Die area (outline at RTL freeze) | lane 24,650 um2, cluster 244,200 um2 | 24,641 um2, 244,182 um2 | the same | sign-off goals |
 | GDS outline; lane LEF | equal to LEF and DEF | equal at both levels | equal | views step |
 | Ingress throughput (workload run) | >= 15.0 B/cycle | 15.85 B/cycle | 15.85 B/cycle | cluster bench, sign-off goals |
 | Ingress to farthest lane buffer | <= 6 cycles | 5 | 5 | check-latency |
 | Buffer release to `in_credit` | <= 6 cycles | 4 | 4 | check-latency |
-| Lane utilization at the floorplan | 52% | 53.8% (56.4% routed) | 51.9% | check-utilization |
-| SLVT share of cells | <= 25% | lane 7.5%, cluster 0% | lane 9.1%, cluster 0% | check-slvt-share |
-| Hold buffers | < 10% of cell area per level | lane 4.8%, cluster 5.0% | lane 4.3%, cluster 5.5% | check-hold-buffers |
-| Spare cells | a few percent of cell area | lane 384 cells, cluster 240, none used | lane 360, cluster 240, 10 and 4 used | plan 5.5, `make spare-table` |
+| Lane utilization at the floorplan | 52% | 53.8% (56.4% routed) | 53.8% | check-utilization |
+| SLVT share of cells | <= 25% | lane 7.5%, cluster 0% | lane 7.5%, cluster 0% | check-slvt-share |
+| Hold buffers | < 10% of cell area per level | lane 4.8%, cluster 5.2% | lane 4.8%, cluster 5.0% | check-hold-buffers |
+| Spare cells | a few percent of cell area | lane 384 cells, cluster 240, none used | the same | plan 5.5, `make spare-table` |
 | DRC, LVS, equivalence with the RTL | clean | clean at both levels | clean | sign-off drc, lvs, equiv, rtl |
-| Lane cells (estimate 25,000) | ceiling 75,000 | 33,750 synthesized, 40,787 placed | 30,972, 37,124 | sign-off size |
-| Top cells of its own (estimate 16,000) | ceiling 48,000 | 10,053 synthesized, 15,118 placed | 8,628, 13,586 | sign-off size |
-| Coverage, lines and branches | >= 90% | lane 99.7 / 98.5, cluster 100 / 99.5 | lane 100 / 99.2, cluster 100 / 99.4 | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 control | lane 86.7 / 90, cluster 86.7 / 80 | lane 93.3 / 95, cluster 90 / 100 | sign-off mutants |
-| Scan shift through every chain, routed netlists | every chain | lane 4 chains, cluster 36; no unscanned functional flop | one unscanned functional flop a lane | check-scan |
+| Lane cells (estimate 25,000) | ceiling 75,000 | 33,750 synthesized, 40,787 placed | the same | sign-off size |
+| Top cells of its own (estimate 16,000) | ceiling 48,000 | 10,053 synthesized, 15,118 placed | the same | sign-off size |
+| Coverage, lines and branches | >= 90% | lane 99.7 / 98.5, cluster 100 / 99.5 | the same | sign-off coverage |
+| Mutants caught | 85% of 30, 70% of 20 control | lane 86.7 / 90, cluster 86.7 / 80 | the same | sign-off mutants |
+| Scan shift through every chain, routed netlists | every chain | lane 4 chains, cluster 36; no unscanned functional flop | the same | check-scan |
 | Four-state reset, no control output unknown | RTL and routed netlists | passed | passed | check-xprop, check-xprop-netlist |
 
-Power at SS on the workload run is 513.7 mW for the whole cluster (R25), of which each
+Power at SS on the workload run is 513.7 mW for the whole cluster (R27), of which each
 lane takes 63.6 mW. It is an estimate, since the SRAM models give no power of their own.
 It includes the spare cells' leakage and the spare flops' clock power.
 
 ## What was run and what was not
 
-- The release run R25 in a fresh clone of 03cebfe built both levels to GDS, judged both
+- The release run R27 in a fresh clone of 11b4a58 built both levels to GDS, judged both
   in full with the release bars, wrote and read back both levels' hand-off views, and ran
   every project check. Its DEFs are byte-identical to those of the main build folder (8
   threads), from which `runs/signoff.csv` was recorded with the record's checks before
-  the run.
-- The check self-test (`make check-selftest NUM_CORES=8`) ran on R25's build folder after
-  the run and passed: every check failed on its corrupted input for the reason that the
+  the run. The lane's DEF also equals release 1.4's.
+- The check self-test (`make check-selftest`) ran on R27's build folder after the run
+  and passed: every check failed on its corrupted input for the reason that the
   corruption causes, the port-budget check also on a `scan_en` delay made too large, and
-  the scan check on four bad inputs. The port-class check fails on R25's own layouts as
-  well, so its failure on the bad input shows less.
+  the scan check on four bad inputs.
 - The new cases of the Design Review Record, section 6, failed on the sources of release
   1.3 (`ring_deep` was not run there) and pass on release 1.4's in sign-off's bench and
-  in the four-state simulator. The ring cases run in both testbenches, the rate cases in
-  the lane's.
+  in the four-state simulator. Release 1.5 has the same RTL and benches. The ring cases
+  run in both testbenches, the rate cases in the lane's.
 - The views step reads back the LEF, Liberty (the `func` views), SPEF, SDC (SS), DEF,
   database and GDS of each level, and holds each GDS to its LEF and DEF outline. The
   cluster's `shift` views are read by the port-class check only.
 - Release 1.3's metal-only steps (`eco/revision2*`) and its two configurations
-  (`signoff/digest_lane_eco.toml`, `digest_cluster_eco.toml`) were not run on this
-  release. They run at bead299.
+  (`signoff/digest_lane_eco.toml`, `digest_cluster_eco.toml`) were not run on releases
+  1.4 and 1.5. They run at bead299.
 
 ## Known weaknesses and open items
 
-- The port-class check fails in release 1.4 (signoff/pending): the top's own timing
-  differs from flat timing by up to 6.1 ps and the cluster view by up to 7.0 ps, against
-  5 ps. The top's core registers are set about 2 ps after the lanes' at SS so that they
-  lie before them at FF, and the ring branches are balanced at SS alone. The ring
-  station's record of refused frames added 209 ring flops to the top and to each lane,
-  which moved the top's mean ring arrival 11.5 ps before the lanes' at FF. The balance has
-  not been set again.
-- The top's ingress setup is +1.1 ps in sign-off and +3.4 ps in flat timing (R25),
-  against about +15 ps in release 1.3. The ingress budget leaves the foot's capture
-  flops about 22 ps for setup and hold together, and hold repair at FF took most of it
-  (`runs/r25_release_1_4.rst`, section 2).
+- Sign-off's extractor and the layout tool's disagree on the top's clock trunk, whose
+  nets are drawn 0.16 um wide on M6 and M7 by their rule: on `clock_root_out` they give
+  2,455 and 832 ohm (R27). The layout tool's extraction also leaves out the via
+  resistances. The routed ECO stage times and balances on sign-off's extraction, so the
+  layout tool's own report of the same layout puts the lanes' clock pins 6 to 14 ps
+  earlier at SS against the top's registers. Which extraction is nearer the drawn wire
+  was not settled.
+- The top's ring registers are balanced against the lanes' with buffers, whose delay
+  shrinks from SS to FF less than a weaker root's but more than the lanes' tree. They
+  stand 2.3 ps after the lanes' registers at SS and 4.3 ps before them at FF in flat
+  timing (R27). The lane's `shift` output hold on the ring chain's `scan_out[3]` at FF
+  fell to +7.7 ps with that balance (R25: +14.4 ps).
 - Mutants that survive in the new ring station logic have no better test yet: lane 24, 30
-  and 96, and cluster 24, 96, 99, 107 and 109 of R25's draw (the search for the oldest
+  and 96, and cluster 24, 96, 99, 107 and 109 of the draw of R25 and R27 (the search for the oldest
   status read and for the first entry back, the age of a moved entry, the record's reset,
   and the start of a fetch for a new oldest read), and cluster 20 (a reset value of `level_seen`).
 - Mutants that survive the benches, as in earlier releases: lane 10 (`header_error`
@@ -169,7 +167,8 @@ The project needs these installed tools:
 - `signoff`, the sign-off command, which judges every level (`signoff help`);
 - the team's synthesis, place-and-route, simulation and equivalence tools, whose command
   lines, versions and steps are in [`tools/README.rst`](tools/README.rst);
-- OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD (pictures),
+- OpenROAD-flow-scripts with the ASAP7 platform (`$FLOW_HOME`), OpenROAD (pictures, and the
+  extraction that the cluster's routed ECO reads),
   Verilator 5, KLayout and its Python module;
 - Python 3.11 with pytest (the reference model's tests).
 
@@ -183,16 +182,12 @@ It runs the reference model's tests, the sign-off checks of the testbenches (loc
 bench, coverage, mutants) at both levels, the lane through placement with its floorplan and
 scan check and its equivalence proof, the early sign-off of both levels, and the macro,
 latency and four-state reset checks. CI (`.ci/run`) passed from an empty environment in
-a fresh clone of commit 03cebfe in 22 minutes, beside the release run R25 on the
-machine, and of 8e8f29d in 16 minutes. Commit 8e8f29d, after R25, gives each testbench
-one model of the counter registers in place of two copies. Both benches then passed in
-both simulators with the same bench cycles. The later commits change only run records and
-documents, none of which `make ci` uses.
+a fresh clone of commit 11b4a58 in 19 minutes, after the release run R27 on the machine.
 
 `make signoff` builds both levels from the committed files to GDS, writes the lane's
 hand-off views, runs the full sign-off of the lane and then of the cluster, writes the
 cluster's hand-off views from its sign-off extraction, and runs the project's own checks.
-It took 64 minutes on 8 threads in R25, of which the two DRC runs took 45.
+It took 62 minutes on 8 threads in R27.
 `SIGNOFF_FLAGS=--release` adds the release bars.
 
 ## Build
@@ -206,7 +201,7 @@ It took 64 minutes on 8 threads in R25, of which the two DRC runs took 45.
 | `make lane-views` | lane LEF, one Liberty view per corner and the mean register arrival, for the top |
 | `make lane-equiv` | equivalence of the placed lane with its RTL |
 | `make cluster-floorplan`, `cluster-place`, `cluster-cts`, `cluster-grt`, `cluster-route` | cluster databases in `build/digest_cluster/<stage>/` |
-| `make cluster-eco` | routed ECO of the cluster (branch trim and hold repair on the extracted wires); the final stage takes it |
+| `make cluster-eco` | routed ECO of the cluster (extraction as sign-off's, branch trim, ring and core balance, hold repair); the final stage takes it |
 | `make cluster-final` | cluster GDS merged with the lanes, in `build/digest_cluster/final/` |
 | `make cluster-bumps` | the bump list of the cluster's sign-off configuration |
 | `make handoff-lane`, `make handoff-cluster` (`make views` for both) | hand-off views in `build/<level>/views/`, each read back; the cluster's need its sign-off extraction |
