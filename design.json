@@ -68,12 +68,12 @@
       "+test=halving",
       "+test=protocol",
       "+test=backpressure,level_full",
-      "+test=ring,ring_pair",
+      "+test=ring,ring_pair,ring_full",
       "+test=core_reset,level_core_reset",
       "+test=egress_reset,first_credit",
       "+test=ring_reset,level_ring_reset",
       "+test=ring_counts,ring_random",
-      "+test=ring_ready,ident,ring_deep"
+      "+test=ring_ready,ident,ring_deep,ring_held"
     ]
   },
   "spec": "doc/interface.rst",

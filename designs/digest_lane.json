@@ -64,7 +64,7 @@
       "+test=cut",
       "+test=throughput,rate_short,rate_long",
       "+test=grant",
-      "+test=ring,ring_pair",
+      "+test=ring,ring_pair,ring_held,ring_full",
       "+test=resets",
       "+test=fetch,level_edge,ring_deep",
       "+test=empty_close",

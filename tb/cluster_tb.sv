@@ -2343,6 +2343,8 @@ module cluster_tb;
         "level_core_reset": run_level_core_reset();
         "level_ring_reset": run_level_ring_reset();
         "ident":            run_ident();
+        "ring_held":        run_ring_held();
+        "ring_full":        run_ring_full();
         default:            abort($sformatf("unknown test %s", cases[i]));
       endcase
     end

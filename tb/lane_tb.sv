@@ -1314,6 +1314,8 @@ module lane_tb;
         "ring_random": run_ring_random();
         "ring_deep":   run_ring_deep();
         "level_edge":  run_level_edge();
+        "ring_held":   run_ring_held();
+        "ring_full":   run_ring_full();
         "rate_short":  run_rate_short();
         "rate_long":   run_rate_long();
         default:       abort($sformatf("unknown test %s", cases[i]));

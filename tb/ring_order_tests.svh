@@ -10,8 +10,10 @@
   // are back go first, oldest first, and no new frame goes to a station that
   // has one waiting. Every read of a status register must be answered by
   // pass 2k + 2, where k is the number of earlier status reads to the same
-  // station not yet seen answered when it is first sent, and every other
-  // frame by pass 2.
+  // station not yet seen answered when it is first sent, a read of an unused
+  // address on pass 2, and every other frame on pass 1. Reads of status and
+  // unused addresses are refused on pass 1, and a station answers its status
+  // reads in the order first sent.
   typedef struct {
     logic        write;
     int          station;
@@ -25,12 +27,19 @@
     return address >= 2 && address <= (station == 0 ? 8 : 7);
   endfunction
 
+  function automatic bit ring_unused_address(int station, int address);
+    return address > (station == 0 ? 8 : 7);
+  endfunction
+
   task automatic ring_flights(string where, flight_t flights [$], output int worst_margin);
     int          passes [$];
     int          bound [$];
     longint      back_at [$];
     bit          waiting [$];
     bit          answered [$];
+    int          first_order [$];
+    int          sends;
+    bit          status_read;
     int          in_flight [$];
     longint      sent_at [$];
     int          remaining;
@@ -52,11 +61,13 @@
       back_at.push_back(0);
       waiting.push_back(0);
       answered.push_back(0);
+      first_order.push_back(0);
       scratch_seen.push_back('0);
       scratch_known.push_back(0);
     end
     foreach (scratch_written[s]) scratch_written[s] = 0;
     worst_margin = 1000;
+    sends        = 0;
     remaining    = flights.size();
     wait_ring_ready();
     #0.5;
@@ -83,6 +94,24 @@
           waiting[chosen] = 1;
           back_at[chosen] = ring_cycle + flights[chosen].delay;
           continue;
+        end
+
+        // First receipt and order
+        status_read = !flights[chosen].write && ring_status_address(flights[chosen].station, flights[chosen].address);
+        if (passes[chosen] == 1 && !flights[chosen].write &&
+            (status_read || ring_unused_address(flights[chosen].station, flights[chosen].address))) begin
+          fail($sformatf("%s: station %0d address %02h acknowledged when first received", where,
+                         flights[chosen].station, flights[chosen].address));
+        end
+        if (status_read) begin
+          foreach (flights[j]) begin
+            if (!answered[j] && j != chosen && passes[j] > 0 && first_order[j] < first_order[chosen] &&
+                flights[j].station == flights[chosen].station && !flights[j].write &&
+                ring_status_address(flights[j].station, flights[j].address)) begin
+              fail($sformatf("%s: station %0d address %02h answered before the earlier read of %02h", where,
+                             flights[chosen].station, flights[chosen].address, flights[j].address));
+            end
+          end
         end
 
         answered[chosen] = 1;
@@ -135,8 +164,15 @@
             if (!answered[j] && flights[j].station == flights[chosen].station && !flights[j].write &&
                 ring_status_address(flights[j].station, flights[j].address)) earlier++;
           end
-          bound[chosen] = (!flights[chosen].write && ring_status_address(flights[chosen].station, flights[chosen].address))
-                        ? 2 * earlier + 2 : 2;
+          if (!flights[chosen].write && ring_status_address(flights[chosen].station, flights[chosen].address)) begin
+            bound[chosen] = 2 * earlier + 2;
+          end else if (!flights[chosen].write && ring_unused_address(flights[chosen].station, flights[chosen].address)) begin
+            bound[chosen] = 2;
+          end else begin
+            bound[chosen] = 1;
+          end
+          first_order[chosen] = sends;
+          sends++;
           if (flights[chosen].write && flights[chosen].address == 1) begin
             scratch_model[flights[chosen].station]   = flights[chosen].data;
             scratch_written[flights[chosen].station] = 1;
@@ -265,4 +301,53 @@
       end
     end
     check_status("ring deep");
+  endtask
+
+  // Reads of unused addresses ahead of two status reads, with the first
+  // refused frame held back until every frame is back, so that no entry of
+  // the record moves before all of them are back. The status reads were
+  // fetched in flight, so the first is answered on pass 2.
+  task automatic run_ring_held();
+    localparam int LEAD = 16;
+    localparam int HOLD = 24;
+
+    flight_t flights [$];
+    flight_t one;
+    int      margin;
+
+    ring_order_setup();
+    for (int station = 0; station < 9; station++) begin
+      flights.delete();
+      for (int i = 0; i < LEAD; i++) flights.push_back(flight(station, $urandom_range(63, 9), i, 0));
+      flights[0].delay = HOLD;
+      for (int i = 0; i < 2; i++) begin
+        one = flight(station, 0, LEAD + i, 0);
+        one.address = $urandom_range(one.station == 0 ? 8 : 7, 2);
+        flights.push_back(one);
+      end
+      ring_flights($sformatf("held station %0d", station), flights, margin);
+    end
+    check_status("ring held");
+  endtask
+
+  // Nineteen status reads to one station back to back, as many as its record
+  // holds, each sent again as soon as it comes back
+  task automatic run_ring_full();
+    localparam int STATIONS [3] = '{0, 4, 8};
+
+    flight_t flights [$];
+    flight_t one;
+    int      margin;
+
+    ring_order_setup();
+    foreach (STATIONS[s]) begin
+      flights.delete();
+      for (int i = 0; i < 19; i++) begin
+        one = flight(STATIONS[s], 0, i, 0);
+        one.address = $urandom_range(one.station == 0 ? 8 : 7, 2);
+        flights.push_back(one);
+      end
+      ring_flights($sformatf("full record station %0d", STATIONS[s]), flights, margin);
+    end
+    check_status("ring full");
   endtask
