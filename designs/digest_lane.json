@@ -65,7 +65,7 @@
       "+test=throughput,rate_short,rate_long",
       "+test=grant",
       "+test=ring,ring_pair,ring_held,ring_full",
-      "+test=resets",
+      "+test=resets,ring_forget",
       "+test=fetch,level_edge,ring_deep",
       "+test=empty_close",
       "+test=ring_pass,ring_random"

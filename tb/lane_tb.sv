@@ -511,6 +511,27 @@ module lane_tb;
     ring_access(0, STATION, address, 32'($urandom), value);
   endtask
 
+  // One frame, not retried
+  task automatic ring_once(logic [43:0] frame, output logic [43:0] returned);
+    int waited;
+
+    wait_ring_ready();
+    arrivals.delete();
+    ring_in_valid = 1'b1;
+    ring_in_data  = frame;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data  = {$urandom, $urandom};
+    waited = 0;
+    while (arrivals.size() == 0) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > RING_LATENCY + 8) abort("ring frame did not return");
+    end
+    returned = arrivals[0].frame;
+    arrivals.delete();
+  endtask
+
   task automatic ring_write(int address, logic [31:0] data);
     logic [31:0] value;
 
@@ -1109,6 +1130,42 @@ module lane_tb;
     check_status("resets");
   endtask
 
+  // A read of an unused address is refused, then sent again after a ring
+  // reset or a core reset. Either reset empties the station's record of
+  // refused frames, so the read counts as first sent and is refused once
+  // more. The core reset is seen by the ring half before the read comes.
+  task automatic run_ring_forget();
+    logic [43:0] frame;
+    logic [43:0] returned;
+    string       kind;
+
+    wait_credits();
+    for (int round = 0; round < 2; round++) begin
+      kind  = round ? "core" : "ring";
+      frame = {1'b0, 1'b0, 4'(STATION), 6'($urandom_range(63, 8)), 32'($urandom)};
+      ring_once(frame, returned);
+      if (returned !== frame) fail($sformatf("unused read %011h returned as %011h when first sent", frame, returned));
+
+      if (round) begin
+        core_reset(RESET_CYCLES);
+        repeat (4) @(negedge ring_clk);
+      end else begin
+        ring_reset(16);
+      end
+
+      ring_once(frame, returned);
+      if (returned !== frame) begin
+        fail($sformatf("unused read %011h returned as %011h when sent again after a %s reset", frame, returned, kind));
+      end
+      ring_once(frame, returned);
+      if (returned !== {frame[43], 1'b1, frame[41:32], 32'd0}) begin
+        fail($sformatf("unused read %011h returned as %011h on its second pass after a %s reset", frame, returned, kind));
+      end
+    end
+    wait_idle("ring forget");
+    check_status("ring forget");
+  endtask
+
   // Full beats, then an end beat with close and no byte
   function automatic void queue_empty_end(logic [7:0] slot, bytes_t payload);
     beat_t beat;
@@ -1316,6 +1373,7 @@ module lane_tb;
         "level_edge":  run_level_edge();
         "ring_held":   run_ring_held();
         "ring_full":   run_ring_full();
+        "ring_forget": run_ring_forget();
         "rate_short":  run_rate_short();
         "rate_long":   run_rate_long();
         default:       abort($sformatf("unknown test %s", cases[i]));
