@@ -66,7 +66,7 @@
       "+test=grant",
       "+test=ring,ring_pair,ring_held,ring_full",
       "+test=resets,ring_forget",
-      "+test=fetch,level_edge,ring_deep",
+      "+test=fetch,level_edge,ring_deep,fetch_pass",
       "+test=empty_close",
       "+test=ring_pass,ring_random"
     ]

@@ -65,6 +65,90 @@
     check_status("fetch");
   endtask
 
+  // A read of a status address to another station passes the lane one ring
+  // cycle ahead of the lane's own LEVEL read. It starts no fetch, so the
+  // lane's read samples as in run_fetch, whether the passing read names
+  // LEVEL or another register.
+  task automatic run_fetch_pass();
+    localparam logic [5:0] LEADS [2] = '{digest_pkg::REG_LANE_LEVEL, digest_pkg::REG_LANE_BYTES};
+
+    logic [31:0] resting;
+    logic [31:0] value;
+    logic [43:0] lead;
+    logic [43:0] frame;
+    logic [43:0] returned;
+    arrival_t    arrival;
+    int          waited;
+
+    wait_credits();
+    grants_stopped = 1;
+    queue_segment(8'd70, random_bytes(20), 1);
+    queue_segment(8'd71, random_bytes(20), 1);
+    wait_cycles(400);
+    if (rec_req !== 1'b1) fail("rec_req low with two records queued");
+
+    send_pause = 1;
+    for (int i = 0; i < 3 * $size(LEADS); i++) queue_segment(8'(72 + i), random_bytes(16), 1);
+    ring_read(digest_pkg::REG_LANE_LEVEL, resting);
+
+    foreach (LEADS[l]) begin
+      lead  = {1'b0, 1'b0, 4'(STATION + 1 + l), LEADS[l], 32'($urandom)};
+      frame = {1'b0, 1'b0, 4'(STATION), digest_pkg::REG_LANE_LEVEL, 32'($urandom)};
+      repeat (8) @(negedge ring_clk);
+      fork
+        begin
+          wait_ring_ready();
+          arrivals.delete();
+          ring_in_valid = 1'b1;
+          ring_in_data  = lead;
+          @(negedge ring_clk);
+          ring_in_data  = frame;
+          @(negedge ring_clk);
+          ring_in_valid = 1'b0;
+          ring_in_data  = {$urandom, $urandom};
+          waited = 0;
+          while (arrivals.size() < 2) begin
+            @(negedge ring_clk);
+            waited++;
+            if (waited > RING_LATENCY + 8) abort("ring frame did not return");
+          end
+          arrival = arrivals.pop_front();
+          if (arrival.frame !== lead) fail($sformatf("passing frame %011h returned as %011h", lead, arrival.frame));
+          arrival = arrivals.pop_front();
+          if (arrival.frame !== frame) fail($sformatf("LEVEL read %011h returned as %011h when first sent", frame, arrival.frame));
+        end
+        begin
+          do @(posedge ring_clk); while (ring_in_valid !== 1'b1 || ring_in_data !== frame);
+          @(posedge ring_clk);
+          send_one_beat();
+          @(posedge ring_clk);
+          repeat (2) @(posedge clk);
+          send_one_beat();
+          repeat (4) @(posedge ring_clk);
+          send_one_beat();
+        end
+      join
+
+      ring_once(frame, returned);
+      if (returned[43:32] !== {frame[43], 1'b1, frame[41:32]}) begin
+        fail($sformatf("LEVEL read %011h returned as %011h when sent again", frame, returned));
+      end else if (returned[31:0] !== resting + 1) begin
+        fail($sformatf("LEVEL behind a passing read of %02h fetched as %0d, expected %0d from the beat before the sample",
+                       LEADS[l], returned[31:0], resting + 1));
+      end
+      resting += 3;
+    end
+
+    repeat (8) @(negedge ring_clk);
+    ring_read(digest_pkg::REG_LANE_LEVEL, value);
+    if (value !== resting) fail($sformatf("LEVEL reads %0d at rest, expected %0d", value, resting));
+
+    send_pause     = 0;
+    grants_stopped = 0;
+    wait_idle("fetch pass");
+    check_status("fetch pass");
+  endtask
+
   // ===========================================================================
   // Buffer-full flag around the first fill
   // ===========================================================================

@@ -1371,6 +1371,7 @@ module lane_tb;
         "ring_random": run_ring_random();
         "ring_deep":   run_ring_deep();
         "level_edge":  run_level_edge();
+        "fetch_pass":  run_fetch_pass();
         "ring_held":   run_ring_held();
         "ring_full":   run_ring_full();
         "ring_forget": run_ring_forget();
