@@ -67,7 +67,7 @@
       "+test=segments",
       "+test=halving",
       "+test=protocol",
-      "+test=backpressure,level_full",
+      "+test=backpressure,level_full,fetch_lanes",
       "+test=ring,ring_pair,ring_full",
       "+test=core_reset,level_core_reset",
       "+test=egress_reset,first_credit",

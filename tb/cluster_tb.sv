@@ -2173,6 +2173,74 @@ module cluster_tb;
     check_status("ring reset at rest");
   endtask
 
+  // ===========================================================================
+  // Status fetch sample
+  // ===========================================================================
+  // The sender is paused around this, so exactly one beat leaves at the
+  // next falling clock edge
+  task automatic send_one_beat();
+    @(posedge clk);
+    send_pause = 0;
+    @(posedge clk);
+    send_pause = 1;
+  endtask
+
+  // A LEVEL read that finds its station idle is sampled 2 to 3 core cycles
+  // after the (2s + 2)th ring edge behind the frame, so a beat sampled at the
+  // ingress after that is not counted. Each lane is stalled behind a blocked
+  // egress and gets one beat well before its read and one just after that
+  // edge.
+  task automatic run_fetch_lanes();
+    logic [31:0] resting;
+    logic [31:0] value;
+    logic [31:0] values [$];
+    logic [31:0] settled [$];
+    int          tries;
+
+    wait_credits();
+    wait_ring_ready();
+    ready_mode = READY_LOW;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 24; k++) queue_segment(context_of(lane, 150 + k), random_bytes(1 + $urandom % 16), 1);
+    end
+    tries = 0;
+    do begin
+      while (queued_beats() > 0) @(negedge clk);
+      wait_cycles(600);
+      read_levels(settled);
+      wait_cycles(300);
+      read_levels(values);
+      tries++;
+      if (tries > 8) abort("lanes never stalled behind the blocked egress");
+    end while (values != settled);
+
+    send_pause = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 2; k++) queue_segment(context_of(lane, 200 + k), random_bytes(16), 1);
+      ring_read(lane + 1, digest_pkg::REG_LANE_LEVEL, resting);
+      send_one_beat();
+      fork
+        ring_read(lane + 1, digest_pkg::REG_LANE_LEVEL, value);
+        begin
+          do @(posedge ring_clk); while (ring_in_valid !== 1'b1);
+          repeat (2 * (lane + 1) + 2) @(posedge ring_clk);
+          repeat (3) @(posedge clk);
+          send_one_beat();
+        end
+      join
+      if (value !== resting + 1) begin
+        fail($sformatf("lane %0d LEVEL fetched as %0d, expected %0d from the beat before the frame", lane, value, resting + 1));
+      end
+      ring_read(lane + 1, digest_pkg::REG_LANE_LEVEL, value);
+      if (value !== resting + 2) fail($sformatf("lane %0d LEVEL reads %0d at rest, expected %0d", lane, value, resting + 2));
+    end
+
+    send_pause = 0;
+    ready_mode = READY_HIGH;
+    wait_idle("fetch lanes");
+    check_status("fetch lanes");
+  endtask
+
   // IDENT of every station: together and one at a time, after writes, at
   // addresses one bit away, through a core reset and first after a ring reset
   task automatic run_ident();
@@ -2343,6 +2411,7 @@ module cluster_tb;
         "level_core_reset": run_level_core_reset();
         "level_ring_reset": run_level_ring_reset();
         "ident":            run_ident();
+        "fetch_lanes":      run_fetch_lanes();
         "ring_held":        run_ring_held();
         "ring_full":        run_ring_full();
         default:            abort($sformatf("unknown test %s", cases[i]));
