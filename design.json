@@ -67,13 +67,13 @@
       "+test=segments",
       "+test=halving",
       "+test=protocol",
-      "+test=backpressure,level_full",
-      "+test=ring,ring_pair",
+      "+test=backpressure,level_full,fetch_lanes",
+      "+test=ring,ring_pair,ring_full",
       "+test=core_reset,level_core_reset",
       "+test=egress_reset,first_credit",
       "+test=ring_reset,level_ring_reset",
       "+test=ring_counts,ring_random",
-      "+test=ring_ready,ident,ring_deep"
+      "+test=ring_ready,ident,ring_deep,ring_held"
     ]
   },
   "spec": "doc/interface.rst",

@@ -64,9 +64,9 @@
       "+test=cut",
       "+test=throughput,rate_short,rate_long",
       "+test=grant",
-      "+test=ring,ring_pair",
-      "+test=resets",
-      "+test=fetch,level_edge,ring_deep",
+      "+test=ring,ring_pair,ring_held,ring_full",
+      "+test=resets,ring_forget",
+      "+test=fetch,level_edge,ring_deep,fetch_pass",
       "+test=empty_close",
       "+test=ring_pass,ring_random"
     ]
