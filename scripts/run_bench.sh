@@ -11,9 +11,9 @@ shift $(( $# < 2 ? $# : 2 ))
 
 case $bench in
   cluster) top=cluster_tb
-           runs=(workload vectors segments halving protocol backpressure ring core_reset egress_reset ring_reset ring_counts ring_ready first_credit ring_pair ring_random ring_deep) ;;
+           runs=(workload vectors segments halving protocol backpressure ring core_reset egress_reset ring_reset ring_counts ring_ready first_credit ring_pair ring_random ring_deep ring_held ring_full fetch_lanes) ;;
   lane)    top=lane_tb
-           runs=(credits records halving reuse cut throughput,rate_short,rate_long grant ring resets fetch empty_close ring_pass ring_pair ring_random ring_deep) ;;
+           runs=(credits records halving reuse cut throughput,rate_short,rate_long grant ring resets fetch empty_close ring_pass ring_pair ring_random ring_deep ring_held ring_full ring_forget fetch_pass) ;;
   *)       echo "usage: scripts/run_bench.sh [cluster|lane] [verilator|four_state|both] [run ...]"
            exit 2 ;;
 esac
