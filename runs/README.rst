@@ -53,6 +53,8 @@ R25  2026-12-24 03cebfe cluster        ECO on routed top   +15.1   0        +15.
 R27  2026-12-25 8925207 cluster        ECO on routed top   +20.1   0        +14.4  0        0     2,392
 R27  2026-12-25 11b4a58 lane           routed, GDS         +24.9   0        +15.0  0        0     5,797
 R27  2026-12-25 11b4a58 cluster        ECO on routed top   +20.1   0        +14.4  0        0     2,392
+R28  2026-12-25 c5b73ef lane           routed, GDS         +24.9   0        +15.0  0        0     5,797
+R28  2026-12-25 c5b73ef cluster        ECO on routed top   +20.1   0        +14.4  0        0     2,392
 ==== ========== ======= ============== =================== ======= ======== ====== ======== ===== ========
 
 From R5 on, clocks are propagated through the built tree, parasitics are extracted from
@@ -177,6 +179,13 @@ R27, release          lane       11b4a58 PASS           none (29 passed, lock, r
                                                         record compared)
 R27, release          cluster    11b4a58 PASS           none (30 passed, the same, levels on the
                                                         lane's report); every project check passed
+R28, function         lane       45fd565 PARTIAL        lock, design, bench, coverage, mutants
+                                                        (5 passed); mutants 93.3% and 95%
+R28, function         cluster    45fd565 PARTIAL        the same (5 passed); mutants 90% and 100%
+R28, release          lane       c5b73ef PASS           none (29 passed, lock, release bars,
+                                                        record compared)
+R28, release          cluster    c5b73ef PASS           none (30 passed, the same, levels on the
+                                                        lane's report); every project check passed
 ===================== ========== ======= ============== ============================================
 
 2 Records
@@ -217,6 +226,8 @@ R27, release          cluster    11b4a58 PASS           none (30 passed, the sam
   and the frozen lane outline (R26).
 * ``r27_release_1_5.rst``: the top's clock balance and ECO on sign-off's extraction, and
   the release run of release 1.5 (R27).
+* ``r28_release_1_6.rst``: benches that catch the ring station's surviving mutants, and
+  the release run of release 1.6 (R28).
 
 Excerpts of the latest full sign-off run of each level are in ``signoff/``, written by
 ``scripts/signoff_excerpt.py`` from each run's log and report (``checks.txt`` by

@@ -23,9 +23,10 @@ Specification, section 5.5) adds the buffer-full flag to `LEVEL` and new `IDENT`
 values. Release 1.3 made it as a metal-only change of revision 1's layouts. Release 1.4
 lays out both levels anew from revision 2's RTL, with the repairs of the Design Review
 Record, section 6. Release 1.5 keeps release 1.4's RTL and lane, and rebalances the top's
-clock in its routed ECO stage on sign-off's extraction. The metal-only steps of release
-1.3 stay in `eco/` outside make and CI, and run at commit bead299 (Design Plan, section
-12). `make` builds release 1.5.
+clock in its routed ECO stage on sign-off's extraction. Release 1.6 has release 1.5's
+layouts and benches that catch the ring station's surviving mutants. The metal-only
+steps of release 1.3 stay in `eco/` outside make and CI, and run at commit bead299
+(Design Plan, section 12). `make` builds release 1.6.
 
 | Release | Revision | Commit | Signed off by | What changed |
 |---|---|---|---|---|
@@ -35,23 +36,26 @@ clock in its routed ECO stage on sign-off's extraction. The metal-only steps of 
 | 1.3 | 1 and 2 | bead299 | R21: the same command in a fresh clone, with the locked limits beside it, 216 minutes | revision 2 as a metal-only change of both levels on their spare cells, its two sign-off configurations, benches and checks; the scan check judges only scan paths and accounts for every unscanned flop |
 | 1.4 | 2 | 03cebfe | R25: `make signoff NUM_CORES=8` with the release bars in a fresh clone, 64 minutes; not signed off, the port-class check missed | revision 2 laid out anew from its RTL; status reads answered within a stated bound, a beat sampled with its lane's credit pulse dropped, short segments hashed at the stated cost (Design Review Record, section 6); `scan_en` timed in `shift` mode at both levels; the top's IR drop judged on the plan's bump map |
 | 1.5 | 2 | 11b4a58 | R27: the same command in a fresh clone, 62 minutes | the top's routed ECO times and balances on sign-off's extraction; the top's ring registers balanced at SS and FF with buffers in front of their roots; core branch trim and centre in finer steps |
+| 1.6 | 2 | c5b73ef | R28: the same command in a fresh clone, 56 minutes | release 1.5's layouts; bench cases at the ports that catch the ring station's surviving mutants (`ring_held`, `ring_full`, `ring_forget`, `fetch_pass`, `fetch_lanes`) and stricter ring-order checks |
 
-Release 1.5 (commit 11b4a58) is the latest release, and it is signed off. Its release
-run R27 (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of 11b4a58
-with an empty build folder and the locked limits beside it, `runs/r27_release_1_5.rst`)
+Release 1.6 (commit c5b73ef) is the latest release, and it is signed off. Its release
+run R28 (`make signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of c5b73ef
+with an empty build folder and the locked limits beside it, `runs/r28_release_1_6.rst`)
 gave SIGNOFF PASS, with `lock`, the release bars and the record compared, for
 `digest_lane` (29 checks) and `digest_cluster` (30, `levels` on the lane's report). Both
 levels' hand-off views were written and read back, and all twelve project checks passed.
-The run ended with exit status 0 after 62 minutes. `signoff/pending` is empty. Release
-1.4 (commit 03cebfe, R25) missed the port-class comparison, which release 1.5 repairs.
+The run ended with exit status 0 after 56 minutes. `signoff/pending` is empty. Its DEFs
+are byte-identical to those of release 1.5 (commit 11b4a58, R27), which was signed off in
+the same way. Release 1.4 (commit 03cebfe, R25) missed the port-class comparison, which
+release 1.5 repairs (`runs/r27_release_1_5.rst`).
 
 The table below gives each target of the specification against what was measured in
-the release run R27 (commit 11b4a58), beside release 1.4 (R25). Flat
+the release run R28 (commit c5b73ef), beside release 1.4 (R25). Flat
 figures come from the project's flat-timing check with sign-off's extraction. Sign-off
 figures come from its full runs, whose excerpts are in `runs/signoff/`, and the
 project's checks from `runs/checks.txt`.
 
-| Target | Limit | Release 1.5 (R27) | Release 1.4 (R25) | Check |
+| Target | Limit | Release 1.6 (R28) | Release 1.4 (R25) | Check |
 |---|---|---|---|---|
 | Setup at SS with OCV and uncertainty, `func` | slack >= 0 | lane +34.1 ps, cluster +16.2 ps | lane +34.1 ps, cluster +1.1 ps | sign-off slack |
 | Hold at SS and FF, both modes | slack >= 0 | lane +14.9 ps (FF), cluster +14.7 ps (FF) | lane +14.9 ps, cluster +13.9 ps | sign-off slack |
@@ -74,29 +78,33 @@ project's checks from `runs/checks.txt`.
 | Lane cells (estimate 25,000) | ceiling 75,000 | 33,750 synthesized, 40,787 placed | the same | sign-off size |
 | Top cells of its own (estimate 16,000) | ceiling 48,000 | 10,053 synthesized, 15,118 placed | the same | sign-off size |
 | Coverage, lines and branches | >= 90% | lane 99.7 / 98.5, cluster 100 / 99.5 | the same | sign-off coverage |
-| Mutants caught | 85% of 30, 70% of 20 control | lane 86.7 / 90, cluster 86.7 / 80 | the same | sign-off mutants |
+| Mutants caught | 85% of 30, 70% of 20 control | lane 93.3 / 95, cluster 90 / 100 | lane 86.7 / 90, cluster 86.7 / 80 | sign-off mutants |
 | Scan shift through every chain, routed netlists | every chain | lane 4 chains, cluster 36; no unscanned functional flop | the same | check-scan |
 | Four-state reset, no control output unknown | RTL and routed netlists | passed | passed | check-xprop, check-xprop-netlist |
 
-Power at SS on the workload run is 513.7 mW for the whole cluster (R27), of which each
+Power at SS on the workload run is 513.7 mW for the whole cluster (R28), of which each
 lane takes 63.6 mW. It is an estimate, since the SRAM models give no power of their own.
 It includes the spare cells' leakage and the spare flops' clock power.
 
 ## What was run and what was not
 
-- The release run R27 in a fresh clone of 11b4a58 built both levels to GDS, judged both
+- The release run R28 in a fresh clone of c5b73ef built both levels to GDS, judged both
   in full with the release bars, wrote and read back both levels' hand-off views, and ran
-  every project check. Its DEFs are byte-identical to those of the main build folder (8
-  threads), from which `runs/signoff.csv` was recorded with the record's checks before
-  the run. The lane's DEF also equals release 1.4's.
-- The check self-test (`make check-selftest`) ran on R27's build folder after the run
-  and passed: every check failed on its corrupted input for the reason that the
+  every project check. Its DEFs are byte-identical to those of R27 and of the main build
+  folder (8 threads), from which `runs/signoff.csv` was recorded with the record's checks
+  before R27. The lane's DEF also equals release 1.4's.
+- The check self-test (`make check-selftest`) ran on the build folders of R27 and R28
+  after each run and passed: every check failed on its corrupted input for the reason that the
   corruption causes, the port-budget check also on a `scan_en` delay made too large, and
   the scan check on four bad inputs.
 - The new cases of the Design Review Record, section 6, failed on the sources of release
   1.3 (`ring_deep` was not run there) and pass on release 1.4's in sign-off's bench and
-  in the four-state simulator. Release 1.5 has the same RTL and benches. The ring cases
+  in the four-state simulator. Releases 1.5 and 1.6 have the same RTL. The ring cases
   run in both testbenches, the rate cases in the lane's.
+- Each case that release 1.6 adds was run on a copy of the RTL with its mutant applied by
+  hand and failed there, the lane's in Verilator and the four-state simulator, the
+  cluster's in the four-state simulator; sign-off's mutants check of R28 catches all
+  eight in Verilator. Those copies are not kept.
 - The views step reads back the LEF, Liberty (the `func` views), SPEF, SDC (SS), DEF,
   database and GDS of each level, and holds each GDS to its LEF and DEF outline. The
   cluster's `shift` views are read by the port-class check only.
@@ -118,10 +126,14 @@ It includes the spare cells' leakage and the spare flops' clock power.
   stand 2.3 ps after the lanes' registers at SS and 4.3 ps before them at FF in flat
   timing (R27). The lane's `shift` output hold on the ring chain's `scan_out[3]` at FF
   fell to +7.7 ps with that balance (R25: +14.4 ps).
-- Mutants that survive in the new ring station logic have no better test yet: lane 24, 30
-  and 96, and cluster 24, 96, 99, 107 and 109 of the draw of R25 and R27 (the search for the oldest
-  status read and for the first entry back, the age of a moved entry, the record's reset,
-  and the start of a fetch for a new oldest read), and cluster 20 (a reset value of `level_seen`).
+- Cluster mutant 20 (a reset value of `level_seen` in lane 0) survives. A lane's core
+  reset lasts at least 66 core cycles, so its ring half always sees it and drops the
+  fetch, and `level_seen` never feeds a fetch in the one cycle that holds the reset value
+  (DR-24). A throw-away probe bench outside the repository, which looks inside the
+  design, saw 48 fetches over 24 resets of 2 to 25 cycles and none in that cycle; this
+  is an argument and a simulation, not a proof. Lane 24 is caught in Verilator only: the
+  four-state simulator gives the mutant's out-of-range read X, and the station then does
+  nothing that differs at the ports.
 - Mutants that survive the benches, as in earlier releases: lane 10 (`header_error`
   inverted; the inverted register toggles and reads right at every use, so it is an
   equivalent mutant by argument and simulation, not by a finished proof), lane 16 (logic
@@ -182,12 +194,14 @@ It runs the reference model's tests, the sign-off checks of the testbenches (loc
 bench, coverage, mutants) at both levels, the lane through placement with its floorplan and
 scan check and its equivalence proof, the early sign-off of both levels, and the macro,
 latency and four-state reset checks. CI (`.ci/run`) passed from an empty environment in
-a fresh clone of commit 11b4a58 in 19 minutes, after the release run R27 on the machine.
+a fresh clone of commit 11b4a58 in 19 minutes, after the release run R27 on the machine,
+and of c5b73ef in 15 minutes, after the release run R28. Later commits change only run
+records and documents, none of which `make ci` uses.
 
 `make signoff` builds both levels from the committed files to GDS, writes the lane's
 hand-off views, runs the full sign-off of the lane and then of the cluster, writes the
 cluster's hand-off views from its sign-off extraction, and runs the project's own checks.
-It took 62 minutes on 8 threads in R27.
+It took 56 minutes on 8 threads in R28.
 `SIGNOFF_FLAGS=--release` adds the release bars.
 
 ## Build
