@@ -735,26 +735,6 @@ module cluster_tb;
     ring_batch(batch, results);
   endtask
 
-  // One frame, not retried
-  task automatic ring_once(logic [43:0] frame, output logic [43:0] returned);
-    int waited;
-
-    wait_ring_ready();
-    arrivals.delete();
-    ring_in_valid = 1'b1;
-    ring_in_data  = frame;
-    @(negedge ring_clk);
-    ring_in_valid = 1'b0;
-    waited = 0;
-    while (arrivals.size() == 0) begin
-      @(negedge ring_clk);
-      waited++;
-      if (waited > RING_LATENCY + 8) abort("ring frame did not return");
-    end
-    returned = arrivals[0].frame;
-    arrivals.delete();
-  endtask
-
   // ===========================================================================
   // Status registers
   // ===========================================================================

@@ -2,6 +2,26 @@
 // ring_order_tests.svh : ring master with several frames in flight
 // -----------------------------------------------------------------------------
 
+  // One frame, not retried
+  task automatic ring_once(logic [43:0] frame, output logic [43:0] returned);
+    int waited;
+
+    wait_ring_ready();
+    arrivals.delete();
+    ring_in_valid = 1'b1;
+    ring_in_data  = frame;
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    waited = 0;
+    while (arrivals.size() == 0) begin
+      @(negedge ring_clk);
+      waited++;
+      if (waited > RING_LATENCY + 8) abort("ring frame did not return");
+    end
+    returned = arrivals[0].frame;
+    arrivals.delete();
+  endtask
+
   // ===========================================================================
   // Ring master with frames in flight
   // ===========================================================================

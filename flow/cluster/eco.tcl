@@ -183,8 +183,8 @@ proc lane_corner_arrival {clock corner view} {
 # registers, not at the registers inside the lanes, so the top's ring
 # registers come about 28 ps before the lanes' at SS and 22 ps at FF. Their
 # subtree roots take buffers in front. A buffer's delay shrinks from SS to FF
-# by about as much as the lanes' tree does, where a weaker root's shrinks far
-# more: on release 1.4's routed top, a root eight sizes weaker gave 23.8 ps at
+# more than the lanes' tree does, but far less than a weaker root's: on
+# release 1.4's routed top, a root eight sizes weaker gave 23.8 ps at
 # SS and 8.1 ps at FF, a BUFx24 in front 23.9 and 14.5 ps. Of no buffer, one
 # BUFx12f, one BUFx24, two BUFx12f, and a BUFx24 with a BUFx12f, each with
 # the roots up to four sizes weaker, the set that leaves the smaller of the
