@@ -186,6 +186,9 @@ R28, release          lane       c5b73ef PASS           none (29 passed, lock, r
                                                         record compared)
 R28, release          cluster    c5b73ef PASS           none (30 passed, the same, levels on the
                                                         lane's report); every project check passed
+R28, function         lane       9f669d2 PARTIAL        lock, design, bench, coverage, mutants
+                                                        (5 passed) after the benches' shared
+                                                        ring task; mutants 93.3% and 95%
 ===================== ========== ======= ============== ============================================
 
 2 Records

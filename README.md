@@ -195,8 +195,12 @@ bench, coverage, mutants) at both levels, the lane through placement with its fl
 scan check and its equivalence proof, the early sign-off of both levels, and the macro,
 latency and four-state reset checks. CI (`.ci/run`) passed from an empty environment in
 a fresh clone of commit 11b4a58 in 19 minutes, after the release run R27 on the machine,
-and of c5b73ef in 15 minutes, after the release run R28. Later commits change only run
-records and documents, none of which `make ci` uses.
+and of c5b73ef in 15 minutes, after the release run R28. Commit 9f669d2, after R28,
+gives both benches one copy of the one-frame ring task and corrects a comment of the
+ECO script. The touched bench runs passed in both simulators, the lane's function checks
+of sign-off gave R28's mutant figures again, and the rebuilt ECO's DEF equals R28's.
+CI passed on 9f669d2 in 14 minutes. Later commits change only run records and documents,
+none of which `make ci` uses.
 
 `make signoff` builds both levels from the committed files to GDS, writes the lane's
 hand-off views, runs the full sign-off of the lane and then of the cluster, writes the
