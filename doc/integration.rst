@@ -231,11 +231,12 @@ in which their files closed, and records of different lanes in grant order.
 The ring master sends frames only while ``ring_ready`` is high. Each frame returns after
 a fixed latency (Interface Specification, section 5.1). A frame that returns with the
 acknowledge bit clear had no effect, and the master sends it again before it sends any
-other frame to the same station. A read of a status register or of an unused address is
-refused when the station first receives it, and is answered when it is sent again after
-the station's earlier status reads (Interface Specification, section 5.2). A master that
-leaves a refused frame unsent breaks this order, and the frames that it sends next may
-then be refused once more.
+other frame to the same station. A read of a status register is refused when the station
+first receives it, and is answered when it is sent again after the station's earlier
+status reads. A read of an unused address is refused once and answered with 0 when it is
+sent again, with no fetch and whatever status reads are waiting (Interface Specification,
+section 5.2). A master that leaves a refused frame unsent breaks this order, and the
+frames that it sends next may then be refused once more.
 
 5 Clocks and Resets
 ===================

@@ -335,7 +335,9 @@ most two cycles. A lone beat of 1 to 3 bytes sent to an idle lane, with an empty
 and no close under way, has its credit returned on ``in_credit[k]`` in the 11th ``clk``
 cycle after the edge that samples the beat in lanes 0 to 3, and in the 13th in lanes 4
 to 7. It comes two cycles earlier when the beat needs no context swap, and each further
-``BYTES_PER_CYCLE`` bytes of the beat delay it by one cycle.
+``BYTES_PER_CYCLE`` bytes of the beat delay it by one cycle. A beat needs no swap when its
+slot is that of the lane's previous segment, also after that segment's file has closed, or
+slot 0 when the lane has taken no segment since its core reset.
 
 While the quartile unit or the record queue of a lane is full, the lane stops hashing and
 returns no credit, so backpressure reaches the sender only through credits. Each close
