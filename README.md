@@ -110,7 +110,7 @@ It includes the spare cells' leakage and the spare flops' clock power.
   cluster's `shift` views are read by the port-class check only.
 - Release 1.3's metal-only steps (`eco/revision2*`) and its two configurations
   (`signoff/digest_lane_eco.toml`, `digest_cluster_eco.toml`) were not run on releases
-  1.4 and 1.5. They run at bead299.
+  1.4 to 1.6. They run at bead299.
 
 ## Known weaknesses and open items
 
@@ -200,7 +200,8 @@ gives both benches one copy of the one-frame ring task and corrects a comment of
 ECO script. The touched bench runs passed in both simulators, the lane's function checks
 of sign-off gave R28's mutant figures again, and the rebuilt ECO's DEF equals R28's.
 CI passed on 9f669d2 in 14 minutes. Later commits change only run records and documents,
-none of which `make ci` uses.
+none of which `make ci` uses; CI passed on edaad04, which changes two sentences of the
+Interface Specification (section 4.4) and the integration notes (section 4), in 15 minutes.
 
 `make signoff` builds both levels from the committed files to GDS, writes the lane's
 hand-off views, runs the full sign-off of the lane and then of the cluster, writes the
